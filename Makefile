@@ -30,6 +30,8 @@ FORCE:
 
 SIGNOFF_CONFIG ?= signoff/mmse_precoder.toml
 SIGNOFF_OUT ?= $(CURDIR)/build/signoff/mmse_precoder
+# --record renews runs/signoff.csv after a full run
+SIGNOFF_FLAGS ?=
 
 .PHONY: synth floorplan place report check_floorplan check_floorplan_bad cases ci views clean
 
@@ -85,7 +87,7 @@ $(PNR)/3_scan.odb: $(PNR)/3_place.odb $(STAMPS)/scan.stamp
 # Clock tree and repair
 cts: $(PNR)/4_cts.odb
 
-$(STAMPS)/cts.stamp: flow/cts.tcl constraints/func.sdc FORCE
+$(STAMPS)/cts.stamp: flow/cts.tcl flow/clock_leaves.tcl constraints/func.sdc FORCE
 	@scripts/stamp.sh $@ $(filter-out FORCE,$^)
 
 $(PNR)/4_cts.odb: $(PNR)/3_scan.odb $(STAMPS)/cts.stamp
@@ -135,7 +137,7 @@ own_checks: $(PNR)/6_final.gds
 # Sign-off of the whole flow from synthesis to GDS, then the own checks
 signoff: $(PNR)/6_final.gds
 	@failed=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) 2>&1 | tee $(PNR)/logs/signoff.log || failed=1; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee $(PNR)/logs/signoff.log || failed=1; \
 	$(MAKE) --no-print-directory own_checks || failed=1; \
 	exit $$failed
 

@@ -131,6 +131,10 @@ foreach {iterm net} $memory_clocks {
     utl::report [format "Clock tree: %s at %.1f ps" $pin [arrival $pin]]
 }
 
+# Clock leaves with a long wire get a buffer per half (flow/clock_leaves.tcl).
+source flow/clock_leaves.tcl
+split_clock_leaves 45 BUFx12_ASAP7_75t_SL
+
 # Timing with the built tree
 # Port budgets count from the mean clock arrival, which the constraints read from
 # the tree once it is built. The free test controls count from it too, or hold

@@ -14,8 +14,11 @@ set dbu [$block getDbUnitsPerMicron]
 proc microns {value} { return [expr {double($value) / $::dbu}] }
 
 # Outline
-# The core holds cells and memories at 52% utilization, in a 3:2 rectangle. Width
-# and height are rounded to whole sites and rows.
+# Fixed at RTL freeze: the netlist of the frozen RTL (LANES = 2) held 8,276 um2 of
+# cells and 6,202 um2 of memories, which at 52% utilization in a 3:2 rectangle
+# gave 505 rows by 3,788 sites: a core of 204.552 x 136.35 um. The starting
+# utilization of the netlist at hand is reported below, and the floorplan check
+# holds it between 50% and 65%.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -27,13 +30,12 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set utilization 0.52
-set aspect 1.5
 set site_width 0.054
 set row_height 0.270
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {round(sqrt($core_area / $aspect) / $row_height) * $row_height}]
-set core_width [expr {round($core_height * $aspect / $site_width) * $site_width}]
+set core_rows 505
+set core_sites 3788
+set core_height [expr {$core_rows * $row_height}]
+set core_width [expr {$core_sites * $site_width}]
 set margin 2.16
 set core_x $margin
 set core_y $margin
@@ -109,12 +111,16 @@ place_memory [memory_named $banks *srs*bank1*] $inner_x [north_y $bank_height] R
 place_memory [memory_named $banks *csi*bank1*] $inner_x 0 R0
 
 # Fused buffers
-# Stacked back to back with the inner bank column and facing east, towards the
-# column registers and the lanes. The gap to the banks lies inside both halos, so
-# no short rows are left there.
+# Stacked with the inner bank column and facing east, towards the column
+# registers and the lanes. The gap to the banks lies inside both halos, so no
+# short rows are left there. The two buffers stand 2.16 um apart, inside both
+# halos as well: abutted, the first pass left an M4 spacing fault where a pin
+# wire of the upper one ran along the obstruction of the lower one (run
+# signoff-1).
 set fused_x [expr {$inner_x + $bank_width + 3.0}]
-set fused_y [expr {($core_height - 2 * $fused_height) / 2}]
-place_memory [memory_named $fused *fused0*] $fused_x [expr {$fused_y + $fused_height}] MY
+set fused_gap 2.16
+set fused_y [expr {($core_height - 2 * $fused_height - $fused_gap) / 2}]
+place_memory [memory_named $fused *fused0*] $fused_x [expr {$fused_y + $fused_height + $fused_gap}] MY
 place_memory [memory_named $fused *fused1*] $fused_x $fused_y MY
 
 # Working memory
