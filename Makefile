@@ -33,7 +33,7 @@ SIGNOFF_OUT ?= $(CURDIR)/build/signoff/mmse_precoder
 # --record renews runs/signoff.csv after a full run
 SIGNOFF_FLAGS ?=
 
-.PHONY: synth floorplan place report check_floorplan check_floorplan_bad cases ci views clean
+.PHONY: synth floorplan place report check_floorplan check_floorplan_bad cases ci views clean eco
 
 # Synthesis
 synth: $(NETLIST)
@@ -102,13 +102,23 @@ $(STAMPS)/route.stamp: flow/route.tcl constraints/func.sdc FORCE
 $(PNR)/5_route.odb: $(PNR)/4_cts.odb $(STAMPS)/route.stamp
 	$(STAGE) $(OPENROAD) flow/route.tcl 2>&1 | tee $(PNR)/logs/5_route.log
 
+# Setup and hold repair on the routed layout with extracted wires; without a
+# miss the routed database goes on unchanged
+eco: $(PNR)/5_eco.odb
+
+$(STAMPS)/eco.stamp: flow/eco.tcl flow/setup.tcl constraints/func.sdc FORCE
+	@scripts/stamp.sh $@ $(filter-out FORCE,$^)
+
+$(PNR)/5_eco.odb: $(PNR)/5_route.odb $(STAMPS)/eco.stamp
+	$(STAGE) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(PNR)/logs/5_eco.log
+
 # Fill, final database, DEF, netlist, GDS and parasitics
 finish: $(PNR)/6_final.gds
 
-$(STAMPS)/finish.stamp: flow/finish.tcl FORCE
+$(STAMPS)/finish.stamp: flow/finish.tcl flow/setup.tcl FORCE
 	@scripts/stamp.sh $@ $(filter-out FORCE,$^)
 
-$(PNR)/6_final.gds: $(PNR)/5_route.odb $(STAMPS)/finish.stamp
+$(PNR)/6_final.gds: $(PNR)/5_eco.odb $(STAMPS)/finish.stamp
 	$(STAGE) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(PNR)/logs/6_finish.log
 
 # Own checks on the final layout

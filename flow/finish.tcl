@@ -3,7 +3,7 @@
 source flow/setup.tcl
 read_views
 read_corners {SS FF}
-read_db $pnr_dir/5_route.odb
+read_db $pnr_dir/5_eco.odb
 
 # Fill
 # Plain fillers only, since decaps added after routing can break spacing to the
@@ -59,7 +59,9 @@ exec klayout -zz -rd design_name=mmse_precoder \
     -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
 
 # Parasitics
-# The platform's rules give one extraction, used for both corners.
+# The platform's rules give one extraction, used for both corners. The cuts get
+# their resistance only now, after the final database is written.
+set_via_resistance
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $pnr_dir/6_final.spef

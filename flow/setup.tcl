@@ -58,6 +58,27 @@ proc set_wire_parasitics {} {
     set_wire_rc -clock -layer M5
 }
 
+# Via resistance for extraction
+# The technology LEF has none, so extracted wires would miss every cut's
+# resistance. The platform's estimates name them per cut layer (in kohm), and we
+# give the same values to the extractor.
+proc set_via_resistance {} {
+    global platform_dir
+    set tech [ord::get_db_tech]
+    set rc_file [open $platform_dir/setRC.tcl]
+    set count 0
+    foreach line [split [read $rc_file] \n] {
+        if {[regexp {set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> via kohm]} {
+            [$tech findLayer $via] setResistance [expr {$kohm * 1000.0}]
+            incr count
+        }
+    }
+    close $rc_file
+    if {$count == 0} {
+        utl::error FLW 104 "no via resistance found in $platform_dir/setRC.tcl"
+    }
+}
+
 # The flow times scan_en and scan_mode free, so that repair also covers the
 # shift paths. Sign-off holds them per mode by case analysis. Free, they need a
 # budget: we let them arrive with the clock edge and reach every flop within the
