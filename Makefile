@@ -33,7 +33,7 @@ SIGNOFF_OUT ?= $(CURDIR)/build/signoff/mmse_precoder
 # --record renews runs/signoff.csv after a full run
 SIGNOFF_FLAGS ?=
 
-.PHONY: synth floorplan place report check_floorplan check_floorplan_bad cases ci views clean eco
+.PHONY: synth floorplan place report check_floorplan check_floorplan_bad cases ci views clean eco reset_xcheck own_checks signoff
 
 # Synthesis
 synth: $(NETLIST)
@@ -73,7 +73,7 @@ $(PNR)/reports/timing.txt: $(PNR)/3_place.odb flow/report.tcl flow/picture.py co
 
 # Floorplan and scan targets on the placed design
 check_floorplan: $(PNR)/3_place.odb
-	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+	CHECK_DB=$(PNR)/3_place.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # Scan chains
 scan: $(PNR)/3_scan.odb
@@ -136,10 +136,13 @@ accumulator_paths: $(PNR)/6_final.gds
 	CORNER=SS openroad -no_init -no_splash -exit scripts/accumulator_paths.tcl 2>&1 | tee $(PNR)/reports/accumulator_ss.txt
 	CORNER=FF openroad -no_init -no_splash -exit scripts/accumulator_paths.tcl 2>&1 | tee $(PNR)/reports/accumulator_ff.txt
 
+reset_xcheck:
+	scripts/reset_xcheck.sh
+
 # Every own check runs, and the target fails if any of them failed.
 own_checks: $(PNR)/6_final.gds
 	@failed=0; \
-	for check in clock_tree_check slvt_share scan_shift_sim accumulator_paths; do \
+	for check in check_floorplan clock_tree_check slvt_share scan_shift_sim accumulator_paths reset_xcheck; do \
 		$(MAKE) --no-print-directory $$check || failed=1; \
 	done; \
 	exit $$failed

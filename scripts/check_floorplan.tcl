@@ -56,6 +56,29 @@ set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core
 check {$utilization >= 50.0 && $utilization <= 65.0} \
     [format "utilization %.1f%% outside 50%% to 65%% (52%% at the start)" $utilization]
 
+# Starting utilization
+# The floorplan database holds the netlist before placement adds any buffer, in
+# a database of its own.
+set start_file [file join [file dirname $db_file] 2_floorplan.odb]
+if {[file exists $start_file]} {
+    set start_db [odb::dbDatabase_create]
+    odb::read_db $start_db $start_file
+    set start_block [[$start_db getChip] getBlock]
+    set start_area 0.0
+    foreach inst [$start_block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] in {CORE_WELLTAP ENDCAP} || [string match TAPCELL* [$master getName]]} continue
+        set start_area [expr {$start_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+    set start_core [$start_block getCoreArea]
+    set start_utilization [expr {100.0 * $start_area / ([um [$start_core dx]] * [um [$start_core dy]])}]
+    check {abs($start_utilization - 52.0) <= 1.5} \
+        [format "starting utilization %.1f%%, not within 1.5 points of 52%%" $start_utilization]
+    puts [format "Starting utilization %.1f%% in %s" $start_utilization $start_file]
+} else {
+    check 0 "no floorplan database at $start_file"
+}
+
 # Memories
 set memories {}
 foreach inst [$block getInsts] {
