@@ -440,9 +440,29 @@ Floorplan
 
 The core holds the cells and the memories at 52% starting utilization in a
 3:2 rectangle, with 2.16 um between core and die. At LANES = 2 the synthesized
-netlist has about 8,275 um2 of cells after scan replacement and 6,202 um2 of
-memories, which gives a core of 204.55 x 136.35 um (run place-3). The outline
-is computed from the netlist until RTL freeze and is then fixed.
+netlist of the frozen RTL has 8,276 um2 of cells after scan replacement and
+6,202 um2 of memories (run place-3). At RTL freeze the outline was fixed from
+these figures at 505 rows by 3,788 sites:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width
+     - Height
+     - Area
+   * - Core
+     - 204.552 um
+     - 136.35 um
+     - 27,890.7 um2
+   * - Die
+     - 208.872 um
+     - 140.67 um
+     - 29,382.0 um2
+
+The floorplan stage still reports the starting utilization of the netlist
+that it reads (51.9% for the frozen RTL), and the floorplan check holds it
+between 50% and 65%.
 
 .. list-table::
    :header-rows: 1
@@ -455,9 +475,11 @@ is computed from the netlist until RTL freeze and is then fixed.
        inner column faces west, so ingest and fusion share the channel between
        the two pin edges.
    * - West centre
-     - the two fused buffers stacked back to back with the inner bank column,
-       mirrored so that their pins face east towards the column registers and
-       the lanes
+     - the two fused buffers stacked 2.16 um apart beside the inner bank
+       column, mirrored so that their pins face east towards the column
+       registers and the lanes. Abutted, as on the first full pass, they left
+       an M4 spacing fault where a pin wire of the upper one ran along the
+       obstruction of the lower one.
    * - Centre and east
      - lanes, converter, output packer and inversion unit, placed by the tool
        from the data flow
@@ -502,7 +524,19 @@ The SRAM clock pins are taken off the net before the tree is built, and each
 memory's clock gate is hung afterwards on the ungated net of the register tree
 whose arrival, plus the gate's own delay, comes nearest the median arrival at
 the flops. Left to the tool, the memories landed on a tree of their own, 200 to
-450 ps late. The targets are an insertion delay of at most 350 ps and a skew
+450 ps late.
+
+The tool sizes its leaves against the cells' Liberty limit of 320 ps, and on
+the first full pass a few gated branches in fusion, whose registers lie far
+apart or far from their leaf buffer, reached 65 to 73 ps at the clock pins at
+TT, against the 60 ps that sign-off allows. After the memory gates are hung,
+flow/clock_leaves.tcl therefore splits every leaf net whose worst register
+clock pin exceeds 45 ps at SS with placement parasitics: its registers are cut
+in two along the longer side of their box, and each half gets a BUFx12 of its
+own at its centre. The 15 ps between 45 and 60 ps cover the difference between
+placement estimates and extracted wires.
+
+The targets are an insertion delay of at most 350 ps and a skew
 within the core domain of at most 80 ps at every corner, measured by
 scripts/clock_tree_check.tcl.
 
@@ -532,8 +566,10 @@ engine and the ring with the sequencer to exact models of their own, and the
 four-state reset check in Icarus (scripts/reset_xcheck.sh) shows that no
 control output is unknown once the resets have acted.
 
-Two mutants of the sign-off draw survive, and we found no test that could
-catch either, because neither changes what the ports see:
+Three mutants of the sign-off draw survive. We found no test that could catch
+any of them, and by our reading of the schedule none changes what the ports
+see. That reading is an argument, not a proof: the sign-off command's own proof
+did not settle them, and we have none of our own.
 
 - read_pending of a bank wrapper stuck at 1. The output register then reloads
   every cycle, but the macro's output only changes on a read or a write, and
@@ -541,7 +577,23 @@ catch either, because neither changes what the ports see:
   write can reach a bank that fusion owns.
 - Bit 2 of the value that the inversion sequencer loads into its slot counter
   at start. No pass reads the counter before it is loaded again.
+- The row test of entry C[2][2] stuck at 1 on read port 1 of the coefficient
+  store, so that the port also selects C[2][2] whenever it reads column 2. In
+  the precoder pass, lane l only forms the weights of users l, l + LANES and
+  so on, so user 2 always falls to lane 0 or lane 2 and port 1 never reads
+  column 2 there. It does read column 2 in the Gram pass, but the lanes then
+  take both operands from the fused column and ignore the coefficient. A
+  probe over the ten bench runs counted no precoder-pass read of column 2 on
+  port 1 in 70,752 reads.
 
-Coverage misses the FMA's invalid-operation and infinite paths, an infinite or
-NaN part reaching the block-floating-point converter, and the saturation of
-an ingest's beat counter at 511. None of the case sets reaches them yet.
+The numeric run includes a subband whose inverse overflows. Its six users
+carry one channel scaled by powers of two, and sigma2 is +0, so each pivot is
+the rounding residue of the one before, about 2^-24 of it, down to just above
+2^-126. Back substitution then produces infinite parts, and NaN where
+opposite infinities meet, which exercises the FMA's invalid-operation and
+infinite paths and the converter's handling of infinite and NaN parts. The
+framing run has a sounding subband and a Type II subband whose last flag comes
+512 beats late, which an ingest beat count that wrapped at 9 bits would take
+as well framed, and its saturation at 511 keeps them discarded. Coverage then
+misses only the forward from the second entry of the inversion read queue and
+the default arm of the inversion sequencer's pass decode.

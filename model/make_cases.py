@@ -196,6 +196,17 @@ def case_framing():
         sources[index].expected_flags = model.FLAG_FRAMING
     for index in (0, 2, 4):
         sources[index].expected_flags = 0
+
+    # A 9-bit beat count that wrapped would see these two as well framed
+    sources += [realistic_subband(rng, 8, 16) for _ in range(3)]
+    sources[6].srs_extra = 512
+    sources[6].claim = "srs_last 512 beats late"
+    sources[7].csi_extra = 512
+    sources[7].claim = "csi_last 512 beats late"
+    for index in (6, 7):
+        sources[index].kind = "long"
+        sources[index].expected_flags = model.FLAG_FRAMING
+    sources[8].expected_flags = 0
     return sources
 
 
@@ -224,6 +235,25 @@ def tiny_channel_subband(rng):
     weights = [(FULL_SCALE // 2, FULL_SCALE // 2)] * 2
     header = header_words(rng, 0x80000000, weights)
     return Source(2, 0, header, pack_rows(srs_rows), pack_rows(csi_rows))
+
+
+def scaled_copies_subband(rng):
+    """Six users on one channel, scaled by powers of two, with sigma2 = +0.
+
+    Each pivot is the rounding residue of the one before, about 2^-24 of it, and
+    the last one lands just above 2^-126. Back substitution then overflows, and
+    the sums that meet opposite infinities give NaN. The shifts and the squared
+    norm of 123 were picked by running the model's inversion, since most other
+    choices end in a failed pivot instead.
+    """
+    shifts = [0, 0, 3, 4, 9, 9]
+    imaginary = 123 - model.ANTENNAS
+    base = [(rng.choice((-1, 1)), rng.choice((-1, 1)) if antenna < imaginary else 0)
+            for antenna in range(model.ANTENNAS)]
+    rows = [[(re << shift, im << shift) for re, im in base] for shift in shifts]
+    weights = [(FULL_SCALE // 2, FULL_SCALE // 2)] * len(shifts)
+    header = header_words(rng, model.POSITIVE_ZERO, weights)
+    return Source(len(shifts), 16, header, pack_rows(rows), pack_rows(rows))
 
 
 def case_numeric():
@@ -279,6 +309,12 @@ def case_numeric():
     source.kind = "range"
     source.expected_flags = model.FLAG_RANGE
     sources.append(source)
+
+    source = scaled_copies_subband(rng)
+    source.claim = "pivots down to 2^-126, the inverse has infinite and NaN parts"
+    source.kind = "overflow"
+    source.expected_flags = model.FLAG_RANGE
+    sources.append(source)
     return sources
 
 
@@ -327,6 +363,15 @@ def claim_holds(source, result):
         return block.clamped and block.largest_exponent < model.EXPONENT_MIN
     if source.kind == "range":
         return block.largest_exponent > model.EXPONENT_MAX
+    if source.kind == "overflow":
+        parts = [part for row in inversion.inverse for pair in row for part in pair]
+        return (all(model.is_positive_normal(d) for d in inversion.pivots)
+                and any(model.is_infinite(part) for part in parts)
+                and any(model.is_nan(part) for part in parts))
+    if source.kind == "long":
+        expected = (model.HEADER_BEATS + 32 * result.users, 32 * result.users)
+        taken = (result.srs_beats, result.csi_beats)
+        return max(taken) >= 512 and tuple(count % 512 for count in taken) == expected
     if source.kind == "silent_pivot":
         failed = [p for p, d in enumerate(inversion.pivots) if not model.is_positive_normal(d)]
         return inversion.silent[user] and failed == [user]
