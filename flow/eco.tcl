@@ -1,4 +1,4 @@
-# ECO stage: skew trim, setup and hold repair on the routed layout with extracted wires
+# ECO stage: setup repair by threshold flavour on the routed layout, with extracted wires
 
 source flow/setup.tcl
 read_views
@@ -10,8 +10,6 @@ set_input_delay {*}[at_mean_arrival core_clk] 0 [get_ports {scan_en scan_mode}]
 set_propagated_clock [all_clocks]
 set_wire_parasitics
 set_flow_dont_use
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
 
 set block [ord::get_db_block]
 file mkdir $pnr_dir/eco
@@ -63,130 +61,57 @@ proc core_clock_arrivals {} {
     return [lsort -real -index 0 $arrivals]
 }
 
-# Skew trim
-# Where the core clock's skew exceeds the target, each leaf net that clocks a
-# pin earlier than the latest arrival less the target gets a BUFx12 between its
-# driver and its wire. The leaf keeps its routed wire and its extracted
-# parasitics, so the timing that repair sees afterwards stays close to the
-# truth, and only the leaf and the short net to the new buffer are routed again.
-proc trim_skew {target buffer_cell} {
-    set block [ord::get_db_block]
-    set master [[ord::get_db] findMaster $buffer_cell]
-    set added {}
-    for {set round 1} {$round <= 2} {incr round} {
-        set arrivals [core_clock_arrivals]
-        set earliest [lindex $arrivals 0 0]
-        set latest [lindex $arrivals end 0]
-        utl::report [format "ECO skew round %d: core_clk %.1f to %.1f ps at SS, skew %.1f ps" \
-            $round $earliest $latest [expr {$latest - $earliest}]]
-        if {$latest - $earliest <= $target} break
-        set floor [expr {$latest - $target}]
-        set leaves [dict create]
-        foreach entry $arrivals {
-            lassign $entry arrival pin_name
-            if {$arrival >= $floor} break
-            set pin [get_pins $pin_name]
-            set iterm [sta::sta_to_db_pin $pin]
-            set net [$iterm getNet]
-            dict set leaves [$net getName] $net
-        }
-        dict for {name net} $leaves {
-            set driver [$net getFirstOutput]
-            set source [$driver getInst]
-            set index [llength $added]
-            set buffer [odb::dbInst_create $block $master skew_trim_$index]
-            lassign [$source getLocation] x y
-            $buffer setLocation $x $y
-            $buffer setPlacementStatus PLACED
-            set feed [odb::dbNet_create $block clknet_skew_trim_$index]
-            $feed setSigType CLOCK
-            $driver disconnect
-            $driver connect $feed
-            [$buffer findITerm A] connect $feed
-            [$buffer findITerm Y] connect $net
-            lappend added $buffer
-            utl::report "ECO skew: skew_trim_$index ahead of $name, driven by [$source getName]"
-        }
-    }
-    global_connect
-    return $added
-}
-
 # Timing and skew as routed
 # With the cuts' resistance, this extraction gave the first full pass's setup
-# slack to within 0.1 ps of sign-off's (+13.5 ps at SS). The margins cover
-# the rest of the difference, and the skew target leaves 4 ps of the 80 ps
-# limit for the wires that the trimmed leaves get anew.
+# slack to within 0.1 ps of sign-off's (+13.5 ps at SS).
 set setup_margin 3
 set hold_margin 3
-set skew_target 76
+extract routed
+set arrivals [core_clock_arrivals]
+utl::report [format "ECO skew: core_clk %.1f to %.1f ps at SS, skew %.1f ps" \
+    [lindex $arrivals 0 0] [lindex $arrivals end 0] [expr {[lindex $arrivals end 0] - [lindex $arrivals 0 0]}]]
+lassign [slacks "as routed"] setup hold
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded > $pnr_dir/eco/setup_routed.rpt
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded > $pnr_dir/eco/hold_routed.rpt
+
+# Setup by threshold flavour
+# The LVT and SLVT cells of one function share their footprint and their pin
+# shapes, so swapping them leaves every wire as it is and needs no routing.
+# OpenROAD's incremental detailed route, tried here first on two new cells,
+# routed the whole block again over its wires and stood at 1.2 million markers
+# after ten minutes, so repairs that add or resize cells are left to the earlier
+# stages.
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
-extract routed
-set trimmed [trim_skew $skew_target BUFx12_ASAP7_75t_SL]
-lassign [slacks "as routed"] setup hold
-report_checks -path_delay max -group_path_count 3 -format full_clock_expanded > $pnr_dir/eco/setup_routed.rpt
-report_checks -path_delay min -group_path_count 3 -format full_clock_expanded > $pnr_dir/eco/hold_routed.rpt
-if {[llength $trimmed] == 0 && $setup >= $setup_margin && $hold >= $hold_margin} {
-    utl::report "ECO: nothing to repair, the routed layout goes on unchanged"
-    write_db $pnr_dir/5_eco.odb
-    exit
-}
-
-# Repair
-# Only new and resized cells may move: every other cell is locked while the
-# legalizer runs, and only the nets on changed cells lose their wires.
-global_route -start_incremental
 if {$setup < $setup_margin} {
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+    # A swap marks its nets for the global router, which crashes unless its
+    # incremental mode is open. The wires stay as they are.
+    set_routing_layers -signal M2-M7 -clock M4-M7
+    global_route -start_incremental
+    repair_timing -setup -sequence vt_swap -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
+    global_route -end_incremental
+    set swapped 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] ne [[$inst getMaster] getName]} {
+            set old [dict get $before $name]
+            set new [[$inst getMaster] getName]
+            if {[regsub {_ASAP7_75t_S?L$} $old ""] ne [regsub {_ASAP7_75t_S?L$} $new ""]} {
+                utl::error FLW 105 "ECO changed $name from $old to $new, not only its flavour"
+            }
+            incr swapped
+        }
+    }
+    utl::report "ECO: $swapped cells swapped to another threshold flavour"
 }
 if {$hold < $hold_margin} {
-    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+    utl::warn FLW 106 [format "ECO: hold at %.1f ps is within the %d ps margin and stays, since its repair needs new cells" $hold $hold_margin]
 }
 
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-        lappend changed $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-
-set nets {}
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        dict set nets [$net getName] $net
-    }
-}
-dict for {name net} $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-utl::report "ECO: [llength $changed] new or resized cells, [dict size $nets] nets routed again"
-global_route -end_incremental
-set start [clock seconds]
-detailed_route -output_drc $pnr_dir/reports/5_eco_drc.rpt -verbose 1
-utl::report "ECO detailed route: [expr {[clock seconds] - $start}] s"
-
-# Timing and skew after the ECO
-extract repaired
-set arrivals [core_clock_arrivals]
-utl::report [format "ECO skew after repair: core_clk %.1f to %.1f ps at SS" \
-    [lindex $arrivals 0 0] [lindex $arrivals end 0]]
+# Timing after the ECO
+# The wires are unchanged, so the extracted parasitics still hold.
 slacks "after repair"
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded > $pnr_dir/eco/setup_repaired.rpt
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded > $pnr_dir/eco/hold_repaired.rpt
