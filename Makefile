@@ -33,7 +33,7 @@ SIGNOFF_OUT ?= $(CURDIR)/build/signoff/mmse_precoder
 # --record renews runs/signoff.csv after a full run
 SIGNOFF_FLAGS ?=
 
-.PHONY: synth floorplan place report check_floorplan check_floorplan_bad cases ci views clean eco reset_xcheck own_checks signoff
+.PHONY: synth floorplan place report check_floorplan check_floorplan_bad cases ci views clean eco reset_xcheck own_checks signoff final_picture
 
 # Synthesis
 synth: $(NETLIST)
@@ -71,6 +71,13 @@ $(PNR)/reports/timing.txt: $(PNR)/3_place.odb flow/report.tcl flow/picture.py co
 	QT_QPA_PLATFORM=offscreen klayout -z -r flow/picture.py \
 		-rd boxes_file=$(PNR)/reports/layout_boxes.txt -rd png_file=$(PNR)/reports/layout.png
 
+# Picture of the routed layout, signal metals only
+final_picture: $(PNR)/reports/final_layout.png
+
+$(PNR)/reports/final_layout.png: $(PNR)/6_final.gds flow/final_picture.py
+	QT_QPA_PLATFORM=offscreen klayout -z -r flow/final_picture.py -rd gds_file=$(PNR)/6_final.gds \
+		-rd layer_file=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd png_file=$@ -rd width=900 -rd height=608
+
 # Floorplan and scan targets on the placed design
 check_floorplan: $(PNR)/3_place.odb
 	CHECK_DB=$(PNR)/3_place.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
@@ -96,11 +103,15 @@ $(PNR)/4_cts.odb: $(PNR)/3_scan.odb $(STAMPS)/cts.stamp
 # Global and detailed routing
 route: $(PNR)/5_route.odb
 
-$(STAMPS)/route.stamp: flow/route.tcl constraints/func.sdc FORCE
+$(STAMPS)/route.stamp: flow/route.tcl flow/droute.tcl constraints/func.sdc FORCE
 	@scripts/stamp.sh $@ $(filter-out FORCE,$^)
 
+# Detailed routing runs in a session of its own, from the global-route database.
+# Run in the same session as global routing, it left 17,055 V1 enclosure and 1,648
+# M2 and M3 corner spacing faults that the first pass, routed this way, did not have.
 $(PNR)/5_route.odb: $(PNR)/4_cts.odb $(STAMPS)/route.stamp
 	$(STAGE) $(OPENROAD) flow/route.tcl 2>&1 | tee $(PNR)/logs/5_route.log
+	$(STAGE) $(OPENROAD) flow/droute.tcl 2>&1 | tee $(PNR)/logs/5_droute.log
 
 # Setup and hold repair on the routed layout with extracted wires; without a
 # miss the routed database goes on unchanged

@@ -87,11 +87,11 @@ foreach inst [$block getInsts] {
 }
 if {$setup < $setup_margin} {
     # A swap marks its nets for the global router, which crashes unless its
-    # incremental mode is open. The wires stay as they are.
+    # incremental mode is open. Closing it would route those nets again and
+    # drop their wires, so the stage leaves it open and writes the database.
     set_routing_layers -signal M2-M7 -clock M4-M7
     global_route -start_incremental
     repair_timing -setup -sequence vt_swap -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
-    global_route -end_incremental
     set swapped 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -108,6 +108,19 @@ if {$setup < $setup_margin} {
 }
 if {$hold < $hold_margin} {
     utl::warn FLW 106 [format "ECO: hold at %.1f ps is within the %d ps margin and stays, since its repair needs new cells" $hold $hold_margin]
+}
+
+# Wires
+# A swap must leave every net's wiring in place.
+set unrouted {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+        lappend unrouted [$net getName]
+    }
+}
+if {[llength $unrouted] > 0} {
+    utl::error FLW 107 "ECO left [llength $unrouted] nets without wires: [lrange $unrouted 0 9]"
 }
 
 # Timing after the ECO

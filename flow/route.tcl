@@ -1,4 +1,4 @@
-# Routing stage: global route with repair, detailed route up to M7, antennas
+# Global routing stage: global route with repair on its parasitics
 
 source flow/setup.tcl
 read_views
@@ -28,9 +28,12 @@ report_worst_slack -min
 report_tns
 
 # Repair on global-route parasitics
+# Slew and capacitance keep a fifth of their limits in hand. Repaired to the
+# limit, a BUFx5 that drives 86 loads of a fused buffer's read enable reached
+# 384 ps at SS once the wires were extracted, against Liberty's 320 ps.
 set start [clock seconds]
-repair_design
 global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
@@ -46,20 +49,3 @@ report_worst_slack -min
 report_tns
 report_clock_skew -setup
 write_db $pnr_dir/5_1_grt.odb
-
-# Detailed route
-set start [clock seconds]
-detailed_route -output_drc $pnr_dir/reports/5_route_drc.rpt -verbose 1
-utl::report "Detailed route: [expr {[clock seconds] - $start}] s"
-
-# Antennas
-# The ASAP7 technology LEF carries no antenna rules, so this normally finds
-# nothing. Any violation gets jumpers and one more detailed route.
-write_db $pnr_dir/5_2_droute.odb
-if {[check_antennas -report_file $pnr_dir/reports/antennas.txt] > 0} {
-    repair_antennas -jumper_only
-    detailed_route -output_drc $pnr_dir/reports/5_route_drc.rpt -verbose 1
-    check_antennas -report_file $pnr_dir/reports/antennas.txt
-}
-
-write_db $pnr_dir/5_route.odb
