@@ -85,35 +85,49 @@ set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
+set swaps [dict create]
 if {$setup < $setup_margin} {
     # A swap marks its nets for the global router, which crashes unless its
-    # incremental mode is open. Closing it would route those nets again and
-    # drop their wires, so the stage leaves it open and writes the database.
+    # incremental mode is open, and in that mode the router drops the swapped
+    # cell's wires. This session therefore only finds the swaps, and they are
+    # made below on a fresh copy of the routed database.
     set_routing_layers -signal M2-M7 -clock M4-M7
     global_route -start_incremental
     repair_timing -setup -sequence vt_swap -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
-    set swapped 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[dict exists $before $name] && [dict get $before $name] ne [[$inst getMaster] getName]} {
-            set old [dict get $before $name]
-            set new [[$inst getMaster] getName]
-            if {[regsub {_ASAP7_75t_S?L$} $old ""] ne [regsub {_ASAP7_75t_S?L$} $new ""]} {
-                utl::error FLW 105 "ECO changed $name from $old to $new, not only its flavour"
-            }
-            incr swapped
+        set old [dict get $before $name]
+        set new [[$inst getMaster] getName]
+        if {$old eq $new} continue
+        if {[regsub {_ASAP7_75t_S?L$} $old ""] ne [regsub {_ASAP7_75t_S?L$} $new ""]} {
+            utl::error FLW 105 "ECO changed $name from $old to $new, not only its flavour"
         }
+        dict set swaps $name $new
     }
-    utl::report "ECO: $swapped cells swapped to another threshold flavour"
+    utl::report "ECO: [dict size $swaps] cells swapped to another threshold flavour"
 }
 if {$hold < $hold_margin} {
     utl::warn FLW 106 [format "ECO: hold at %.1f ps is within the %d ps margin and stays, since its repair needs new cells" $hold $hold_margin]
 }
 
+# Routed copy
+# A database read apart from the session has no router attached, so its swaps
+# keep every wire.
+set routed [odb::dbDatabase_create]
+odb::read_db $routed $pnr_dir/5_route.odb
+set routed_block [[$routed getChip] getBlock]
+dict for {name master_name} $swaps {
+    set inst [$routed_block findInst $name]
+    set master [$routed findMaster $master_name]
+    if {$inst eq "NULL" || $master eq "NULL" || ![$inst swapMaster $master]} {
+        utl::error FLW 108 "ECO could not swap $name to $master_name"
+    }
+}
+
 # Wires
 # A swap must leave every net's wiring in place.
 set unrouted {}
-foreach net [$block getNets] {
+foreach net [$routed_block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
     if {[$net getWire] eq "NULL"} {
         lappend unrouted [$net getName]
@@ -128,4 +142,4 @@ if {[llength $unrouted] > 0} {
 slacks "after repair"
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded > $pnr_dir/eco/setup_repaired.rpt
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded > $pnr_dir/eco/hold_repaired.rpt
-write_db $pnr_dir/5_eco.odb
+odb::write_db $routed $pnr_dir/5_eco.odb
