@@ -106,9 +106,8 @@ route: $(PNR)/5_route.odb
 $(STAMPS)/route.stamp: flow/route.tcl flow/droute.tcl constraints/func.sdc FORCE
 	@scripts/stamp.sh $@ $(filter-out FORCE,$^)
 
-# Detailed routing runs in a session of its own, from the global-route database.
-# Run in the same session as global routing, it left 17,055 V1 enclosure and 1,648
-# M2 and M3 corner spacing faults that the first pass, routed this way, did not have.
+# Detailed routing runs in a session of its own, from the global-route database,
+# so that a stop there resumes without global routing again.
 $(PNR)/5_route.odb: $(PNR)/4_cts.odb $(STAMPS)/route.stamp
 	$(STAGE) $(OPENROAD) flow/route.tcl 2>&1 | tee $(PNR)/logs/5_route.log
 	$(STAGE) $(OPENROAD) flow/droute.tcl 2>&1 | tee $(PNR)/logs/5_droute.log
