@@ -435,6 +435,16 @@ clock latency, with the hold check removed. Every crossing is held data under
 a synchronized handshake or a two-stage synchronizer, so this bound only has
 to keep the data well inside the two cycles that the handshake allows.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 6604a15, with LANES = 2. Neither the first nor the
+second full pass called for an RTL change: their misses lay in the clock tree,
+in routing and in the constraints. The outline was fixed from the frozen
+netlist, as the next section gives. A later RTL change needs a reason from a
+report, a review or a failing test, and the commit that makes it names that
+reason.
+
 Floorplan
 ---------
 
@@ -548,6 +558,31 @@ clock domain: seven on core_clk and one on ring_clk, on scan_in and scan_out
 bits 0 to 7. No chain ends on the first stage of a synchronizer. SDFH has only
 an inverted output, so the chains invert from flop to flop. In shift mode both
 clocks run at 10 ns, and the chain ends get 2 ns of the tester on each side.
+
+Routing and ECO
+---------------
+
+Signals use M2 to M7 and clocks M4 to M7, while M8 and M9 carry only the supply
+mesh. Global routing runs at the platform's adjustment of 0.25, and repair on
+its parasitics keeps a fifth of Liberty's slew and capacitance limits in hand,
+since a high-fanout enable repaired to the limit itself reached 384 ps at SS
+once extracted. Detailed routing then runs in a session of its own from the
+global-route database.
+
+The flow extracts the routed wires with the platform's rules and gives each
+cut layer the resistance that the platform's estimates use, since the
+technology LEF gives the cuts none. Without it the first full pass read 80 ps
+more setup slack than sign-off did. With it, the same database read +13.54 ps
+at SS, against sign-off's +13.5 ps.
+
+The ECO stage repairs setup on the routed database by swapping cells between
+LVT and SLVT, which share their footprints and pin shapes, so that no wire
+moves. The swaps are found in a timing session and made on a separate copy of
+the routed database, because the global router, once it has been started,
+drops the wires of every swapped cell. The stage fails if a swap changes more
+than a cell's flavour or if any net is left without wires. Repairs that need
+new cells stay with the earlier stages: OpenROAD's incremental detailed route
+took up the whole block again for two new cells.
 
 Verification
 ------------

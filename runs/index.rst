@@ -3,7 +3,7 @@ Runs
 
 Every run of the flow that decided something has a record in this folder. Slack is
 at SS for setup and at FF for hold, in ps, from the placement report with ideal
-clocks. Figures that rest on the typical-only SRAM models are estimates.
+clocks unless the row names another source. Figures that rest on the typical-only SRAM models are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -89,3 +89,39 @@ clocks. Figures that rest on the typical-only SRAM models are estimates.
      - 1
      - 8,930
      - first_full_pass.rst
+   * - cts-4
+     - clock tree with split leaves and repair (second pass)
+     - +6.4
+     - 0
+     - +6.0
+     - not routed
+     - not routed
+     - not measured
+     - second_full_pass.rst
+   * - route-2
+     - global and detailed routing in one session
+     - +5.0 (global route)
+     - 0
+     - +5.0 (global route)
+     - 0 (global route)
+     - 0 (router)
+     - not measured
+     - second_full_pass.rst
+   * - signoff-2
+     - ECO, fill and GDS; the ECO dropped six nets' wires
+     - +4.7 (sign-off)
+     - not measured
+     - +0.2 (sign-off)
+     - 0 (global route)
+     - 18,711
+     - 8,914
+     - second_full_pass.rst
+   * - signoff-3
+     - ECO corrected on the same routed database
+     - +4.1 (sign-off)
+     - not measured
+     - +0.2 (sign-off)
+     - 0 (global route)
+     - 0
+     - 8,914
+     - second_full_pass.rst

@@ -8,34 +8,49 @@ weights W = H^H (H H^H + sigma2 I)^-1 in 16-bit block floating point. It is one
 flat hard macro in ASAP7 at 1.125 GHz with seven SRAM macros, and the SoC
 carries four of them.
 
-![Placed layout, run place-3](runs/layout.png)
+![Routed layout, run signoff-3](runs/layout_routed.png)
 
-The picture is the placed design of run place-3 (runs/lane_count.rst): input
-banks on the west, the fused buffers in the west centre, the working memory to
-the north-east, cells coloured by unit.
+The picture shows the signal metals M2 to M7 of the routed layout of run
+signoff-3 (runs/second_full_pass.rst), drawn from its GDS by
+flow/final_picture.py: input banks on the west, the fused buffers in the west
+centre and the working memory to the north-east, which have no layout of their
+own and stay white. runs/layout.png is the placed design of run place-3, with
+cells coloured by unit.
 
 ## Status
 
-The RTL, the reference model and the self-checking bench are complete. The
-design has been taken once from synthesis to GDS at full size (run signoff-1 in
-runs/first_full_pass.rst), and the sign-off command failed it on four checks,
-so the block is **not signed off**. The open items stand in signoff/pending.
-RTL freeze has not been declared yet.
+The block is **not signed off**. The second full pass ran `make signoff` from
+fresh clones (runs/second_full_pass.rst). Its last complete sign-off run,
+signoff-3, passed 24 checks and failed four: electrical, on 168 pins of one
+read enable in u_fused0 at 384 ps of slew against Liberty's 320 ps, and
+routing, slack and clocks only on pending rows of the first pass that no
+longer matched anything. Those rows are removed, and the flow now repairs slew
+with a margin at global route. signoff/pending lists what is still open.
 
-| Target | Specification | Measured | Run, commit |
+RTL freeze is declared at commit 6604a15, with LANES = 2. The outline is fixed
+from the frozen netlist at 52% starting utilization and 3:2: a core of
+204.552 x 136.35 um (27,890.7 um2) inside a die of 208.872 x 140.67 um
+(29,382.0 um2). A later RTL change needs a reason from a report, a review or a
+failing test.
+
+Run signoff-3 was synthesized, placed, clocked and routed at commit ede9a19,
+and its ECO stage, fill and sign-off ran with the ECO stage of 4dd6dcf.
+
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 889 ps, setup slack >= 0 | +13.5 ps in func, +717 ps in shift | signoff-1, 0ac4f71 |
-| Hold at SS and FF | slack >= 0 | -3.6 ps at FF, scan_in[7] into the ring chain (open) | signoff-1, 0ac4f71 |
-| Accumulator loops | slack >= 0 at SS and FF | setup +250.6 and +257.2 ps at SS, all LVT; hold +48 and +50 ps at FF | signoff-1, 0ac4f71 |
-| Throughput, eight users | <= 4,096 cycles per subband | 3,314 | bench workload run, 0ac4f71 |
-| Placed cells | about 50,000 | 65,942 after the tree and repair (58,225 after placement) at LANES = 2 | signoff-1, place-3 |
-| SLVT share | <= 25% of cells | 2.37% | signoff-1, 0ac4f71 |
-| Outline | about 3:2 at 52% starting utilization | core 204.55 x 136.35 um, 51.9% at the floorplan | place-3, 6604a15 |
-| Clock insertion | <= 350 ps | 259 to 340 ps at SS, 173 to 238 ps at FF | signoff-1, 0ac4f71 |
-| Core-domain skew | <= 80 ps | 80.7 ps at SS by the project's script (open), 79.8 ps by sign-off | signoff-1, 0ac4f71 |
-| Clock-pin slew at TT | <= 60 ps (sign-off's ASAP7 bar) | 72.9 ps on 16 of 7,778 pins (open) | signoff-1, 0ac4f71 |
-| Routing | M1 to M7, M8 and M9 power, no marker | no overflow, one M4 spacing marker (open) | signoff-1, 0ac4f71 |
-| Static IR drop | <= 3% per rail | 1.59% at 56.6 mW (estimate: typical-only SRAM views) | signoff-1, 0ac4f71 |
+| Core clock at SS, 0.63 V, 100 C | 889 ps, setup slack >= 0 | +4.1 ps in func, +718.6 ps in shift | signoff-3 |
+| Hold at SS and FF | slack >= 0 | +0.2 ps at FF (srs_data[19] into the sounding ingest) | signoff-3 |
+| Accumulator loops | slack >= 0 at SS and FF | setup +257.6 and +240.2 ps at SS, all LVT; hold +50.2 and +49.5 ps at FF | signoff-3 |
+| Throughput, eight users | <= 4,096 cycles per subband | 3,314 | signoff-3, bench workload run |
+| Placed cells | about 50,000 | 65,658 after the tree and repair (58,267 after placement) at LANES = 2 | signoff-3 |
+| SLVT share | <= 25% of cells | 2.72% | signoff-3 |
+| Outline | about 3:2 at 52% starting utilization | core 204.552 x 136.35 um, 51.9% at the floorplan | signoff-3 |
+| Clock insertion | <= 350 ps | 280.8 to 344.6 ps at SS, 182.3 to 234.6 ps at FF | signoff-3 |
+| Core-domain skew | <= 80 ps | 63.7 ps at SS, 52.3 ps at FF | signoff-3 |
+| Clock-pin slew at TT | <= 60 ps (sign-off's ASAP7 bar) | 37.8 ps | signoff-3 |
+| Signal slew | Liberty's 320 ps | 384 ps on 168 pins of one net at SS (open) | signoff-3 |
+| Routing | M1 to M7, M8 and M9 power, no marker | no overflow, no router marker, DRC passed | signoff-3 |
+| Static IR drop | <= 3% per rail | 1.54% at 56.5 mW (estimate: typical-only SRAM views) | signoff-3 |
 
 Uncertainty (27 ps setup on core_clk, 300 ps on ring_clk, 8 ps hold), port
 budgets (355 ps on the streams, 445 ps on the output, 4.5 ns on the ring) and 5%
@@ -64,10 +79,16 @@ The project's own checks are each also run on a bad input and must fail there.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make report`
 (timing at SS and FF and the layout picture), `make scan`, `make cts`,
-`make route`, `make finish` (fill, final database, netlist, GDS, SPEF),
+`make route` (global routing, then detailed routing in a session of its own),
+`make eco` (setup repair by threshold swaps on the routed database),
+`make finish` (fill, final database, netlist, GDS, SPEF),
+`make final_picture` (the routed metals drawn from the GDS),
 `make views` (abstract LEF and a Liberty model per corner), `make own_checks`
 and `make signoff`, which rebuilds everything from a clean checkout and runs
-the sign-off command and the project's own checks. A full run takes about two
+the sign-off command and the project's own checks (floorplan and starting
+utilization, clock insertion and skew, SLVT share, scan shift simulation,
+accumulator loops and the four-state reset check). `make signoff
+SIGNOFF_FLAGS=--record` also renews runs/signoff.csv. A full run takes about two
 and a half hours on 8 threads, most of it in detailed routing.
 
 ## Layout
