@@ -107,7 +107,7 @@ if {$setup < $setup_margin} {
     utl::report "ECO: [dict size $swaps] cells swapped to another threshold flavour"
 }
 if {$hold < $hold_margin} {
-    utl::warn FLW 106 [format "ECO: hold at %.1f ps is within the %d ps margin and stays, since its repair needs new cells" $hold $hold_margin]
+    utl::warn FLW 106 [format "ECO: hold at %.1f ps is below the %d ps margin and stays, since its repair needs new cells" $hold $hold_margin]
 }
 
 # Routed copy

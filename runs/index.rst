@@ -125,3 +125,21 @@ clocks unless the row names another source. Figures that rest on the typical-onl
      - 0
      - 8,914
      - second_full_pass.rst
+   * - route-3
+     - global route with 20% slew margin, detailed route in its own session
+     - +5.1 (global route)
+     - 0
+     - +5.0 (global route)
+     - 0 (global route)
+     - 0 (router)
+     - not measured
+     - second_full_pass.rst
+   * - signoff-4
+     - ECO, fill, GDS and the whole sign-off: SIGNOFF PASS
+     - +8.8 (sign-off)
+     - not measured
+     - +0.13 (sign-off)
+     - 0 (global route)
+     - 0
+     - 8,925
+     - second_full_pass.rst

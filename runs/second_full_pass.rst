@@ -6,7 +6,8 @@ build folder and 8 threads, and applied what the first full pass had asked of
 the flow: scan_in[7] timed on the ring clock, long clock leaves split, the fused
 buffers parted by 2.16 um, the outline fixed at RTL freeze, and the cuts'
 resistance in the flow's own extraction. Three runs of the sign-off command
-came out of it, each on the same placement and clock tree.
+came out of it, all on the same placement and clock tree, and the last one,
+signoff-4, passed.
 
 Placement and clock tree
 ------------------------
@@ -142,3 +143,65 @@ while signoff-2's DRC faults were still put down to routing in one session;
 signoff-3 showed that they were not, and the split stays because a stop during
 detailed routing then resumes without global routing again. The pending rows
 of the first pass were removed.
+
+signoff-4: signed off
+---------------------
+
+A second fresh clone ran `make signoff` at 852ab5f through the clock tree,
+with the same figures as the first. Its make was stopped in global routing
+when the faults of signoff-2 were found, and the same clone, pulled to
+cd69608 and then 4a2ae4b, ran global routing with the new margins, detailed
+routing in its own session, the corrected ECO stage, fill, GDS and the whole
+command with --record, on 8 threads. No stage before global routing changed
+between those commits.
+
+Repair at global route inserted 46 buffers on 37 nets (9 on 8 before), and
+left setup at +5.1 ps and hold at +5.0 ps on its parasitics. Detailed routing
+took 91 minutes and 25 GB and ended with no marker. The ECO stage found setup
+at -0.5 ps and made one swap, which took it to +8.8 ps; it read hold at
+-0.9 ps at FF on srs_data[19] into the sounding ingest, which it leaves alone,
+and skew at 63.8 ps::
+
+   PASS  electrical   13 of 13 items passed, 413 s
+   PASS  slack        36 of 36 items passed, 416 s
+   PASS  clocks       16 of 16 items passed, 701 s
+   PASS  routing      6 of 6 items passed, 754 s
+   PASS  drc          3 of 3 items passed, 926 s
+   PASS  mutants      2 of 2 items passed, 967 s
+   SIGNOFF PASS mmse_precoder: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Sign-off read hold at +0.13 ps at FF, where the flow's own extraction had
+-0.9 ps; that path has no margin left, and the flow's hold reading is about
+1 ps pessimistic there. The run's --record is runs/signoff.csv.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-4
+   * - Setup, func at SS
+     - +8.8 ps
+   * - Hold, func at FF (TT)
+     - +0.13 ps (+8.2 ps)
+   * - Setup and hold, shift
+     - +718.1 ps, +0.13 ps
+   * - Clock latency, skew, port skew
+     - 312.2 ps, 63.8 ps, 35.5 ps
+   * - Clock-pin slew at TT
+     - 49.4 ps (limit 60)
+   * - Synthesized, placed cells
+     - 59,530, 65,695
+   * - Cell area, utilization
+     - 8,925 um2, 54.6%
+   * - Wire length, vias, router markers
+     - 364,643 um, 676,310, 0
+   * - Power, IR drop
+     - 56.5 mW, 1.54%
+   * - Coverage, mutants
+     - 99.9% of lines, 99.7% of branches; 29 of 30 and 18 of 20
+
+The project's own checks, run by the same make::
+
+   SS core_clk: 7686 clock pins, insertion 281.0 to 344.8 ps, skew 63.8 ps
+   FF core_clk: 7686 clock pins, insertion 183.0 to 234.7 ps, skew 51.7 ps
+   SLVT 1650 of 65695 cells, 2.51%

@@ -8,10 +8,10 @@ weights W = H^H (H H^H + sigma2 I)^-1 in 16-bit block floating point. It is one
 flat hard macro in ASAP7 at 1.125 GHz with seven SRAM macros, and the SoC
 carries four of them.
 
-![Routed layout, run signoff-3](runs/layout_routed.png)
+![Routed layout, run signoff-4](runs/layout_routed.png)
 
 The picture shows the signal metals M2 to M7 of the routed layout of run
-signoff-3 (runs/second_full_pass.rst), drawn from its GDS by
+signoff-4 (runs/second_full_pass.rst), drawn from its GDS by
 flow/final_picture.py: input banks on the west, the fused buffers in the west
 centre and the working memory to the north-east, which have no layout of their
 own and stay white. runs/layout.png is the placed design of run place-3, with
@@ -19,13 +19,14 @@ cells coloured by unit.
 
 ## Status
 
-The block is **not signed off**. The second full pass ran `make signoff` from
-fresh clones (runs/second_full_pass.rst). Its last complete sign-off run,
-signoff-3, passed 24 checks and failed four: electrical, on 168 pins of one
-read enable in u_fused0 at 384 ps of slew against Liberty's 320 ps, and
-routing, slack and clocks only on pending rows of the first pass that no
-longer matched anything. Those rows are removed, and the flow now repairs slew
-with a margin at global route. signoff/pending lists what is still open.
+The block is **signed off**: run signoff-4 of the second full pass ended in
+SIGNOFF PASS, with all 28 applicable checks passing in both modes
+(runs/second_full_pass.rst). It was built by `make signoff` in a fresh clone
+with an empty build folder, in two invocations: synthesis through the clock
+tree at commit 852ab5f, then global routing onwards at 4a2ae4b, whose changes
+touch only routing, the ECO stage and what follows. signoff/pending is empty.
+Hold at FF passes by 0.13 ps, which leaves no margin on the sounding input
+srs_data[19].
 
 RTL freeze is declared at commit 6604a15, with LANES = 2. The outline is fixed
 from the frozen netlist at 52% starting utilization and 3:2: a core of
@@ -33,24 +34,21 @@ from the frozen netlist at 52% starting utilization and 3:2: a core of
 (29,382.0 um2). A later RTL change needs a reason from a report, a review or a
 failing test.
 
-Run signoff-3 was synthesized, placed, clocked and routed at commit ede9a19,
-and its ECO stage, fill and sign-off ran with the ECO stage of 4dd6dcf.
-
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 889 ps, setup slack >= 0 | +4.1 ps in func, +718.6 ps in shift | signoff-3 |
-| Hold at SS and FF | slack >= 0 | +0.2 ps at FF (srs_data[19] into the sounding ingest) | signoff-3 |
-| Accumulator loops | slack >= 0 at SS and FF | setup +257.6 and +240.2 ps at SS, all LVT; hold +50.2 and +49.5 ps at FF | signoff-3 |
-| Throughput, eight users | <= 4,096 cycles per subband | 3,314 | signoff-3, bench workload run |
-| Placed cells | about 50,000 | 65,658 after the tree and repair (58,267 after placement) at LANES = 2 | signoff-3 |
-| SLVT share | <= 25% of cells | 2.72% | signoff-3 |
-| Outline | about 3:2 at 52% starting utilization | core 204.552 x 136.35 um, 51.9% at the floorplan | signoff-3 |
-| Clock insertion | <= 350 ps | 280.8 to 344.6 ps at SS, 182.3 to 234.6 ps at FF | signoff-3 |
-| Core-domain skew | <= 80 ps | 63.7 ps at SS, 52.3 ps at FF | signoff-3 |
-| Clock-pin slew at TT | <= 60 ps (sign-off's ASAP7 bar) | 37.8 ps | signoff-3 |
-| Signal slew | Liberty's 320 ps | 384 ps on 168 pins of one net at SS (open) | signoff-3 |
-| Routing | M1 to M7, M8 and M9 power, no marker | no overflow, no router marker, DRC passed | signoff-3 |
-| Static IR drop | <= 3% per rail | 1.54% at 56.5 mW (estimate: typical-only SRAM views) | signoff-3 |
+| Core clock at SS, 0.63 V, 100 C | 889 ps, setup slack >= 0 | +8.8 ps in func, +718.1 ps in shift | signoff-4 |
+| Hold at SS and FF | slack >= 0 | +0.13 ps at FF, +8.2 ps at TT | signoff-4 |
+| Accumulator loops | slack >= 0 at SS and FF | see runs/second_full_pass.rst | signoff-4 |
+| Throughput, eight users | <= 4,096 cycles per subband | 3,314 | signoff-4, bench workload run |
+| Placed cells | about 50,000 | 65,695 after the tree and repair (58,267 after placement) at LANES = 2 | signoff-4 |
+| SLVT share | <= 25% of cells | 2.51% | signoff-4 |
+| Outline | about 3:2 at 52% starting utilization | core 204.552 x 136.35 um, 51.9% at the floorplan | signoff-4 |
+| Clock insertion | <= 350 ps | 281.0 to 344.8 ps at SS, 183.0 to 234.7 ps at FF | signoff-4 |
+| Core-domain skew | <= 80 ps | 63.8 ps at SS, 51.7 ps at FF | signoff-4 |
+| Clock-pin slew at TT | <= 60 ps (sign-off's ASAP7 bar) | 49.4 ps | signoff-4 |
+| Signal slew | Liberty's 320 ps | no pin over | signoff-4 |
+| Routing | M1 to M7, M8 and M9 power, no marker | no overflow, no router marker, DRC passed | signoff-4 |
+| Static IR drop | <= 3% per rail | 1.54% at 56.5 mW (estimate: typical-only SRAM views) | signoff-4 |
 
 Uncertainty (27 ps setup on core_clk, 300 ps on ring_clk, 8 ps hold), port
 budgets (355 ps on the streams, 445 ps on the output, 4.5 ns on the ring) and 5%
