@@ -205,3 +205,20 @@ The project's own checks, run by the same make::
    SS core_clk: 7686 clock pins, insertion 281.0 to 344.8 ps, skew 63.8 ps
    FF core_clk: 7686 clock pins, insertion 183.0 to 234.7 ps, skew 51.7 ps
    SLVT 1650 of 65695 cells, 2.51%
+   SCAN PASS 7778 flops on 8 chains
+   PASS accumulator loops at SS
+   PASS accumulator loops at FF
+   XCHECK PASS
+
+The floorplan check passed (51.9% at the start), and the accumulator loops
+had setup +257.9 and +239.6 ps at SS with 13 LVT cells and no SLVT, and hold
++49.9 and +49.4 ps at FF. The make ended with exit 0.
+
+Hand-off views
+--------------
+
+`make views` wrote the abstract LEF and a Liberty model for SS and for FF, each
+corner in a session of its own, from signoff-4's layout (and once before from
+signoff-3's). The clock-to-output of prec_valid reads 620 ps at SS and 398 ps
+at FF, so the fast view did not take the slow corner's delays. The views are
+build products and are not committed.

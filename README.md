@@ -23,8 +23,9 @@ The block is **signed off**: run signoff-4 of the second full pass ended in
 SIGNOFF PASS, with all 28 applicable checks passing in both modes
 (runs/second_full_pass.rst). It was built by `make signoff` in a fresh clone
 with an empty build folder, in two invocations: synthesis through the clock
-tree at commit 852ab5f, then global routing onwards at 4a2ae4b, whose changes
-touch only routing, the ECO stage and what follows. signoff/pending is empty.
+tree at commit 852ab5f, then global routing onwards at cd69608 to 4a2ae4b,
+whose changes touch only routing, the ECO stage and the open-items file. The
+make ended with exit 0: the sign-off command and every own check passed. signoff/pending is empty.
 Hold at FF passes by 0.13 ps, which leaves no margin on the sounding input
 srs_data[19].
 
@@ -38,7 +39,7 @@ failing test.
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C | 889 ps, setup slack >= 0 | +8.8 ps in func, +718.1 ps in shift | signoff-4 |
 | Hold at SS and FF | slack >= 0 | +0.13 ps at FF, +8.2 ps at TT | signoff-4 |
-| Accumulator loops | slack >= 0 at SS and FF | see runs/second_full_pass.rst | signoff-4 |
+| Accumulator loops | slack >= 0 at SS and FF | setup +257.9 and +239.6 ps at SS, all LVT; hold +49.9 and +49.4 ps at FF | signoff-4 |
 | Throughput, eight users | <= 4,096 cycles per subband | 3,314 | signoff-4, bench workload run |
 | Placed cells | about 50,000 | 65,695 after the tree and repair (58,267 after placement) at LANES = 2 | signoff-4 |
 | SLVT share | <= 25% of cells | 2.51% | signoff-4 |
