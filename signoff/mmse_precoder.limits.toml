@@ -81,3 +81,9 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_cycles_per_subband"
 max = 4096
+
+# outline fixed at RTL freeze: 52% starting utilization at 3:2, die 208.872 x 140.67 um
+[[goal]]
+figure = "die_area_um2"
+min = 29381.9
+max = 29382.1
