@@ -41,7 +41,7 @@ fails_with() {
 }
 
 signoff_function() {
-  signoff run signoff/mmse_precoder.toml --only lock,design,bench,coverage,mutants \
+  signoff run signoff/mmse_precoder.toml --only lock,design,bench,coverage,mutants,faults \
     --out build/signoff/ci_function -j "$THREADS"
 }
 
@@ -67,6 +67,7 @@ check unit_fma tests/unit/fma/run.sh 20000 7
 check unit_inversion tests/unit/inversion/run.sh 5
 check unit_lanes python3 tests/unit/lanes/run_lanes.py
 check unit_integration make -C tests/unit/integration
+check bench_invariants tests/unit/invariants/run.sh
 
 # Flow through placement at full size, then early sign-off and floorplan targets
 check flow_place make place THREADS="$THREADS"

@@ -133,3 +133,19 @@ reason = "configuration held on the ring side and loaded after the synchronized 
 scheme = "qualified"
 from = ["u_ring.u_status.latched"]
 reason = "status snapshot held on the core side and sampled after the synchronized acknowledge"
+
+# internal invariants behind the surviving mutants
+[[fault]]
+patch = "tests/faults/fusion_read_dropped.patch"
+command = "tests/unit/invariants/run.sh"
+says = "invariant fusion_samples_bank_word_two_cycles_after_its_read"
+
+[[fault]]
+patch = "tests/faults/chain_slot_kept.patch"
+command = "tests/unit/invariants/run.sh"
+says = "invariant chain_pass_begins_at_slot_zero"
+
+[[fault]]
+patch = "tests/faults/idle_lane_column2.patch"
+command = "tests/unit/invariants/run.sh"
+says = "invariant coefficient_port1_never_reads_column2_in_precoder_pass"
