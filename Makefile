@@ -94,7 +94,7 @@ $(PNR)/3_scan.odb: $(PNR)/3_place.odb $(STAMPS)/scan.stamp
 # Clock tree and repair
 cts: $(PNR)/4_cts.odb
 
-$(STAMPS)/cts.stamp: flow/cts.tcl flow/clock_leaves.tcl constraints/func.sdc FORCE
+$(STAMPS)/cts.stamp: flow/cts.tcl flow/clock_leaves.tcl flow/scan_order.tcl constraints/func.sdc FORCE
 	@scripts/stamp.sh $@ $(filter-out FORCE,$^)
 
 $(PNR)/4_cts.odb: $(PNR)/3_scan.odb $(STAMPS)/cts.stamp
@@ -116,11 +116,17 @@ $(PNR)/5_route.odb: $(PNR)/4_cts.odb $(STAMPS)/route.stamp
 # miss the routed database goes on unchanged
 eco: $(PNR)/5_eco.odb
 
-$(STAMPS)/eco.stamp: flow/eco.tcl flow/setup.tcl constraints/func.sdc FORCE
+$(STAMPS)/eco.stamp: flow/eco.tcl flow/eco_route.tcl flow/eco_timing.tcl flow/setup.tcl constraints/func.sdc constraints/shift.sdc FORCE
 	@scripts/stamp.sh $@ $(filter-out FORCE,$^)
 
+# The repair session writes 5_eco_edit.odb when it changed anything, and the
+# touched nets are then routed in a session of their own.
 $(PNR)/5_eco.odb: $(PNR)/5_route.odb $(STAMPS)/eco.stamp
 	$(STAGE) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(PNR)/logs/5_eco.log
+	@if [ -f $(PNR)/5_eco_edit.odb ]; then \
+		/usr/bin/time -f '$@ (routing): %e s, %M kB' -a -o $(PNR)/logs/times.txt \
+		$(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(PNR)/logs/5_eco_route.log; \
+	fi
 
 # Fill, final database, DEF, netlist, GDS and parasitics
 finish: $(PNR)/6_final.gds
@@ -182,13 +188,66 @@ cases:
 ci:
 	THREADS=$(THREADS) bash scripts/ci_checks.sh
 
-# Hand-off views: GDS, DEF, netlist and SPEF come from the finish stage; the
-# abstract LEF and a Liberty model per corner are written here, one corner a session.
-views: $(PNR)/views/mmse_precoder_ss.lib $(PNR)/views/mmse_precoder_ff.lib
+# Hand-off views
+# GDS, netlist and SPEF come from the finish stage. The abstract LEF and a
+# Liberty model per corner are written here, one corner a session, and name
+# RUN_NAME in their first line. The views in views/ carry the name of the run
+# they were taken from, so RUN_NAME changes whenever they are renewed.
+RUN_NAME ?= signoff-5
+VIEWS := $(PNR)/views
 
-$(PNR)/views/mmse_precoder_ss.lib: $(PNR)/6_final.gds flow/views.tcl constraints/func.sdc
-	VIEW_CORNER=SS $(OPENROAD) flow/views.tcl 2>&1 | tee $(PNR)/logs/7_views_ss.log
+views: $(VIEWS)/mmse_precoder.lef $(VIEWS)/mmse_precoder_ss.lib $(VIEWS)/mmse_precoder_ff.lib
 
-$(PNR)/views/mmse_precoder_ff.lib: $(PNR)/6_final.gds flow/views.tcl constraints/func.sdc
-	VIEW_CORNER=FF $(OPENROAD) flow/views.tcl 2>&1 | tee $(PNR)/logs/7_views_ff.log
-	cp constraints/func.sdc constraints/shift.sdc $(PNR)/views/
+$(STAMPS)/views.stamp: flow/views.tcl flow/setup.tcl constraints/func.sdc FORCE
+	@mkdir -p $(STAMPS) && echo '$(RUN_NAME)' > $(STAMPS)/views.run
+	@scripts/stamp.sh $@ $(filter-out FORCE,$^) $(STAMPS)/views.run
+
+$(VIEWS)/mmse_precoder_ss.lib $(VIEWS)/mmse_precoder.lef &: $(PNR)/6_final.gds $(STAMPS)/views.stamp
+	@mkdir -p $(PNR)/logs
+	RUN_NAME=$(RUN_NAME) VIEW_CORNER=SS $(OPENROAD) flow/views.tcl 2>&1 | tee $(PNR)/logs/7_views_ss.log
+
+$(VIEWS)/mmse_precoder_ff.lib: $(PNR)/6_final.gds $(STAMPS)/views.stamp
+	@mkdir -p $(PNR)/logs
+	RUN_NAME=$(RUN_NAME) VIEW_CORNER=FF $(OPENROAD) flow/views.tcl 2>&1 | tee $(PNR)/logs/7_views_ff.log
+
+# A whole run builds the views, so that sign-off compares them with views/.
+signoff: views
+
+# Hand-off to chip integration, in one folder
+# The power figures come from the sign-off report, which must be of this layout.
+HANDOFF ?= $(CURDIR)/build/handoff
+HANDOFF_FILES := $(addprefix $(HANDOFF)/mmse_precoder, .gds .lef _ss.lib _ff.lib .v .spef \
+	_func.sdc _shift.sdc _power.txt)
+
+.PHONY: handoff
+handoff: $(HANDOFF_FILES)
+	@ls -l $(HANDOFF_FILES)
+
+# The finish stage writes these with the GDS.
+$(PNR)/6_final.odb $(PNR)/6_final.v $(PNR)/6_final.spef: $(PNR)/6_final.gds
+	@test -f $@
+
+$(HANDOFF)/mmse_precoder.%: $(PNR)/6_final.%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/mmse_precoder%: $(VIEWS)/mmse_precoder%
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The integration SDC takes its reference registers from one session per corner.
+$(HANDOFF)/mmse_precoder_%.sdc: constraints/%.sdc scripts/handoff_reference.tcl scripts/handoff_sdc.tcl \
+		$(PNR)/6_final.gds $(STAMPS)/views.stamp
+	@mkdir -p $(@D) $(VIEWS) $(PNR)/logs
+	for corner in SS FF; do \
+		MODE=$* CORNER=$$corner REFERENCE_OUT=$(VIEWS)/$*_$$corner.references $(OPENROAD) scripts/handoff_reference.tcl \
+			2>&1 | tee $(PNR)/logs/7_references_$*_$$corner.log || exit 1; \
+	done
+	tclsh scripts/handoff_sdc.tcl $* $(RUN_NAME) $(VIEWS)/$*_SS.references $(VIEWS)/$*_FF.references $@
+
+$(HANDOFF)/mmse_precoder_power.txt: $(SIGNOFF_OUT)/report.json scripts/handoff_power.py $(PNR)/6_final.gds \
+		signoff/mmse_precoder.limits.toml
+	@mkdir -p $(@D)
+	python3 scripts/handoff_power.py --report $< --limits signoff/mmse_precoder.limits.toml \
+		--odb $(PNR)/6_final.odb --netlist $(PNR)/6_final.v --run $(RUN_NAME) > $@.partial
+	mv $@.partial $@

@@ -6,7 +6,9 @@ and who had only the requirements and the plan. Each finding below comes with
 a concrete failing case. A second reading of the plan against the requirements
 added the cases S1 to S5. The table keeps the failing case, its severity, the
 fix now in the specification or the reason for none, and the test or run that
-covers it. Bench runs are named by their plusargs.
+covers it. Bench runs are named by their plusargs, and every one of them
+passed in sign-off run signoff-4, on the RTL and on the synthesized and final
+netlists.
 
 .. list-table::
    :header-rows: 1
@@ -59,7 +61,8 @@ covers it. Bench runs are named by their plusargs.
      - The ingests run in lock step by subband. A framing error on either
        stream discards that subband on both. After a core reset both streams
        start again at a subband boundary.
-     - test=framing (early and late last on each stream) and test=core_reset
+     - test=framing (srs_last 7 beats early, 2 and 512 beats late, csi_last 3
+       and 512 beats late) and test=core_reset. No run has csi_last early yet.
    * - R5
      - User 7's channel is zero and sigma2 = 1e-40 is flushed, so D[7] = 0 and
        its reciprocal is infinite, and 0 x inf puts NaN into every entry of
@@ -77,8 +80,8 @@ covers it. Bench runs are named by their plusargs.
        cycle and needs two writes a cycle.
      - moderate
      - Fusion spends max(n, 2) cycles on each antenna pair.
-     - test=users (n = 1, 2, 3, 5) and test=workload, checked against the
-       model
+     - test=users (n = 1, 2, 3, 4, 5, 7 and 8) and test=workload, checked
+       against the model
    * - R7
      - With prec_ready low for 5,000 cycles the output FIFO's gate is closed,
        so a core reset never reaches its pointers, and prec_valid offers a
@@ -86,8 +89,9 @@ covers it. Bench runs are named by their plusargs.
      - moderate
      - The clock-gate wrapper ORs its domain's synchronized reset into the
        enable.
-     - test=core_reset with prec_ready held low before the reset, and the
-       four-state reset simulation
+     - test=core_reset with prec_ready held low for 5,000 cycles before the
+       reset, and the four-state reset simulation (``make reset_xcheck``,
+       passed in the make of signoff-4)
    * - R8
      - The units add up to 40,500 cells at LANES = 3, which by the plan's own
        rule would pick LANES = 4, because hold buffers on the 968 SRAM inputs,
@@ -95,8 +99,9 @@ covers it. Bench runs are named by their plusargs.
      - moderate
      - The plan carries a placed overhead of 6,000 to 9,000 cells, and LANES
        is chosen on the placed count.
-     - cell counts at first synthesis and first placement in runs/, with the
-       LANES value they chose
+     - runs place-2 (LANES = 3) and place-3 (LANES = 2), with the syntheses
+       at both lane counts, in the run records "First placement" and "Lane
+       count and the fusion input register"
    * - S1
      - Eight users, user 7 silent and sigma2 = 2^-14. Its pivot is sigma2, a
        positive normal number, so no rule applies and its inverse entry is
@@ -132,7 +137,8 @@ covers it. Bench runs are named by their plusargs.
      - The core cannot know where a source stands, so the integration must
        reset both sources and the output consumer with core_rst_n and restart
        both at the first beat of one subband (interface, "Core reset").
-     - test=core_reset, whose sources restart at a subband boundary
+     - test=core_reset, whose sources restart at a subband boundary, and the
+       integration notes, "Resets"
    * - S5
      - One user with sigma2 = 2^40 needs exponent -39, and sigma2 = 0 with two
        one-LSB users needs 34. The range from -39 to 34 does not fit six bits,

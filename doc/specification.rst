@@ -559,6 +559,27 @@ bits 0 to 7. No chain ends on the first stage of a synchronizer. SDFH has only
 an inverted output, so the chains invert from flop to flop. In shift mode both
 clocks run at 10 ns, and the chain ends get 2 ns of the tester on each side.
 
+The chains are stitched twice. After placement they are stitched by location,
+so that timing at the clock tree stage sees their wires. Once the tree is
+built, each domain is stitched again in the order of the tree
+(flow/scan_order.tcl). Stitched by location alone, neighbours on a chain often
+hang on different leaves, and every step from an early leaf to a later one
+fails hold in shift mode at FF. The clock tree stage of signoff-4 put 5,522
+hold buffers in the design, most of them in front of SI pins.
+
+The second stitch works on whole leaves. A domain's leaves are sorted west to
+east and cut into runs of equal flop count, one run for each chain, so a chain
+covers a strip of the core and its lengths differ by one flop at most. Within
+a chain the leaves are taken in falling order of clock arrival, in bins of
+6 ps, so that a step from one leaf to the next launches no earlier than it
+captures, or at most 6 ps earlier, which the flop's own clock-to-output delay
+covers. Alternate bins run north and south, which keeps the step between bins
+short, and within a leaf the flops follow the nearest neighbour. A
+synchronizer's first stage keeps its second stage next on the chain. Exact
+falling order without bins was tried first. It made every chain cross its
+strip about a hundred times, and the long SI wires on functional outputs cost
+setup (−137 ps before repair, against −68 ps).
+
 Routing and ECO
 ---------------
 
@@ -575,14 +596,34 @@ technology LEF gives the cuts none. Without it the first full pass read 80 ps
 more setup slack than sign-off did. With it, the same database read +13.54 ps
 at SS, against sign-off's +13.5 ps.
 
-The ECO stage repairs setup on the routed database by swapping cells between
-LVT and SLVT, which share their footprints and pin shapes, so that no wire
-moves. The swaps are found in a timing session and made on a separate copy of
-the routed database, because the global router, once it has been started,
-drops the wires of every swapped cell. The stage fails if a swap changes more
-than a cell's flavour or if any net is left without wires. Repairs that need
-new cells stay with the earlier stages: OpenROAD's incremental detailed route
-took up the whole block again for two new cells.
+The ECO stage (flow/eco.tcl) repairs what the routed reading still misses,
+in a session of its own on the routed database. It extracts the wires, reads
+both modes at SS and FF with the sign-off constraints, and leaves the database
+unchanged, saying so, when setup and hold both keep 3 ps in hand. Otherwise it
+repairs setup by flavour swaps, sizing and pin swaps, and hold by a delay
+buffer in front of each failing endpoint whose setup slack can spare it. We
+place those buffers ourselves, because repair_timing -hold estimates every net
+again from placement and then reads the extracted misses as met.
+
+Only the new and resized cells are legalized, with every other cell locked,
+and the stage fails if any other cell has moved. Every net whose pins changed
+loses its wires, keeps its guides, and gains a guide on M1 to M3 over each new
+pin. The detailed router then routes those nets and reads all other wires as
+they are. The global router is not used to route them. Its incremental mode
+must be open while cells change, or its callbacks crash, but once closed on a
+routed database it gave every net new guides, and the detailed router took up
+the whole block again (770,000 markers at 30%). The stage fails if a net is
+left without wires or the router leaves a marker, then extracts again and
+reads both modes at both corners once more.
+
+Hold is first repaired at the clock tree and global-route stages. There, the
+input-port paths and the memory inputs are repaired 10 ps tighter than the
+specification asks, because the global-route estimate reads long wires slower
+than the extraction does. On signoff-4, srs_data[19] crosses 72 um on M4 and
+M5 from its input buffer and read +13.0 ps at global route against -0.9 ps
+once routed. Over the 3,000 worst hold endpoints, input-port paths lost up to
+13.9 ps that way, memory inputs up to 7.5 ps and other endpoints up to 8.4 ps,
+and only the first two kinds start near zero slack.
 
 Verification
 ------------
@@ -629,6 +670,14 @@ opposite infinities meet, which exercises the FMA's invalid-operation and
 infinite paths and the converter's handling of infinite and NaN parts. The
 framing run has a sounding subband and a Type II subband whose last flag comes
 512 beats late, which an ingest beat count that wrapped at 9 bits would take
-as well framed, and its saturation at 511 keeps them discarded. Coverage then
-misses only the forward from the second entry of the inversion read queue and
-the default arm of the inversion sequencer's pass decode.
+as well framed, and its saturation at 511 keeps them discarded.
+
+In run signoff-4 the ten runs covered 1,385 of 1,386 lines and 587 of 589
+branches. The misses are:
+
+- the forward from the second entry of the inversion read queue
+  (rtl/mmse_inv_read_queue.sv, line 77), which is taken only when two words
+  wait in the queue as the forming stage takes one;
+- the default arm of the inversion sequencer's pass decode
+  (rtl/mmse_inv_sequencer.sv, line 539, its line and its branch), which only
+  FINISH and the unused codes of the pass register select.

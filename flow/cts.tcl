@@ -135,6 +135,11 @@ foreach {iterm net} $memory_clocks {
 source flow/clock_leaves.tcl
 split_clock_leaves 45 BUFx12_ASAP7_75t_SL
 
+# Scan chains in the order of the built tree (flow/scan_order.tcl)
+source flow/scan_order.tcl
+estimate_parasitics -placement
+restitch_scan_chains {core_clk 7 ring_clk 1} 6
+
 # Timing with the built tree
 # Port budgets count from the mean clock arrival, which the constraints read from
 # the tree once it is built. The free test controls count from it too, or hold

@@ -1,145 +1,223 @@
-# ECO stage: setup repair by threshold flavour on the routed layout, with extracted wires
+# ECO stage: setup and hold repair on the routed layout, with extracted wires
 
 source flow/setup.tcl
 read_views
 read_corners {SS FF}
 read_db $pnr_dir/5_route.odb
 set ::clock_tree_built 1
-read_flow_constraints
+read_flow_constraints 0
 set_input_delay {*}[at_mean_arrival core_clk] 0 [get_ports {scan_en scan_mode}]
 set_propagated_clock [all_clocks]
 set_wire_parasitics
 set_flow_dont_use
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 file mkdir $pnr_dir/eco
-set_via_resistance
-define_process_corner -ext_model_index 0 X
-
-proc extract {name} {
-    global platform_dir pnr_dir
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $pnr_dir/eco/$name.spef
-    foreach corner {ss ff} {
-        read_spef -corner $corner $pnr_dir/eco/$name.spef
-    }
-}
-
-proc slacks {label} {
-    set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
-    set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
-    set tns [expr {[sta::total_negative_slack_cmd max] * 1e12}]
-    utl::report [format "ECO %s: worst setup %.1f ps, worst hold %.1f ps, setup TNS %.1f ps" \
-        $label $setup $hold $tns]
-    return [list $setup $hold]
-}
-
-# Clock arrivals at SS, as scripts/clock_tree_check.tcl reads them: register
-# clock pins and the memories' clock pins on core_clk, without the derates.
-proc core_clock_arrivals {} {
-    unset_timing_derate
-    set arrivals {}
-    foreach register [all_registers -clock core_clk] {
-        foreach pin [get_pins -of_objects $register -filter "direction == input"] {
-            if {![get_property $pin is_clock]} continue
-            set arrival [get_property $pin arrival_max_rise]
-            if {$arrival eq "" || $arrival eq "INF"} continue
-            lappend arrivals [list $arrival [get_full_name $pin]]
-        }
-    }
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![[$inst getMaster] isBlock]} continue
-        foreach iterm [$inst getITerms] {
-            if {![regexp {clk$} [[$iterm getMTerm] getName]]} continue
-            set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-            lappend arrivals [list [get_property $pin arrival_max_rise] [get_full_name $pin]]
-        }
-    }
-    read_flow_constraints
-    set_input_delay {*}[at_mean_arrival core_clk] 0 [get_ports {scan_en scan_mode}]
-    set_propagated_clock [all_clocks]
-    return [lsort -real -index 0 $arrivals]
-}
+source flow/eco_timing.tcl
 
 # Timing and skew as routed
 # With the cuts' resistance, this extraction gave the first full pass's setup
 # slack to within 0.1 ps of sign-off's (+13.5 ps at SS).
 set setup_margin 3
 set hold_margin 3
+file delete $pnr_dir/eco/readings.txt $pnr_dir/5_eco_edit.odb
 extract routed
 set arrivals [core_clock_arrivals]
 utl::report [format "ECO skew: core_clk %.1f to %.1f ps at SS, skew %.1f ps" \
     [lindex $arrivals 0 0] [lindex $arrivals end 0] [expr {[lindex $arrivals end 0] - [lindex $arrivals 0 0]}]]
+mode_readings "as routed"
 lassign [slacks "as routed"] setup hold
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded > $pnr_dir/eco/setup_routed.rpt
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded > $pnr_dir/eco/hold_routed.rpt
 
-# Setup by threshold flavour
-# The LVT and SLVT cells of one function share their footprint and their pin
-# shapes, so swapping them leaves every wire as it is and needs no routing.
-# OpenROAD's incremental detailed route, tried here first on two new cells,
-# routed the whole block again over its wires and stood at 1.2 million markers
-# after ten minutes, so repairs that add or resize cells are left to the earlier
-# stages.
+# Repair
+# Without a miss the routed database goes on as it is.
+if {$setup >= $setup_margin && $hold >= $hold_margin} {
+    utl::report "ECO: no repair needed, the routed database goes on unchanged"
+    file copy -force $pnr_dir/5_route.odb $pnr_dir/5_eco.odb
+    exit
+}
+
+# Cells and connections before the repair
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+
 set before [dict create]
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getPlacementStatus]]
 }
-set swaps [dict create]
+set pins_before [dict create]
+foreach net [$block getNets] {
+    dict set pins_before [$net getName] [net_pins $net]
+}
+
+# Setup by flavour, size and pin swaps
+# Every change reports a dirty net to the global router, which crashes unless
+# its incremental mode is open. The mode is never closed: closing it routed
+# every net again and gave each new guides, and the detailed router then took
+# up the whole block (770,000 markers at 30%).
+set_routing_layers -signal M2-M7 -clock M4-M7
+global_route -start_incremental
 if {$setup < $setup_margin} {
-    # A swap marks its nets for the global router, which crashes unless its
-    # incremental mode is open, and in that mode the router drops the swapped
-    # cell's wires. This session therefore only finds the swaps, and they are
-    # made below on a fresh copy of the routed database.
-    set_routing_layers -signal M2-M7 -clock M4-M7
-    global_route -start_incremental
-    repair_timing -setup -sequence vt_swap -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        set old [dict get $before $name]
-        set new [[$inst getMaster] getName]
-        if {$old eq $new} continue
-        if {[regsub {_ASAP7_75t_S?L$} $old ""] ne [regsub {_ASAP7_75t_S?L$} $new ""]} {
-            utl::error FLW 105 "ECO changed $name from $old to $new, not only its flavour"
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp \
+        -skip_buffering -skip_gate_cloning -skip_buffer_removal
+}
+
+# Hold by delay buffers in front of each failing endpoint
+# repair_timing -hold estimates every net again from placement, which reads
+# the extracted misses as met, so it adds nothing. Each round here puts one
+# buffer in front of every endpoint below the margin whose setup slack can
+# spare it, and reads the extracted wires again for the nets that stayed.
+set hold_cell BUFx2_ASAP7_75t_L
+set setup_spare 40
+set inserted 0
+set load_sites [dict create]
+for {set round 1} {$round <= 3} {incr round} {
+    set ends {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_margin] {
+        lappend ends [list [get_property $path endpoint] [get_property $path slack]]
+    }
+    if {[llength $ends] == 0} break
+    foreach end $ends {
+        lassign $end pin slack
+        set name [get_full_name $pin]
+        if {[get_property $pin is_port]} {
+            utl::warn FLW 110 [format "ECO: hold at %.1f ps on port %s is left, since it has no cell pin" $slack $name]
+            continue
         }
-        dict set swaps $name $new
+        set setup [get_property $pin slack_max]
+        if {$setup < $setup_spare} {
+            utl::warn FLW 111 [format "ECO: hold at %.1f ps on %s is left, since its setup slack is %.1f ps" $slack $name $setup]
+            continue
+        }
+        set load_inst [sta::sta_to_db_inst [$pin instance]]
+        lassign [[$load_inst findITerm [get_property $pin lib_pin_name]] getAvgXY] ok x y
+        insert_buffer -buffer_cell $hold_cell -net [get_full_name [get_nets -of_objects $pin]] -load_pins $name \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name eco_hold_$inserted -net_name eco_hold_net_$inserted
+        dict set load_sites eco_hold_$inserted [list $x $y]
+        incr inserted
     }
-    utl::report "ECO: [dict size $swaps] cells swapped to another threshold flavour"
-}
-if {$hold < $hold_margin} {
-    utl::warn FLW 106 [format "ECO: hold at %.1f ps is below the %d ps margin and stays, since its repair needs new cells" $hold $hold_margin]
+    foreach corner {ss ff} {
+        read_spef -corner $corner $pnr_dir/eco/routed.spef
+    }
+    utl::report [format "ECO hold round %d: %d endpoints below %.0f ps, %d buffers so far, worst hold now %.1f ps" \
+        $round [llength $ends] $hold_margin $inserted [expr {[sta::worst_slack_cmd min] * 1e12}]]
 }
 
-# Routed copy
-# A database read apart from the session has no router attached, so its swaps
-# keep every wire.
-set routed [odb::dbDatabase_create]
-odb::read_db $routed $pnr_dir/5_route.odb
-set routed_block [[$routed getChip] getBlock]
-dict for {name master_name} $swaps {
-    set inst [$routed_block findInst $name]
-    set master [$routed findMaster $master_name]
-    if {$inst eq "NULL" || $master eq "NULL" || ![$inst swapMaster $master]} {
-        utl::error FLW 108 "ECO could not swap $name to $master_name"
+# Legalization of new and resized cells only
+set changed {}
+set kept {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+        lappend changed $inst
+    } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+        if {[[$inst getMaster] getWidth] == [[[ord::get_db] findMaster [lindex [dict get $before $name] 0]] getWidth]
+            && [regsub {_ASAP7_75t_S?L$} [lindex [dict get $before $name] 0] ""] eq [regsub {_ASAP7_75t_S?L$} [[$inst getMaster] getName] ""]} {
+            # A flavour swap keeps footprint, pins and wires.
+            lappend kept $inst
+            $inst setPlacementStatus LOCKED
+        } else {
+            lappend changed $inst
+        }
+    } elseif {[$inst getPlacementStatus] in {PLACED LOCKED}} {
+        lappend kept $inst
+        $inst setPlacementStatus LOCKED
+    }
+}
+utl::report "ECO: [llength $changed] cells new or resized"
+detailed_placement
+foreach inst $kept {
+    $inst setPlacementStatus [lindex [dict get $before [$inst getName]] 3]
+}
+
+# A cell that the repair did not touch must stay where it was.
+set moved {}
+foreach inst $kept {
+    lassign [dict get $before [$inst getName]] master x y
+    if {[$inst getLocation] ne [list $x $y]} {
+        lappend moved [$inst getName]
+    }
+}
+if {[llength $moved] > 0} {
+    utl::error FLW 109 "ECO moved [llength $moved] cells that it did not change: [lrange $moved 0 9]"
+}
+
+# Nets to route again
+# Every net whose pins changed, and every net on a new or resized cell, loses
+# its wires. It keeps its guides, and gains a guide on M1 to M3 over each of
+# its new pins and the place that the pin took over, so the router stays near
+# the old route.
+set touched [dict create]
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+        dict set touched $name $net
+    }
+}
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
     }
 }
 
-# Wires
-# A swap must leave every net's wiring in place.
-set unrouted {}
-foreach net [$routed_block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-    if {[$net getWire] eq "NULL"} {
-        lappend unrouted [$net getName]
+set tech [ord::get_db_tech]
+set gcell [expr {[lindex [[$block getGCellGrid] getGridX] 1] - [lindex [[$block getGCellGrid] getGridX] 0]}]
+proc add_guides {net x0 y0 x1 y1} {
+    global tech gcell block
+    set die [$block getDieArea]
+    set box [odb::Rect]
+    $box init [expr {max([$die xMin], (min($x0, $x1) / $gcell - 1) * $gcell)}] \
+        [expr {max([$die yMin], (min($y0, $y1) / $gcell - 1) * $gcell)}] \
+        [expr {min([$die xMax], (max($x0, $x1) / $gcell + 2) * $gcell)}] \
+        [expr {min([$die yMax], (max($y0, $y1) / $gcell + 2) * $gcell)}]
+    foreach {layer via_layer} {M1 M2 M2 M3 M3 M3} {
+        odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via_layer] $box 0
     }
 }
-if {[llength $unrouted] > 0} {
-    utl::error FLW 107 "ECO left [llength $unrouted] nets without wires: [lrange $unrouted 0 9]"
-}
 
-# Timing after the ECO
-# The wires are unchanged, so the extracted parasitics still hold.
-slacks "after repair"
-report_checks -path_delay max -group_path_count 3 -format full_clock_expanded > $pnr_dir/eco/setup_repaired.rpt
-report_checks -path_delay min -group_path_count 3 -format full_clock_expanded > $pnr_dir/eco/hold_repaired.rpt
-odb::write_db $routed $pnr_dir/5_eco.odb
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {$inst ni $changed} continue
+        lassign [$iterm getAvgXY] ok x y
+        set inst_name [$inst getName]
+        if {[dict exists $load_sites $inst_name]} {
+            lassign [dict get $load_sites $inst_name] old_x old_y
+        } elseif {[dict exists $before $inst_name]} {
+            lassign [dict get $before $inst_name] master old_x old_y
+        } else {
+            lassign [list $x $y] old_x old_y
+        }
+        add_guides $net $x $y $old_x $old_y
+    }
+    if {![dict exists $pins_before $name]} {
+        set box [$net getTermBBox]
+        add_guides $net [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+}
+utl::report "ECO: [dict size $touched] nets to route again"
+
+# Routing of the touched nets follows in a session of its own
+# (flow/eco_route.tcl). Run in this session, with the global router's
+# incremental mode open, the detailed router took up the whole block again
+# (770,000 markers at 30%); from the written database it routes only what has
+# no wires.
+write_db $pnr_dir/5_eco_edit.odb

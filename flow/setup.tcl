@@ -83,11 +83,43 @@ proc set_via_resistance {} {
 # shift paths. Sign-off holds them per mode by case analysis. Free, they need a
 # budget: we let them arrive with the clock edge and reach every flop within the
 # functional period.
-proc read_flow_constraints {} {
+proc read_flow_constraints {{hold_pessimism 10}} {
     read_sdc constraints/func.sdc
     set test_controls [get_ports {scan_en scan_mode}]
     unset_case_analysis $test_controls
     set_input_delay -clock core_clk 0 $test_controls
+    set_flow_hold_pessimism $hold_pessimism
+}
+
+# Hold on long wires into the input ports' registers and the memories
+# The global-route estimate takes the platform's layer resistance and
+# capacitance, which read long wires slower than the extraction rules do:
+# srs_data[19] crosses 72 um on M4 and M5 from its input buffer, and read +13.0
+# ps of hold at global route against -0.9 ps routed and extracted (signoff-4).
+# Over the 3,000 worst hold endpoints, input-port paths lost up to 13.9 ps that
+# way and memory inputs up to 7.5 ps. Both kinds start from a budget with no
+# clock-to-output delay in hand, so the flow repairs their hold 10 ps tighter
+# than the specification asks, up to global route. The ECO stage reads
+# extracted wires and the specification's figures, as sign-off does.
+proc set_flow_hold_pessimism {margin} {
+    global core_outside ring_outside
+    if {$margin == 0} {
+        return
+    }
+    set core_inputs [get_ports {srs_valid srs_data[*] srs_last csi_valid csi_data[*] csi_last prec_ready
+        scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+    set ring_inputs [get_ports {ring_in_data[*] ring_in_frame scan_in[7]}]
+    set_input_delay {*}$core_outside -min [expr {-$margin}] $core_inputs
+    set_input_delay {*}$ring_outside -min [expr {-$margin}] $ring_inputs
+    set uncertainty [expr {8 + $margin}]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {[regexp {clk$} [[$iterm getMTerm] getName]]} {
+                set_clock_uncertainty -hold $uncertainty [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+    }
 }
 
 # Cells that repair may not pick

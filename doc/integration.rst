@@ -1,0 +1,382 @@
+Urubamba-MMSE integration notes
+===============================
+
+mmse_precoder is a flat hard macro in ASAP7 that computes the MMSE precoder
+weights of one 64-antenna carrier. The SoC carries four instances, one per
+100 MHz carrier, each fed by its neighbours on the west and read by its
+consumer across the carrier on the east, with the four register ring nodes
+chained on one ring. The block runs core_clk at 1.125 GHz (889 ps)
+and ring_clk at 100 MHz, the two asynchronous to each other.
+
+The figures on this page come from run signoff-4, the signed-off layout of the
+second full pass. The ports, beat formats and registers are given in the
+interface document, and the floorplan, grid and clock tree are derived in the
+specification.
+
+Outline and pins
+----------------
+
+The die is 208.872 um wide and 140.67 um high (29,382 um2), with the core
+2.16 um inside it. Positions below are from the die's lower-left corner, and
+side pins sit on M6 and south pins on M5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+     - Position
+   * - srs_valid, srs_ready, srs_data[63:0], srs_last
+     - west
+     - M6
+     - y = 72.40 to 97.74 um
+   * - csi_valid, csi_ready, csi_data[63:0], csi_last
+     - west
+     - M6
+     - y = 42.83 to 68.18 um
+   * - prec_valid, prec_ready, prec_data[127:0], prec_exponent[5:0],
+       prec_last
+     - east
+     - M6
+     - y = 26.32 to 78.54 um
+   * - core_clk, core_rst_n
+     - south, south-west corner
+     - M5
+     - x = 21.88 and 22.88 um
+   * - scan_in[7:0]
+     - south
+     - M5
+     - x = 62.94 to 65.63 um
+   * - scan_en, scan_out[7:0], scan_mode
+     - south
+     - M5
+     - x = 90.20 to 93.66 um
+   * - ring_in_data[7:0], ring_in_frame, ring_out_data[7:0], ring_out_frame,
+       ring_rst_n, ring_clk
+     - south
+     - M5
+     - x = 104.78 to 112.10 um
+   * - VDD, VSS
+     - area
+     - M9
+     - ten straps each, see below
+
+Layers and supply
+-----------------
+
+Signals inside the block are routed within M1 to M7, and M8 and M9 carry only
+the supply mesh. The abstract LEF therefore blocks M1 to M9 over the whole block, so the
+SoC can route over it only on the Pad layer. Note that the obstruction ends at
+y = 139.991 um, the top of the block's own shapes, 0.68 um short of the north
+edge.
+
+The block's grid has M1 and M2 rails, M5 and M6 straps at 5.4 um, M7 straps at
+10.8 um and an M8 and M9 mesh at 21.6 um. Its supply pins are the ten M9
+straps of each net, 1.6 um wide, running north-south from y = 2.151 to
+138.519 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Strap left edges (um)
+   * - VDD
+     - 6.56 + 21.6 k, k = 0 to 9 (6.56 to 200.96)
+   * - VSS
+     - 3.36 + 21.6 k, k = 0 to 9 (3.36 to 197.76)
+
+The SoC grid must reach every strap of both nets, for example with Pad-layer
+straps across the block and V9 vias onto each M9 strap. The block's IR drop
+below is computed with every strap held at the supply, so a strap that the SoC
+leaves unconnected makes it worse.
+
+Clocks
+------
+
+core_clk enters at the south-west corner, where the carrier's clock spine drops
+beside the channel estimator, and a tree built from the pin reaches every
+register of the core domain. For balancing, the SoC takes the insertion delay
+from the Liberty models, whose clock-tree-path arcs give the earliest and
+latest arrival at a register clock pin from an ideal edge at core_clk:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Earliest
+     - Latest
+     - Mean over the registers
+   * - core_clk
+     - SS
+     - 255.8 ps
+     - 328.8 ps
+     - 296.5 ps
+   * - core_clk
+     - FF
+     - 171.8 ps
+     - 228.5 ps
+     - 199.0 ps
+   * - ring_clk
+     - SS
+     - 99.0 ps
+     - 118.6 ps
+     - 108.8 ps
+   * - ring_clk
+     - FF
+     - 68.4 ps
+     - 80.7 ps
+     - 74.9 ps
+
+With the BUFx4_ASAP7_75t_L that sign-off places in front of the pin, the mean
+rises to 312.2 ps at SS and 205.3 ps at FF, and the project's clock tree check
+reads 281.0 to 344.8 ps at SS and 183.0 to 234.7 ps at FF, memory clock pins
+included. The SoC balances core_clk so that the block's registers see the
+clock at the mean arrival of the registers that talk to the block, as the port
+budgets below assume.
+
+ring_clk is asynchronous to core_clk in the block and needs no phase relation
+to it. Its pin is on the south edge at x = 112.10 um.
+
+Resets
+------
+
+core_rst_n and ring_rst_n are asynchronous and active low. Each passes a
+two-stage synchronizer in its own domain and must be held low for at least
+four cycles of its own clock with that clock running. A reset of one domain
+leaves the other running, as the interface document describes under "Resets".
+
+The core cannot tell where a source stands within a subband. The integration
+must therefore reset both sources (sounding and Type II) and the consumer of
+the precoder output with core_rst_n, and restart both sources at the first beat
+of the same subband. ring_rst_n resets only the ring node and its registers.
+
+Port budgets
+------------
+
+Every budget counts from the mean clock arrival at the block's registers, not
+from the clock pin, so the insertion delay does not take from it. Sign-off
+drives every input with BUFx4_ASAP7_75t_L and loads every output with 4 fF
+(8 fF on prec\_).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - func, in and out
+     - shift, in and out
+   * - srs\_, csi\_
+     - core_clk
+     - 355 ps
+     - 2 ns
+   * - prec\_
+     - core_clk
+     - 445 ps
+     - 2 ns
+   * - ring_in\_, ring_out\_
+     - ring_clk
+     - 4.5 ns
+     - 4.5 ns
+   * - scan_in[6:0], scan_out[6:0]
+     - core_clk
+     - 355 ps
+     - 2 ns
+   * - scan_in[7], scan_out[7]
+     - ring_clk
+     - 355 ps
+     - 2 ns
+
+The minimum delays are 0 on both sides. For example, the channel estimator's
+srs_data must arrive at the pin within 355 ps after core_clk reaches the
+block's registers (at their mean), and must not change before that edge.
+core_rst_n and ring_rst_n are bounded to 889 ps inside the block and carry no
+budget of the SoC.
+
+The integration SDC of each mode (``make handoff``) holds these constraints
+with the clocks, derates and exceptions that the block was signed off with, and
+sources no script of the sign-off command. Its comments give the mean arrivals
+at SS and FF, and its port delays take as reference pin the register nearest
+the mean at FF, where the ports' hold margins are smallest, because OpenSTA
+keeps only one reference pin for a port. Read with the hand-off netlist and
+SPEF, it gives signoff-4's slack at every port at FF. At SS the reference lies
+a little off the mean there, and the port slacks move by up to 0.3 ps for setup
+and 2.9 ps for hold in func mode (1.8 and 1.5 ps in shift mode).
+
+Register ring
+-------------
+
+The four instances are chained on one ring: the ring master's output feeds
+ring_in of instance 0, each instance's ring_out feeds the next instance's
+ring_in, and ring_out of instance 3 returns to the master. A frame with hop
+count h is carried out by instance h, so the master addresses the instances
+with hop counts 0 to 3. Each node passes every byte on two ring cycles later,
+so a frame returns to the master eight ring cycles after it left, plus the
+master's own wiring.
+
+.. list-table:: Reading USERS (address 0x00) of instance 2
+   :header-rows: 1
+
+   * - Node
+     - Hop count in
+     - Hop count out
+     - Action
+   * - instance 0
+     - 2
+     - 1
+     - forwards
+   * - instance 1
+     - 1
+     - 0
+     - forwards
+   * - instance 2
+     - 0
+     - 255
+     - reads USERS into byte 2
+   * - instance 3
+     - 255
+     - 254
+     - forwards
+
+A frame that instance h carried out comes back with hop count 252 + h, and a
+frame sent with a hop count of 4 or more, which no instance acted on, comes
+back four lower. Between two
+instances, the 4.5 ns output and 4.5 ns input budgets leave 1 ns of the 10 ns
+ring period for the wire and for the ring_clk skew between the two.
+
+Scan
+----
+
+Every flop is on one of eight chains, split by clock domain. In shift mode
+scan_en and scan_mode are 1 and both clocks run at 100 MHz. The flops are
+SDFH, which have only an inverted output, so each flop inverts the bit it
+passes on, and a chain of odd length returns its input inverted. Run signoff-4
+had these chains:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Ports
+     - Clock
+     - Flops
+   * - 0 to 6
+     - scan_in[k], scan_out[k]
+     - core_clk
+     - 1,096, 1,095, 1,097, 1,096, 1,095, 1,095 and 1,096
+   * - 7
+     - scan_in[7], scan_out[7]
+     - ring_clk
+     - 108
+
+scan_en and scan_mode must be 0 in functional use.
+
+Power and IR drop
+-----------------
+
+On the bench's sustained workload (eight subbands of eight users,
+27.5 us) the block draws 56.5 mW at TT, 33.0 mW of which is the SRAM power that
+the specification assumes: 5 mW for each of the four fakeram_256x64 and the two
+fakeram7_64x256, and 3 mW for the fakeregfile_128x64. The power text of the
+hand-off gives the parts.
+
+The static IR drop at that power, with every M9 strap held at the supply, is
+1.54% on VDD (10.8 mV) and 0.94% on VSS, against the specification's 3% per
+rail. The SoC grid's own drop up to the straps adds to it, so the SoC must keep
+its share within 1.46% on VDD and 2.06% on VSS at each instance.
+
+Estimates
+---------
+
+The kit's SRAM models are typical only. Everything that rests on them is an
+estimate: the slack of every path into or out of the seven memories at SS and
+FF (taken with a 10% derate on the memories' own arcs), the memories' minimum
+period, the power and the IR drop. The port arcs of the Liberty models start
+and end at registers and pass no memory.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views of the routed layout into build/handoff:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - mmse_precoder.gds
+     - layout, with the seven memories as empty cells
+   * - mmse_precoder.lef
+     - abstract of the block
+   * - mmse_precoder_ss.lib, mmse_precoder_ff.lib
+     - timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
+   * - mmse_precoder.v
+     - final netlist, without taps and fillers
+   * - mmse_precoder.spef
+     - extracted parasitics
+   * - mmse_precoder_func.sdc, mmse_precoder_shift.sdc
+     - integration SDC of each mode
+   * - mmse_precoder_power.txt
+     - SRAM power used, the block's power and its IR drop, from the sign-off
+       report of the same layout
+
+The power text is taken from the sign-off report in build/signoff, and the
+make stops if that report was made on another layout. The LEF and both Liberty
+models are also kept in views/, and every whole sign-off run compares them with
+the ones it has just built. Their first line names the generator and the run.
+
+The Liberty models are written from the functional SDC at their corner without
+the input drivers and output loads, and carry no OCV derate and no clock
+uncertainty, so the SoC applies its own. Their arcs start from an ideal edge at
+the clock pin, and each output's table is indexed by the load outside the pin.
+The reset pins' setup arcs come from the block's own bound on the reset wires.
+
+We checked three arcs of each model against a timing report of the same
+layout with the same parasitics, taken without OCV derates and without the
+input driver, as the models are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc
+     - Liberty
+     - Same layout
+   * - srs_valid setup to core_clk, SS
+     - 40.5 ps (fall), 37.3 ps (rise)
+     - 40.5 ps: 217.2 ps of data into the sounding ingest's clock gate, whose
+       clock arrives at 214.3 ps, plus its 37.7 ps setup
+   * - srs_valid setup to core_clk, FF
+     - -11.4 ps (rise)
+     - -11.4 ps: 110.0 ps of data, clock at 147.2 ps, setup 25.8 ps
+   * - prec_valid clock-to-output at 8 fF, SS
+     - 614.8 ps (rise)
+     - 616.1 ps from the core reset register, at 8.3 fF with the wire
+   * - prec_valid clock-to-output at 8 fF, FF
+     - 395.4 ps (rise)
+     - 396.3 ps
+   * - core_clk insertion, SS
+     - 255.8 to 328.8 ps
+     - 255.8 to 328.8 ps over the register clock pins
+   * - core_clk insertion, FF
+     - 171.8 to 228.5 ps
+     - 171.8 to 228.5 ps
+
+The output arcs agree to within the linear reading of the table between its
+points (0.5 ps at the same load). Sign-off reads the same ports with the 5% OCV
+and the BUFx4 drivers, which the models leave to the SoC. With both, the same
+layout and parasitics give signoff-4's slacks to 0.01 ps: 117.8 ps on srs_valid
+and 87.8 ps on prec_valid at SS, and +0.13 ps of hold on srs_data[19] at FF.
+
+Open items
+----------
+
+- The figures on this page are signoff-4's and are renewed from each later
+  signed-off run.
+- The Liberty models cover the functional mode only. Scan shift at the SoC is
+  timed from the shift SDC on the hand-off netlist and SPEF.
+- No model has a typical corner or any power data. The power at the workload
+  is in the power text.
+- The GDS holds the seven memories as empty cells, so the SoC merges the
+  memories' own layouts before its DRC and LVS.
+- The LEF has no antenna data.
