@@ -33,7 +33,7 @@ SIGNOFF_OUT ?= $(CURDIR)/build/signoff/mmse_precoder
 # --record renews runs/signoff.csv after a full run
 SIGNOFF_FLAGS ?=
 
-.PHONY: synth floorplan place report check_floorplan check_floorplan_bad cases ci views clean eco reset_xcheck own_checks signoff final_picture
+.PHONY: synth floorplan place report check_floorplan check_floorplan_bad cases ci views clean eco reset_xcheck own_checks signoff final_picture hold_buffers accumulator_paths
 
 # Synthesis
 synth: $(NETLIST)
@@ -151,6 +151,11 @@ scan_shift_sim: $(PNR)/6_final.gds
 accumulator_paths: $(PNR)/6_final.gds
 	CORNER=SS openroad -no_init -no_splash -exit scripts/accumulator_paths.tcl 2>&1 | tee $(PNR)/reports/accumulator_ss.txt
 	CORNER=FF openroad -no_init -no_splash -exit scripts/accumulator_paths.tcl 2>&1 | tee $(PNR)/reports/accumulator_ff.txt
+	python3 scripts/accumulator_table.py $(PNR)/reports --run $(RUN_NAME) > $(PNR)/reports/accumulator_table.rst
+
+# Hold buffers of the tree and global-route stages by the endpoint they serve
+hold_buffers: $(PNR)/6_final.gds
+	openroad -no_init -no_splash -threads 2 -exit scripts/hold_buffers.tcl 2>&1 | tee $(PNR)/logs/hold_buffers.log
 
 reset_xcheck:
 	scripts/reset_xcheck.sh
@@ -158,7 +163,7 @@ reset_xcheck:
 # Every own check runs, and the target fails if any of them failed.
 own_checks: $(PNR)/6_final.gds
 	@failed=0; \
-	for check in check_floorplan clock_tree_check slvt_share scan_shift_sim accumulator_paths reset_xcheck; do \
+	for check in check_floorplan clock_tree_check slvt_share scan_shift_sim accumulator_paths reset_xcheck hold_buffers; do \
 		$(MAKE) --no-print-directory $$check || failed=1; \
 	done; \
 	exit $$failed

@@ -155,9 +155,8 @@ if {[llength $moved] > 0} {
 
 # Nets to route again
 # Every net whose pins changed, and every net on a new or resized cell, loses
-# its wires. It keeps its guides, and gains a guide on M1 to M3 over each of
-# its new pins and the place that the pin took over, so the router stays near
-# the old route.
+# its wires. It keeps its guides and gains one on M1 to M3 over the box of its
+# pins. Guides over the new pins alone left a net's guides apart (DRT-0218).
 set touched [dict create]
 foreach net [$block getNets] {
     set name [$net getName]
@@ -175,11 +174,67 @@ foreach inst $changed {
     }
 }
 
-set tech [ord::get_db_tech]
-set gcell [expr {[lindex [[$block getGCellGrid] getGridX] 1] - [lindex [[$block getGCellGrid] getGridX] 0]}]
+# Edits on a copy of the routed database
+# The session's own database is not written: once extracted and seen by the
+# global router's incremental mode, a database written from it made the
+# detailed router take up the whole block again (770,000 markers at 30%). The
+# copy is read apart from the session, so no tool is attached to it, and it
+# takes only the cells, connections, wires and guides below.
+set routed [odb::dbDatabase_create]
+odb::read_db $routed $pnr_dir/5_route.odb
+set copy [[$routed getChip] getBlock]
+set tech [$routed getTech]
+set gcell [expr {[lindex [[$copy getGCellGrid] getGridX] 1] - [lindex [[$copy getGCellGrid] getGridX] 0]}]
+
+foreach inst $changed {
+    set name [$inst getName]
+    set master [$routed findMaster [[$inst getMaster] getName]]
+    set copy_inst [$copy findInst $name]
+    if {$copy_inst eq "NULL"} {
+        set copy_inst [odb::dbInst_create $copy $master $name]
+    } elseif {![$copy_inst swapMaster $master]} {
+        utl::error FLW 113 "ECO could not resize $name to [$master getName] in the copy"
+    }
+    $copy_inst setOrient [$inst getOrient]
+    $copy_inst setLocation {*}[$inst getLocation]
+    $copy_inst setPlacementStatus PLACED
+}
+foreach inst $kept {
+    set master_name [[$inst getMaster] getName]
+    set copy_inst [$copy findInst [$inst getName]]
+    if {[[$copy_inst getMaster] getName] ne $master_name && ![$copy_inst swapMaster [$routed findMaster $master_name]]} {
+        utl::error FLW 108 "ECO could not swap [$inst getName] to $master_name in the copy"
+    }
+}
+
+# Connections of every touched net as the session has them
+dict for {name net} $touched {
+    set copy_net [$copy findNet $name]
+    if {$copy_net eq "NULL"} {
+        set copy_net [odb::dbNet_create $copy $name]
+        $copy_net setSigType [$net getSigType]
+    }
+    foreach iterm [$net getITerms] {
+        set copy_term [[$copy findInst [[$iterm getInst] getName]] findITerm [[$iterm getMTerm] getName]]
+        if {[$copy_term getNet] ne $copy_net} {
+            if {[$copy_term getNet] ne "NULL"} {
+                $copy_term disconnect
+            }
+            $copy_term connect $copy_net
+        }
+    }
+}
+dict for {name net} $touched {
+    set copy_net [$copy findNet $name]
+    if {[net_pins $copy_net] ne [net_pins $net]} {
+        utl::error FLW 114 "ECO copy of $name has pins [net_pins $copy_net], the session [net_pins $net]"
+    }
+}
+
+# Wires and guides of the touched nets
 proc add_guides {net x0 y0 x1 y1} {
-    global tech gcell block
-    set die [$block getDieArea]
+    global tech gcell copy
+    set die [$copy getDieArea]
     set box [odb::Rect]
     $box init [expr {max([$die xMin], (min($x0, $x1) / $gcell - 1) * $gcell)}] \
         [expr {max([$die yMin], (min($y0, $y1) / $gcell - 1) * $gcell)}] \
@@ -191,33 +246,15 @@ proc add_guides {net x0 y0 x1 y1} {
 }
 
 dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+    set copy_net [$copy findNet $name]
+    if {[$copy_net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$copy_net getWire]
     }
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {$inst ni $changed} continue
-        lassign [$iterm getAvgXY] ok x y
-        set inst_name [$inst getName]
-        if {[dict exists $load_sites $inst_name]} {
-            lassign [dict get $load_sites $inst_name] old_x old_y
-        } elseif {[dict exists $before $inst_name]} {
-            lassign [dict get $before $inst_name] master old_x old_y
-        } else {
-            lassign [list $x $y] old_x old_y
-        }
-        add_guides $net $x $y $old_x $old_y
-    }
-    if {![dict exists $pins_before $name]} {
-        set box [$net getTermBBox]
-        add_guides $net [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-    }
+    set box [$copy_net getTermBBox]
+    add_guides $copy_net [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
 utl::report "ECO: [dict size $touched] nets to route again"
 
 # Routing of the touched nets follows in a session of its own
-# (flow/eco_route.tcl). Run in this session, with the global router's
-# incremental mode open, the detailed router took up the whole block again
-# (770,000 markers at 30%); from the written database it routes only what has
-# no wires.
-write_db $pnr_dir/5_eco_edit.odb
+# (flow/eco_route.tcl).
+odb::write_db $routed $pnr_dir/5_eco_edit.odb

@@ -12,6 +12,9 @@ set_wire_parasitics
 set block [ord::get_db_block]
 source flow/eco_timing.tcl
 
+# Supply pins of the new cells
+global_connect
+
 # Detailed route of the touched nets
 # The router reads the other nets' wires as they are and routes the nets
 # without wires within their guides.
