@@ -645,16 +645,26 @@ control output is unknown once the resets have acted.
 Three mutants of the sign-off draw survive. We found no test that could catch
 any of them, and by our reading of the schedule none changes what the ports
 see. That reading is an argument, not a proof: the sign-off command's own proof
-did not settle them, and we have none of our own.
+did not settle them, and we have none of our own. The invariant that each
+argument rests on is checked in every bench run instead. The sign-off bench
+may not reach inside the design, so tests/unit/invariants wraps the unchanged
+top-level bench and runs it for every run of design.json, with three
+assertions on the design's internal signals. A broken invariant fails the run
+through the bench's own error path. Each assertion was seen to fail on a copy
+of the RTL that breaks its invariant, and each copy is a fault of the sign-off
+configuration (tests/faults), so every whole run shows it again. The
+assertions check the invariants and do not kill the mutants, which are drawn
+on a flat netlist.
 
-- read_pending of a bank wrapper stuck at 1. The output register then reloads
+- read_pending of a bank wrapper stuck at 1 (invariant
+  fusion_samples_bank_word_two_cycles_after_its_read). The output register then reloads
   every cycle, but the macro's output only changes on a read or a write, and
   fusion samples the register only two cycles after its own reads, while no
   write can reach a bank that fusion owns.
 - Bit 2 of the value that the inversion sequencer loads into its slot counter
-  at start. No pass reads the counter before it is loaded again.
+  at start (invariant chain_pass_begins_at_slot_zero). No pass reads the counter before it is loaded again.
 - The row test of entry C[2][2] stuck at 1 on read port 1 of the coefficient
-  store, so that the port also selects C[2][2] whenever it reads column 2. In
+  store (invariant coefficient_port1_never_reads_column2_in_precoder_pass), so that the port also selects C[2][2] whenever it reads column 2. In
   the precoder pass, lane l only forms the weights of users l, l + LANES and
   so on, so user 2 always falls to lane 0 or lane 2 and port 1 never reads
   column 2 there. It does read column 2 in the Gram pass, but the lanes then

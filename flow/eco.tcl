@@ -19,8 +19,8 @@ source flow/eco_timing.tcl
 # Timing and skew as routed
 # With the cuts' resistance, this extraction gave the first full pass's setup
 # slack to within 0.1 ps of sign-off's (+13.5 ps at SS).
-set setup_margin 3
-set hold_margin 3
+set setup_margin 1
+set hold_margin 1
 file delete $pnr_dir/eco/readings.txt $pnr_dir/5_eco_edit.odb
 extract routed
 set arrivals [core_clock_arrivals]
@@ -32,7 +32,8 @@ report_checks -path_delay max -group_path_count 3 -format full_clock_expanded > 
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded > $pnr_dir/eco/hold_routed.rpt
 
 # Repair
-# Without a miss the routed database goes on as it is.
+# Without a miss the routed database goes on as it is. The margin of 1 ps
+# covers the flow's reading against sign-off's, which differed by up to 1 ps.
 if {$setup >= $setup_margin && $hold >= $hold_margin} {
     utl::report "ECO: no repair needed, the routed database goes on unchanged"
     file copy -force $pnr_dir/5_route.odb $pnr_dir/5_eco.odb

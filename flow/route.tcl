@@ -37,7 +37,10 @@ repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 5 -repair_tns 100
+# Setup keeps 15 ps in hand. On signoff-4 the routed reading came out 5.6 ps
+# below this stage's (+5.1 to -0.5 ps), and a repair after routing costs a
+# detailed route of the whole block again.
+repair_timing -setup -setup_margin 15 -repair_tns 100
 repair_timing -hold -hold_margin 5 -max_buffer_percent 30
 global_route -start_incremental
 detailed_placement

@@ -70,19 +70,27 @@ make ci
 ```
 
 runs every check of a landing: the model's tests, the case files rebuilt from
-the model, `signoff run --only lock,design,bench,coverage,mutants`, the
-four-state reset check, the unit benches, the flow through placement at full
-size, `signoff run --early` on the placed database, and the floorplan check.
+the model, `signoff run --only lock,design,bench,coverage,mutants,faults`, the
+four-state reset check, the unit benches, the top-level bench with the three
+internal invariants that the surviving mutants rest on (tests/unit/invariants),
+the flow through placement at full size, `signoff run --early` on the placed
+database, and the floorplan check.
 The project's own checks are each also run on a bad input and must fail there.
 `.ci/run` installs what is missing and calls it.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make report`
 (timing at SS and FF and the layout picture), `make scan`, `make cts`,
 `make route` (global routing, then detailed routing in a session of its own),
-`make eco` (setup repair by threshold swaps on the routed database),
+`make eco` (setup and hold repair on the routed database with extracted
+wires; new and resized cells are legalized alone and only their nets are
+routed again, and without a miss the database goes on unchanged),
 `make finish` (fill, final database, netlist, GDS, SPEF),
 `make final_picture` (the routed metals drawn from the GDS),
-`make views` (abstract LEF and a Liberty model per corner), `make own_checks`
+`make views` (abstract LEF and a Liberty model per corner, one corner a
+session), `make handoff` (GDS, LEF, Liberty at SS and FF, netlist, SPEF, an
+integration SDC per mode and the power figures, in build/handoff; see
+doc/integration.rst), `make hold_buffers` (hold buffers by endpoint kind),
+`make own_checks`
 and `make signoff`, which rebuilds everything from a clean checkout and runs
 the sign-off command and the project's own checks (floorplan and starting
 utilization, clock insertion and skew, SLVT share, scan shift simulation,
