@@ -7,7 +7,7 @@ a concrete failing case. A second reading of the plan against the requirements
 added the cases S1 to S5. The table keeps the failing case, its severity, the
 fix now in the specification or the reason for none, and the test or run that
 covers it. Bench runs are named by their plusargs, and every one of them
-passed in sign-off run signoff-4, on the RTL and on the synthesized and final
+passed in sign-off runs signoff-4 and signoff-5, on the RTL and on the synthesized and final
 netlists.
 
 .. list-table::

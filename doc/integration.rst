@@ -8,8 +8,11 @@ consumer across the carrier on the east, with the four register ring nodes
 chained on one ring. The block runs core_clk at 1.125 GHz (889 ps)
 and ring_clk at 100 MHz, the two asynchronous to each other.
 
-The figures on this page come from run signoff-4, the signed-off layout of the
-second full pass. The ports, beat formats and registers are given in the
+The figures on this page come from run signoff-4, the last layout that passed
+every check. The views kept in views/ are those of the later run signoff-5,
+whose layout passed the sign-off command but missed the clock insertion
+target by 0.2 ps (runs/closure_pass.rst), so the figures here move a little
+once a run at the present flow passes every check. The ports, beat formats and registers are given in the
 interface document, and the floorplan, grid and clock tree are derived in the
 specification.
 

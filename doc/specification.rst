@@ -153,7 +153,7 @@ imaginary parts are +0).
 1. E0 is the largest unbiased exponent (floor of log2 of the magnitude) over
    the finite nonzero parts. If there is none, E = -32.
 2. Otherwise E = E0, and each part v gives ``m = round(v x 2^(14-E))`` to
-   nearest even. If any |m| equals 32768, E becomes E0 + 1 and every m is
+   nearest even. If any ``|m|`` equals 32768, E becomes E0 + 1 and every m is
    formed again. So the largest coefficient cannot wrap to -1.0.
 3. If E < -32, E = -32 and every m is formed again at that scale.
 4. If E > 31 (after a bump too), or any part is infinite or NaN, E = 31,
@@ -380,12 +380,105 @@ logic per cycle.
 
 The accumulator loop of each lane is the frequency-setting path. It runs from
 the 40-bit accumulator through the add of the two product terms and the
-select that starts a new entry, and back into the same register. Launch and
-capture share one clock pin, so the skew and the OCV on the clock path cancel,
-and the 40-bit add with its select has the whole 750 ps. A loop that spans two
-registers, such as the product stage into the accumulator, also carries the
-skew between them, at most 80 ps, so those paths keep about 670 ps. The loop
-gets LVT cells first. SLVT is held to 25% of all cells.
+select that starts a new entry, and back into the accumulator. A bit's hold
+path returns to its own flop, so launch and capture share one clock pin and
+the skew and the OCV on the clock path cancel. The worst setup paths run from
+a low bit into a high one, which sit on different leaves of the tree, so they
+carry the skew between two leaves. The 40-bit add with its select still has
+most of the 750 ps. A loop that spans two registers, such as the product stage
+into the accumulator, also carries the skew between them, at most 80 ps, so
+those paths keep about 670 ps. The loop gets LVT cells first. SLVT is held to
+25% of all cells.
+
+The worst accumulator-loop paths of each lane, from the layout of run
+signoff-5, are below. Slack is at SS for setup and at FF for hold, and the cell
+counts include both registers.
+
+.. list-table:: Worst accumulator-loop paths, run signoff-5
+   :header-rows: 1
+
+   * - Lane
+     - Accumulator
+     - Check
+     - Start register
+     - End register
+     - Logic levels
+     - Slack (ps)
+     - LVT cells
+     - SLVT cells
+   * - 0
+     - I
+     - Setup at SS
+     - accumulator_re[0]
+     - accumulator_re[30]
+     - 11
+     - +256.6
+     - 13
+     - 0
+   * - 0
+     - I
+     - Hold at FF
+     - accumulator_re[34]
+     - accumulator_re[34]
+     - 3
+     - +48.9
+     - 4
+     - 0
+   * - 0
+     - Q
+     - Setup at SS
+     - accumulator_im[21]
+     - accumulator_im[39]
+     - 11
+     - +261.1
+     - 13
+     - 0
+   * - 0
+     - Q
+     - Hold at FF
+     - accumulator_im[38]
+     - accumulator_im[38]
+     - 2
+     - +51.7
+     - 3
+     - 0
+   * - 1
+     - I
+     - Setup at SS
+     - accumulator_re[9]
+     - accumulator_re[30]
+     - 11
+     - +249.9
+     - 13
+     - 0
+   * - 1
+     - I
+     - Hold at FF
+     - accumulator_re[34]
+     - accumulator_re[34]
+     - 3
+     - +50.1
+     - 4
+     - 0
+   * - 1
+     - Q
+     - Setup at SS
+     - accumulator_im[21]
+     - accumulator_im[39]
+     - 11
+     - +238.6
+     - 13
+     - 0
+   * - 1
+     - Q
+     - Hold at FF
+     - accumulator_im[38]
+     - accumulator_im[38]
+     - 2
+     - +50.5
+     - 3
+     - 0
+
 
 The SRAMs are modelled at typical only, so their arcs carry a 10% derate on
 top. A read returns data 218 ps after the macro's clock, or 240 ps with the
@@ -544,7 +637,11 @@ flow/clock_leaves.tcl therefore splits every leaf net whose worst register
 clock pin exceeds 45 ps at SS with placement parasitics: its registers are cut
 in two along the longer side of their box, and each half gets a BUFx12 of its
 own at its centre. The 15 ps between 45 and 60 ps cover the difference between
-placement estimates and extracted wires.
+placement estimates and extracted wires. A half is never split again. On
+signoff-5 the slew that the stage read at the far registers stayed at 89.5 ps
+after each split, with the new buffers not yet legalized, and three rounds put
+three buffers in series on one branch of fusion's sample clock. Its latest
+register then reached 350.2 ps at SS.
 
 The targets are an insertion delay of at most 350 ps and a skew
 within the core domain of at most 80 ps at every corner, measured by
@@ -599,22 +696,34 @@ at SS, against sign-off's +13.5 ps.
 The ECO stage (flow/eco.tcl) repairs what the routed reading still misses,
 in a session of its own on the routed database. It extracts the wires, reads
 both modes at SS and FF with the sign-off constraints, and leaves the database
-unchanged, saying so, when setup and hold both keep 3 ps in hand. Otherwise it
-repairs setup by flavour swaps, sizing and pin swaps, and hold by a delay
-buffer in front of each failing endpoint whose setup slack can spare it. We
-place those buffers ourselves, because repair_timing -hold estimates every net
-again from placement and then reads the extracted misses as met.
+unchanged, saying so, when setup and hold both read at least 1 ps. The margin
+covers the difference between the flow's reading and sign-off's, which was
+1 ps at most on signoff-4. Otherwise it repairs setup by flavour swaps, sizing
+and pin swaps, and hold by a delay buffer in front of each failing endpoint
+whose setup slack can spare it. We place those buffers ourselves, because
+repair_timing -hold estimates every net again from placement and then reads
+the extracted misses as met.
 
 Only the new and resized cells are legalized, with every other cell locked,
-and the stage fails if any other cell has moved. Every net whose pins changed
-loses its wires, keeps its guides, and gains a guide on M1 to M3 over each new
-pin. The detailed router then routes those nets and reads all other wires as
-they are. The global router is not used to route them. Its incremental mode
-must be open while cells change, or its callbacks crash, but once closed on a
-routed database it gave every net new guides, and the detailed router took up
-the whole block again (770,000 markers at 30%). The stage fails if a net is
-left without wires or the router leaves a marker, then extracts again and
-reads both modes at both corners once more.
+and the stage fails if any other cell has moved. The edits are then made on a
+copy of the routed database that was read apart from the session, because a
+database that has been extracted in a session, written and routed again made
+the detailed router take up the whole block (772,065 markers at 30%, with one
+wire removed). Every net whose pins changed loses its wires and gains a guide
+on M1 to M3 over the box of its pins. A second session (flow/eco_route.tcl)
+routes the copy, fails if a net is left without wires or the router leaves a
+marker, extracts again and reads both modes at both corners once more.
+
+The detailed router only routes incrementally within the session that routed
+the block. From a fresh session it walks every tile again: on signoff-4's
+database with four new hold buffers it stood at 986 markers after the first
+pass of 17 minutes and at 891 a pass later, against 15,488 and about 90
+minutes for the whole route. The global router's incremental mode cannot help
+here, since its callbacks must be open while cells change and closing it gave
+every net new guides. An ECO that adds cells therefore costs close to a full
+detailed route, so the earlier stages keep enough margin that the routed
+reading needs none. Global route repairs setup to 15 ps, since signoff-4's
+routed reading came out 5.6 ps below its global-route reading.
 
 Hold is first repaired at the clock tree and global-route stages. There, the
 input-port paths and the memory inputs are repaired 10 ps tighter than the

@@ -36,6 +36,11 @@ proc split_clock_leaves {threshold buffer_cell {rounds 3}} {
         set split 0
         dict for {net_name slew} [clock_leaf_slews] {
             if {$slew <= $threshold} continue
+            # A half is never split again. Where the slew comes from above the
+            # leaf, each split only added a level: signoff-5 put three in series
+            # on one branch of fusion's sample clock, and its latest register
+            # reached 350.2 ps.
+            if {[string match clknet_leaf_split_* $net_name]} continue
             set net [$block findNet $net_name]
             set sinks {}
             foreach iterm [$net getITerms] {

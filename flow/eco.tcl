@@ -37,6 +37,8 @@ report_checks -path_delay min -group_path_count 3 -format full_clock_expanded > 
 if {$setup >= $setup_margin && $hold >= $hold_margin} {
     utl::report "ECO: no repair needed, the routed database goes on unchanged"
     file copy -force $pnr_dir/5_route.odb $pnr_dir/5_eco.odb
+    # The copy keeps the routed database's date, which make would take as stale.
+    file mtime $pnr_dir/5_eco.odb [clock seconds]
     exit
 }
 

@@ -143,3 +143,40 @@ clocks unless the row names another source. Figures that rest on the typical-onl
      - 0
      - 8,925
      - second_full_pass.rst
+   * - cts-5
+     - clock tree with the scan order of the tree, on signoff-4's placement
+     - +4.9
+     - 0
+     - +6.9 (1,618 hold buffers)
+     - not routed
+     - not routed
+     - not measured
+     - closure_pass.rst
+   * - cts-6
+     - the same with the hold margin for long input wires, then global route
+     - +5.1 (global route)
+     - 0
+     - +5.0 (2,446 and 12 hold buffers)
+     - 0 (global route)
+     - not routed
+     - not measured
+     - closure_pass.rst
+   * - eco-1 to eco-4
+     - ECO stage on signoff-4's routed database; routing of the touched nets
+       stopped (see the record)
+     - +8.8 (flow, after repair)
+     - 0
+     - +4.7 (flow, after repair)
+     - not run
+     - 986 to 772,065 (router, stopped)
+     - not measured
+     - closure_pass.rst
+   * - signoff-5
+     - one clean make signoff at c4bfb1b: SIGNOFF PASS, clock tree check failed (350.2 ps)
+     - +7.1 (sign-off)
+     - 0
+     - +4.92 (sign-off)
+     - 0 (global route)
+     - 0
+     - 8,737
+     - closure_pass.rst

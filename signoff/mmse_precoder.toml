@@ -149,3 +149,12 @@ says = "invariant chain_pass_begins_at_slot_zero"
 patch = "tests/faults/idle_lane_column2.patch"
 command = "tests/unit/invariants/run.sh"
 says = "invariant coefficient_port1_never_reads_column2_in_precoder_pass"
+
+# hand-off views, taken from the layout of run signoff-5
+[[rebuilt]]
+committed = "views/mmse_precoder.lef"
+built = "build/pnr/views/mmse_precoder.lef"
+
+[[rebuilt]]
+committed = "views/mmse_precoder_*.lib"
+built = "build/pnr/views/mmse_precoder_*.lib"

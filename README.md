@@ -8,10 +8,10 @@ weights W = H^H (H H^H + sigma2 I)^-1 in 16-bit block floating point. It is one
 flat hard macro in ASAP7 at 1.125 GHz with seven SRAM macros, and the SoC
 carries four of them.
 
-![Routed layout, run signoff-4](runs/layout_routed.png)
+![Routed layout, run signoff-5](runs/layout_routed.png)
 
 The picture shows the signal metals M2 to M7 of the routed layout of run
-signoff-4 (runs/second_full_pass.rst), drawn from its GDS by
+signoff-5 (runs/closure_pass.rst), drawn from its GDS by
 flow/final_picture.py: input banks on the west, the fused buffers in the west
 centre and the working memory to the north-east, which have no layout of their
 own and stay white. runs/layout.png is the placed design of run place-3, with
@@ -19,37 +19,40 @@ cells coloured by unit.
 
 ## Status
 
-The block is **signed off**: run signoff-4 of the second full pass ended in
-SIGNOFF PASS, with all 28 applicable checks passing in both modes
-(runs/second_full_pass.rst). It was built by `make signoff` in a fresh clone
-with an empty build folder, in two invocations: synthesis through the clock
-tree at commit 852ab5f, then global routing onwards at cd69608 to 4a2ae4b,
-whose changes touch only routing, the ECO stage and the open-items file. The
-make ended with exit 0: the sign-off command and every own check passed. signoff/pending is empty.
-Hold at FF passes by 0.13 ps, which leaves no margin on the sounding input
-srs_data[19].
+The latest run, signoff-5, is one clean `make signoff` at commit c4bfb1b, in a
+fresh clone with an empty build folder and 8 threads. The sign-off command
+gave **SIGNOFF PASS** with 29 checks, the die-area goal and the three
+invariant faults included, and the flow's own routed reading had no negative
+slack in either mode, so its ECO stage left the layout unchanged. **One own
+check failed**: the clock tree check read core_clk's latest insertion delay at
+350.2 ps at SS, 0.2 ps over the specification's 350 ps, so signoff-5 is not
+signed off and the item stands in signoff/pending. The cause is in the clock
+leaf splitting, which put three buffers in series on one branch of fusion's
+sample clock; flow/clock_leaves.tcl now splits a leaf only once, which no full
+run has tried yet (runs/closure_pass.rst). The last layout that passed every
+check is signoff-4's (runs/second_full_pass.rst), built in two invocations.
 
 RTL freeze is declared at commit 6604a15, with LANES = 2. The outline is fixed
 from the frozen netlist at 52% starting utilization and 3:2: a core of
 204.552 x 136.35 um (27,890.7 um2) inside a die of 208.872 x 140.67 um
-(29,382.0 um2). A later RTL change needs a reason from a report, a review or a
-failing test.
+(29,382.0 um2), which the locked limits hold as a goal. A later RTL change
+needs a reason from a report, a review or a failing test.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 889 ps, setup slack >= 0 | +8.8 ps in func, +718.1 ps in shift | signoff-4 |
-| Hold at SS and FF | slack >= 0 | +0.13 ps at FF, +8.2 ps at TT | signoff-4 |
-| Accumulator loops | slack >= 0 at SS and FF | setup +257.9 and +239.6 ps at SS, all LVT; hold +49.9 and +49.4 ps at FF | signoff-4 |
-| Throughput, eight users | <= 4,096 cycles per subband | 3,314 | signoff-4, bench workload run |
-| Placed cells | about 50,000 | 65,695 after the tree and repair (58,267 after placement) at LANES = 2 | signoff-4 |
-| SLVT share | <= 25% of cells | 2.51% | signoff-4 |
-| Outline | about 3:2 at 52% starting utilization | core 204.552 x 136.35 um, 51.9% at the floorplan | signoff-4 |
-| Clock insertion | <= 350 ps | 281.0 to 344.8 ps at SS, 183.0 to 234.7 ps at FF | signoff-4 |
-| Core-domain skew | <= 80 ps | 63.8 ps at SS, 51.7 ps at FF | signoff-4 |
-| Clock-pin slew at TT | <= 60 ps (sign-off's ASAP7 bar) | 49.4 ps | signoff-4 |
-| Signal slew | Liberty's 320 ps | no pin over | signoff-4 |
-| Routing | M1 to M7, M8 and M9 power, no marker | no overflow, no router marker, DRC passed | signoff-4 |
-| Static IR drop | <= 3% per rail | 1.54% at 56.5 mW (estimate: typical-only SRAM views) | signoff-4 |
+| Core clock at SS, 0.63 V, 100 C | 889 ps, setup slack >= 0 | +7.1 ps in func, +718.8 ps in shift | signoff-5 |
+| Hold at SS and FF | slack >= 0 | +4.92 ps at FF, +2.98 ps at SS | signoff-5 |
+| Accumulator loops | slack >= 0 at SS and FF | setup +238.6 to +261.1 ps at SS, all LVT; hold +48.9 to +51.7 ps at FF | signoff-5 |
+| Throughput, eight users | <= 4,096 cycles per subband | 3,314 | signoff-5, bench workload run |
+| Placed cells | about 50,000 | 63,015 after the tree and repair, 2,857 of them hold buffers | signoff-5 |
+| SLVT share | <= 25% of cells | 1,949 of 63,015 cells, 3.09% | signoff-5 |
+| Outline | about 3:2 at 52% starting utilization | core 204.552 x 136.35 um, die 29,382.0 um2 | signoff-5 |
+| Clock insertion | <= 350 ps | **270.5 to 350.2 ps at SS, missed by 0.2 ps**; FF not read, since the check stopped at SS | signoff-5 |
+| Core-domain skew | <= 80 ps | 79.7 ps at SS (own check), 79.5 ps (sign-off) | signoff-5 |
+| Clock-pin slew at TT | <= 60 ps (sign-off's ASAP7 bar) | 36.0 ps | signoff-5 |
+| Signal slew | Liberty's 320 ps | no pin over | signoff-5 |
+| Routing | M1 to M7, M8 and M9 power, no marker | no overflow, no router marker, DRC passed | signoff-5 |
+| Static IR drop | <= 3% per rail | 1.63% at 56.6 mW (estimate: typical-only SRAM views) | signoff-5 |
 
 Uncertainty (27 ps setup on core_clk, 300 ps on ring_clk, 8 ps hold), port
 budgets (355 ps on the streams, 445 ps on the output, 4.5 ns on the ring) and 5%
@@ -94,9 +97,15 @@ doc/integration.rst), `make hold_buffers` (hold buffers by endpoint kind),
 and `make signoff`, which rebuilds everything from a clean checkout and runs
 the sign-off command and the project's own checks (floorplan and starting
 utilization, clock insertion and skew, SLVT share, scan shift simulation,
-accumulator loops and the four-state reset check). `make signoff
-SIGNOFF_FLAGS=--record` also renews runs/signoff.csv. A full run takes about two
-and a half hours on 8 threads, most of it in detailed routing.
+accumulator loops, the four-state reset check and the hold-buffer count), and
+first builds the hand-off views, which sign-off compares with views/. `make
+signoff SIGNOFF_FLAGS=--record` also renews runs/signoff.csv. A full run takes
+about two and a half hours on 8 threads and 24 GB, most of it in detailed
+routing (signoff-5: 2 h 38 min).
+
+Release 1.0 is not declared yet: it needs a clean `make signoff` with
+`SIGNOFF_FLAGS="--release --record"` at a commit that carries its own views
+and passes every check.
 
 ## Layout
 
@@ -110,4 +119,5 @@ and a half hours on 8 threads, most of it in detailed routing.
 | constraints/ | one SDC per mode |
 | flow/ | ORFS synthesis settings and the own Tcl stages |
 | signoff/ | sign-off configuration, locked limits, open items |
-| runs/ | run table, run records and the layout picture |
+| runs/ | run table, run records, report excerpts and the layout picture |
+| views/ | abstract LEF and Liberty models at SS and FF of the last run, written by flow/views.tcl |
