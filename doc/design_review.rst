@@ -61,8 +61,8 @@ netlists.
      - The ingests run in lock step by subband. A framing error on either
        stream discards that subband on both. After a core reset both streams
        start again at a subband boundary.
-     - test=framing (srs_last 7 beats early, 2 and 512 beats late, csi_last 3
-       and 512 beats late) and test=core_reset. No run has csi_last early yet.
+     - test=framing (srs_last 7 beats early, 2 and 512 beats late, csi_last 5
+       beats early, 3 and 512 beats late) and test=core_reset
    * - R5
      - User 7's channel is zero and sigma2 = 1e-40 is flushed, so D[7] = 0 and
        its reciprocal is infinite, and 0 x inf puts NaN into every entry of

@@ -789,7 +789,9 @@ opposite infinities meet, which exercises the FMA's invalid-operation and
 infinite paths and the converter's handling of infinite and NaN parts. The
 framing run has a sounding subband and a Type II subband whose last flag comes
 512 beats late, which an ingest beat count that wrapped at 9 bits would take
-as well framed, and its saturation at 511 keeps them discarded.
+as well framed, and its saturation at 511 keeps them discarded. It also has
+a Type II subband whose last flag comes 5 beats early, which must be
+discarded on both streams while the subband after it leaves intact.
 
 In run signoff-4 the ten runs covered 1,385 of 1,386 lines and 587 of 589
 branches. The misses are:

@@ -207,6 +207,13 @@ def case_framing():
         sources[index].kind = "long"
         sources[index].expected_flags = model.FLAG_FRAMING
     sources[8].expected_flags = 0
+
+    # csi_last early: the Type II stream ends its subband before sounding does
+    sources += [realistic_subband(rng, 8, 16) for _ in range(2)]
+    sources[9].csi_extra = -5
+    sources[9].claim = "csi_last 5 beats early"
+    sources[9].expected_flags = model.FLAG_FRAMING
+    sources[10].expected_flags = 0
     return sources
 
 
