@@ -161,18 +161,21 @@ reset_xcheck:
 	scripts/reset_xcheck.sh
 
 # Every own check runs, and the target fails if any of them failed.
-own_checks: $(PNR)/6_final.gds
-	@failed=0; \
-	for check in check_floorplan clock_tree_check slvt_share scan_shift_sim accumulator_paths reset_xcheck hold_buffers; do \
-		$(MAKE) --no-print-directory $$check || failed=1; \
-	done; \
-	exit $$failed
+OWN_CHECKS := check_floorplan clock_tree_check slvt_share scan_shift_sim accumulator_paths reset_xcheck hold_buffers
+OWN_JOBS ?= 4
 
-# Sign-off of the whole flow from synthesis to GDS, then the own checks
+own_checks: $(PNR)/6_final.gds
+	$(MAKE) --no-print-directory -k -j $(OWN_JOBS) $(OWN_CHECKS)
+
+# Sign-off of the whole flow from synthesis to GDS, with the own checks beside it
+# The own checks' output goes to a log of its own and is shown once both end.
 signoff: $(PNR)/6_final.gds
 	@failed=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee $(PNR)/logs/signoff.log || failed=1; \
-	$(MAKE) --no-print-directory own_checks || failed=1; \
+	( signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee $(PNR)/logs/signoff.log ) & \
+	signoff_pid=$$!; \
+	$(MAKE) --no-print-directory own_checks > $(PNR)/logs/own_checks.log 2>&1 || failed=1; \
+	wait $$signoff_pid || failed=1; \
+	cat $(PNR)/logs/own_checks.log; \
 	exit $$failed
 
 clean:
@@ -217,6 +220,12 @@ $(VIEWS)/mmse_precoder_ff.lib: $(PNR)/6_final.gds $(STAMPS)/views.stamp
 
 # A whole run builds the views, so that sign-off compares them with views/.
 signoff: views
+
+# Short excerpts of a whole run's timing and accumulator-loop reports for runs/
+.PHONY: run_excerpts
+run_excerpts:
+	python3 scripts/timing_excerpt.py $(SIGNOFF_OUT)/timing/func --run $(RUN_NAME) > runs/$(RUN_NAME)_timing.txt
+	python3 scripts/accumulator_excerpt.py $(PNR)/reports --run $(RUN_NAME) > runs/$(RUN_NAME)_accumulator.txt
 
 # Hand-off to chip integration, in one folder
 # The power figures come from the sign-off report, which must be of this layout.
