@@ -31,14 +31,122 @@ lassign [slacks "as routed"] setup hold
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded > $pnr_dir/eco/setup_routed.rpt
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded > $pnr_dir/eco/hold_routed.rpt
 
+# Slew and port-register skew by flavour swaps
+# Global-route repair meets the Liberty slew limit with estimated wires, and
+# the extracted far end of a long net can read over it (signoff-6: 333.5 ps at
+# u_fused0/_1499_/A1 behind an INVx4 with 64 loads). Port registers must sit
+# within 5% of the period of the mean clock arrival, and a leaf of them can lie
+# just outside (signoff-6: csi_sample[3] 45.1 ps early). A flavour swap keeps
+# footprint, pins and wires, so both are mended without routing: a driver over
+# the slew limit goes to SLVT, and the leaf buffer of an early port register
+# to LVT, which is about 4 ps slower.
+proc flavour_twin {master_name from to} {
+    if {![regsub "_ASAP7_75t_${from}\$" $master_name "_ASAP7_75t_${to}" twin]} {
+        return ""
+    }
+    if {[[ord::get_db] findMaster $twin] eq "NULL"} {
+        return ""
+    }
+    return $twin
+}
+
+set slew_margin 1
+set swaps [dict create]
+set_max_transition [expr {320 - $slew_margin}] [current_design]
+report_check_types -max_slew -violators -corner ss > $pnr_dir/eco/slew_routed.rpt
+set channel [open $pnr_dir/eco/slew_routed.rpt]
+set slew_report [read $channel]
+close $channel
+foreach line [split $slew_report \n] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name slew]} continue
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} continue
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {$driver eq ""} {
+        utl::warn FLW 115 "ECO: slew $slew ps at $pin_name is left, since a port drives it"
+        continue
+    }
+    set inst [sta::sta_to_db_inst [$driver instance]]
+    set twin [flavour_twin [[$inst getMaster] getName] L SL]
+    if {$twin eq ""} {
+        if {![dict exists $swaps [$inst getName]]} {
+            utl::warn FLW 116 "ECO: slew $slew ps at $pin_name is left, since [$inst getName] has no faster flavour"
+        }
+        continue
+    }
+    dict set swaps [$inst getName] $twin
+}
+set slew_swaps [dict size $swaps]
+
+set port_skew_limit [expr {0.05 * 889}]
+set port_skew_margin 4
+set registers [dict create]
+foreach path [find_timing_paths -from [all_inputs -no_clocks] -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set pin [get_property $path endpoint]
+    if {![get_property $pin is_port]} {
+        dict set registers [get_full_name [get_cells -of_objects $pin]] 1
+    }
+}
+foreach path [find_timing_paths -to [all_outputs] -group_path_count 100000 -endpoint_path_count 100000] {
+    set pin [get_property $path startpoint]
+    if {![get_property $pin is_port]} {
+        dict set registers [get_full_name [get_cells -of_objects $pin]] 1
+    }
+}
+set arrivals [core_clock_arrivals]
+set total 0.0
+foreach arrival $arrivals {
+    set total [expr {$total + [lindex $arrival 0]}]
+}
+set mean [expr {$total / [llength $arrivals]}]
+foreach arrival $arrivals {
+    lassign $arrival time pin_name
+    set register [file dirname $pin_name]
+    if {![dict exists $registers $register] || $mean - $time < $port_skew_limit - $port_skew_margin} continue
+    set driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin_name]] -filter "direction == output"]
+    set inst [sta::sta_to_db_inst [$driver instance]]
+    set twin [flavour_twin [[$inst getMaster] getName] SL L]
+    if {$twin eq ""} {
+        utl::warn FLW 117 [format "ECO: port register %s at %.1f ps, %.1f ps before the mean, is left" $register $time [expr {$mean - $time}]]
+        continue
+    }
+    utl::report [format "ECO: port register %s at %.1f ps, %.1f ps before the mean %.1f ps" $register $time [expr {$mean - $time}] $mean]
+    dict set swaps [$inst getName] $twin
+}
+dict for {name twin} $swaps {
+    [$block findInst $name] swapMaster [[ord::get_db] findMaster $twin]
+}
+utl::report "ECO: [dict size $swaps] flavour swaps, $slew_swaps of them for slew"
+if {[dict size $swaps] > 0} {
+    foreach corner {ss ff} {
+        read_spef -corner $corner $pnr_dir/eco/routed.spef
+    }
+    mode_readings "after flavour swaps"
+    lassign [slacks "after flavour swaps"] setup hold
+}
+
 # Repair
-# Without a miss the routed database goes on as it is. The margin of 1 ps
-# covers the flow's reading against sign-off's, which differed by up to 1 ps.
+# Without a miss the routed database goes on with only its flavour swaps, which
+# need no routing. The margin of 1 ps covers the flow's reading against
+# sign-off's, which differed by up to 1 ps.
 if {$setup >= $setup_margin && $hold >= $hold_margin} {
-    utl::report "ECO: no repair needed, the routed database goes on unchanged"
-    file copy -force $pnr_dir/5_route.odb $pnr_dir/5_eco.odb
-    # The copy keeps the routed database's date, which make would take as stale.
-    file mtime $pnr_dir/5_eco.odb [clock seconds]
+    if {[dict size $swaps] == 0} {
+        utl::report "ECO: no repair needed, the routed database goes on unchanged"
+        file copy -force $pnr_dir/5_route.odb $pnr_dir/5_eco.odb
+        # The copy keeps the routed database's date, which make would take as stale.
+        file mtime $pnr_dir/5_eco.odb [clock seconds]
+        exit
+    }
+    set routed [odb::dbDatabase_create]
+    odb::read_db $routed $pnr_dir/5_route.odb
+    set copy [[$routed getChip] getBlock]
+    dict for {name twin} $swaps {
+        if {![[$copy findInst $name] swapMaster [$routed findMaster $twin]]} {
+            utl::error FLW 118 "ECO could not swap $name to $twin in the copy"
+        }
+    }
+    odb::write_db $routed $pnr_dir/5_eco.odb
+    utl::report "ECO: no further repair needed, the routed database goes on with [dict size $swaps] flavour swaps"
     exit
 }
 

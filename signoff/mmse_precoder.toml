@@ -150,7 +150,7 @@ patch = "tests/faults/idle_lane_column2.patch"
 command = "tests/unit/invariants/run.sh"
 says = "invariant coefficient_port1_never_reads_column2_in_precoder_pass"
 
-# hand-off views, taken from the layout of run signoff-6
+# hand-off views, taken from the layout of run signoff-7
 [[rebuilt]]
 committed = "views/mmse_precoder.lef"
 built = "build/pnr/views/mmse_precoder.lef"
