@@ -391,10 +391,10 @@ those paths keep about 670 ps. The loop gets LVT cells first. SLVT is held to
 25% of all cells.
 
 The worst accumulator-loop paths of each lane, from the layout of run
-signoff-5, are below. Slack is at SS for setup and at FF for hold, and the cell
+signoff-6, are below. Slack is at SS for setup and at FF for hold, and the cell
 counts include both registers.
 
-.. list-table:: Worst accumulator-loop paths, run signoff-5
+.. list-table:: Worst accumulator-loop paths, run signoff-6
    :header-rows: 1
 
    * - Lane
@@ -409,10 +409,10 @@ counts include both registers.
    * - 0
      - I
      - Setup at SS
-     - accumulator_re[0]
+     - accumulator_re[9]
      - accumulator_re[30]
      - 11
-     - +256.6
+     - +255.5
      - 13
      - 0
    * - 0
@@ -421,7 +421,7 @@ counts include both registers.
      - accumulator_re[34]
      - accumulator_re[34]
      - 3
-     - +48.9
+     - +49.3
      - 4
      - 0
    * - 0
@@ -430,7 +430,7 @@ counts include both registers.
      - accumulator_im[21]
      - accumulator_im[39]
      - 11
-     - +261.1
+     - +260.3
      - 13
      - 0
    * - 0
@@ -439,7 +439,7 @@ counts include both registers.
      - accumulator_im[38]
      - accumulator_im[38]
      - 2
-     - +51.7
+     - +51.3
      - 3
      - 0
    * - 1
@@ -448,7 +448,7 @@ counts include both registers.
      - accumulator_re[9]
      - accumulator_re[30]
      - 11
-     - +249.9
+     - +249.8
      - 13
      - 0
    * - 1
@@ -466,7 +466,7 @@ counts include both registers.
      - accumulator_im[21]
      - accumulator_im[39]
      - 11
-     - +238.6
+     - +237.3
      - 13
      - 0
    * - 1
@@ -475,7 +475,7 @@ counts include both registers.
      - accumulator_im[38]
      - accumulator_im[38]
      - 2
-     - +50.5
+     - +49.8
      - 3
      - 0
 
@@ -641,7 +641,8 @@ placement estimates and extracted wires. A half is never split again. On
 signoff-5 the slew that the stage read at the far registers stayed at 89.5 ps
 after each split, with the new buffers not yet legalized, and three rounds put
 three buffers in series on one branch of fusion's sample clock. Its latest
-register then reached 350.2 ps at SS.
+register then reached 350.2 ps at SS. In signoff-6 one split of each of three
+leaves added 6 buffers, and the latest register came to 342.7 ps at SS.
 
 The targets are an insertion delay of at most 350 ps and a skew
 within the core domain of at most 80 ps at every corner, measured by
@@ -703,6 +704,19 @@ and pin swaps, and hold by a delay buffer in front of each failing endpoint
 whose setup slack can spare it. We place those buffers ourselves, because
 repair_timing -hold estimates every net again from placement and then reads
 the extracted misses as met.
+
+Before that repair the stage mends two misses that only the extracted wires
+show, with flavour swaps that keep footprint, pins and wires. A driver whose
+far-end slew at SS reads over 319 ps goes from LVT to SLVT. Global-route repair
+meets the 320 ps limit with estimated wires, and in signoff-6 one INVx4 with
+64 loads in the fused-buffer wrapper read 333.5 ps at its far end once routed
+(318.2 ps as SLVT). A port register must sit within 5% of the period (44.45
+ps) of the mean clock arrival at every corner. Its leaf buffer goes from SLVT
+to LVT, about 4 ps later, when the register lies more than 40.45 ps before the
+mean, and the 4 ps cover the difference between the stage's reading of the
+arrivals and sign-off's. In signoff-6 one leaf of fusion's sample clock had
+seven CSI sample registers 45.1 ps early. When the swaps leave setup and hold
+met, the database goes on with the swaps alone and is not routed again.
 
 Only the new and resized cells are legalized, with every other cell locked,
 and the stage fails if any other cell has moved. The edits are then made on a
@@ -793,8 +807,8 @@ as well framed, and its saturation at 511 keeps them discarded. It also has
 a Type II subband whose last flag comes 5 beats early, which must be
 discarded on both streams while the subband after it leaves intact.
 
-In run signoff-4 the ten runs covered 1,385 of 1,386 lines and 587 of 589
-branches. The misses are:
+In run signoff-6 the ten runs covered 1,385 of 1,386 lines and 587 of 589
+branches, as in signoff-4 and signoff-5. The misses are:
 
 - the forward from the second entry of the inversion read queue
   (rtl/mmse_inv_read_queue.sv, line 77), which is taken only when two words

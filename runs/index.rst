@@ -180,3 +180,25 @@ clocks unless the row names another source. Figures that rest on the typical-onl
      - 0
      - 8,737
      - closure_pass.rst
+   * - signoff-6
+     - clean make views at f7d44db (leaves split once), then the whole
+       sign-off command on its layout: SIGNOFF FAIL on signal slew and
+       port-register skew, every own check passed
+     - +9.9 (sign-off)
+     - 0
+     - +2.16 (sign-off)
+     - 0 (global route)
+     - 0
+     - 8,731
+     - release_pass.rst
+   * - signoff-7 views
+     - ECO with flavour swaps for slew and port skew on signoff-6's routed
+       database, fill, GDS, views and the whole sign-off command: SIGNOFF
+       PASS, every own check passed (not a clean run)
+     - +9.9 (sign-off)
+     - 0
+     - +2.16 (sign-off)
+     - 0 (global route)
+     - 0
+     - 8,731
+     - release_pass.rst
