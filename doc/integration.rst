@@ -8,11 +8,21 @@ consumer across the carrier on the east, with the four register ring nodes
 chained on one ring. The block runs core_clk at 1.125 GHz (889 ps)
 and ring_clk at 100 MHz, the two asynchronous to each other.
 
-The figures on this page come from run signoff-4, the last layout that passed
-every check. The views kept in views/ are those of the later run signoff-5,
-whose layout passed the sign-off command but missed the clock insertion
-target by 0.2 ps (runs/closure_pass.rst), so the figures here move a little
-once a run at the present flow passes every check. The ports, beat formats and registers are given in the
+The figures on this page come from run signoff-7. Its layout is the routed
+database of run signoff-6, built by a clean clone of commit f7d44db, taken on
+through the ECO stage of commit 60b6932 in a copy of that build folder. The
+ECO stage made 11 flavour swaps on it (one slew-failing driver from LVT to
+SLVT, and ten clock leaf buffers of early port registers from SLVT to LVT),
+and fill, GDS and the views followed. scripts/integration_figures.sh read the
+figures from that build folder. The whole sign-off command and the project's
+own checks then ran there on the same layout, with signoff-7's views in
+views/. The own checks passed, and sign-off ended with this line::
+
+   SIGNOFF PASS mmse_precoder: 30 passed; not applicable: lock, frozen, antenna, levels
+
+No clean ``make signoff`` has yet produced this layout, so release 1.0 is not
+declared. The SDCs and the power text quoted below come from ``make handoff``
+of that build folder. The ports, beat formats and registers are given in the
 interface document, and the floorplan, grid and clock tree are derived in the
 specification.
 
@@ -20,8 +30,8 @@ Outline and pins
 ----------------
 
 The die is 208.872 um wide and 140.67 um high (29,382 um2), with the core
-2.16 um inside it. Positions below are from the die's lower-left corner, and
-side pins sit on M6 and south pins on M5.
+2.16 um inside it on every side. Positions below are pin centres, measured
+along the pin's edge from the die's lower-left corner.
 
 .. list-table::
    :header-rows: 1
@@ -44,7 +54,7 @@ side pins sit on M6 and south pins on M5.
      - M6
      - y = 26.32 to 78.54 um
    * - core_clk, core_rst_n
-     - south, south-west corner
+     - south, at the south-west corner
      - M5
      - x = 21.88 and 22.88 um
    * - scan_in[7:0]
@@ -59,7 +69,7 @@ side pins sit on M6 and south pins on M5.
        ring_rst_n, ring_clk
      - south
      - M5
-     - x = 104.78 to 112.10 um
+     - x = 104.80 to 112.09 um
    * - VDD, VSS
      - area
      - M9
@@ -68,15 +78,16 @@ side pins sit on M6 and south pins on M5.
 Layers and supply
 -----------------
 
-Signals inside the block are routed within M1 to M7, and M8 and M9 carry only
-the supply mesh. The abstract LEF therefore blocks M1 to M9 over the whole block, so the
-SoC can route over it only on the Pad layer. Note that the obstruction ends at
-y = 139.991 um, the top of the block's own shapes, 0.68 um short of the north
+Signals inside the block are routed within M1 to M7, and the routed DEF of
+signoff-7 has no signal wire above M7. M8 and M9 carry only the supply mesh.
+The abstract LEF blocks M1 to M9 over the whole block, so the SoC can route
+over it only on the Pad layer. Note that the obstruction ends at
+y = 139.874 um, the top of the block's own shapes, 0.796 um short of the north
 edge.
 
-The block's grid has M1 and M2 rails, M5 and M6 straps at 5.4 um, M7 straps at
-10.8 um and an M8 and M9 mesh at 21.6 um. Its supply pins are the ten M9
-straps of each net, 1.6 um wide, running north-south from y = 2.151 to
+The block's grid has M1 and M2 rails at 0.54 um, M5 and M6 straps at 5.4 um,
+M7 straps at 10.8 um and an M8 and M9 mesh at 21.6 um. Its supply pins are the
+ten M9 straps of each net, 1.6 um wide, running north-south from y = 2.151 to
 138.519 um:
 
 .. list-table::
@@ -101,7 +112,7 @@ core_clk enters at the south-west corner, where the carrier's clock spine drops
 beside the channel estimator, and a tree built from the pin reaches every
 register of the core domain. For balancing, the SoC takes the insertion delay
 from the Liberty models, whose clock-tree-path arcs give the earliest and
-latest arrival at a register clock pin from an ideal edge at core_clk:
+latest arrival at a register clock pin from an ideal edge at the clock pin:
 
 .. list-table::
    :header-rows: 1
@@ -113,34 +124,36 @@ latest arrival at a register clock pin from an ideal edge at core_clk:
      - Mean over the registers
    * - core_clk
      - SS
-     - 255.8 ps
-     - 328.8 ps
-     - 296.5 ps
+     - 245.2 ps
+     - 325.7 ps
+     - 291.5 ps
    * - core_clk
      - FF
-     - 171.8 ps
-     - 228.5 ps
-     - 199.0 ps
+     - 168.7 ps
+     - 231.3 ps
+     - 196.7 ps
    * - ring_clk
      - SS
-     - 99.0 ps
-     - 118.6 ps
-     - 108.8 ps
+     - 99.2 ps
+     - 121.1 ps
+     - 110.1 ps
    * - ring_clk
      - FF
-     - 68.4 ps
-     - 80.7 ps
-     - 74.9 ps
+     - 68.5 ps
+     - 82.9 ps
+     - 75.9 ps
 
 With the BUFx4_ASAP7_75t_L that sign-off places in front of the pin, the mean
-rises to 312.2 ps at SS and 205.3 ps at FF, and the project's clock tree check
-reads 281.0 to 344.8 ps at SS and 183.0 to 234.7 ps at FF, memory clock pins
-included. The SoC balances core_clk so that the block's registers see the
-clock at the mean arrival of the registers that talk to the block, as the port
-budgets below assume.
+rises to 308.3 ps at SS and 203.3 ps at FF for core_clk, and to 133.5 ps and
+84.8 ps for ring_clk. The project's clock tree check, which also times that
+buffer and includes the memories' clock pins, reads core_clk at 271.5 to
+342.7 ps (skew 71.2 ps) at SS and 180.9 to 237.8 ps (skew 56.9 ps) at FF,
+within the specification's 350 ps and 80 ps at both corners. The SoC balances
+core_clk so that the block's registers see the clock at the mean arrival of
+the registers that talk to the block, as the port budgets below assume.
 
 ring_clk is asynchronous to core_clk in the block and needs no phase relation
-to it. Its pin is on the south edge at x = 112.10 um.
+to it. Its pin is on the south edge at x = 112.09 um.
 
 Resets
 ------
@@ -149,6 +162,9 @@ core_rst_n and ring_rst_n are asynchronous and active low. Each passes a
 two-stage synchronizer in its own domain and must be held low for at least
 four cycles of its own clock with that clock running. A reset of one domain
 leaves the other running, as the interface document describes under "Resets".
+While the core is in reset, srs_ready, csi_ready and prec_valid are low, and
+after it the streams take no beat until the ring has sent its configuration
+again. A ring reset leaves the streams and the output running.
 
 The core cannot tell where a source stands within a subband. The integration
 must therefore reset both sources (sounding and Type II) and the consumer of
@@ -198,14 +214,15 @@ core_rst_n and ring_rst_n are bounded to 889 ps inside the block and carry no
 budget of the SoC.
 
 The integration SDC of each mode (``make handoff``) holds these constraints
-with the clocks, derates and exceptions that the block was signed off with, and
-sources no script of the sign-off command. Its comments give the mean arrivals
+with the clocks, derates and exceptions that sign-off reads, and sources no
+script of the sign-off command. Its comments give the mean arrivals
 at SS and FF, and its port delays take as reference pin the register nearest
 the mean at FF, where the ports' hold margins are smallest, because OpenSTA
-keeps only one reference pin for a port. Read with the hand-off netlist and
-SPEF, it gives signoff-4's slack at every port at FF. At SS the reference lies
-a little off the mean there, and the port slacks move by up to 0.3 ps for setup
-and 2.9 ps for hold in func mode (1.8 and 1.5 ps in shift mode).
+keeps only one reference pin for a port. We read every port of signoff-7 on
+its final database and SPEF under both SDCs. At FF the integration SDC gives
+the mode SDC's slack at every port exactly. At SS its reference lies a little
+off the mean there, and the port slacks move by up to 0.46 ps for setup and
+0.11 ps for hold in func mode (2.34 and 1.57 ps in shift mode).
 
 Register ring
 -------------
@@ -244,9 +261,9 @@ master's own wiring.
 
 A frame that instance h carried out comes back with hop count 252 + h, and a
 frame sent with a hop count of 4 or more, which no instance acted on, comes
-back four lower. Between two
-instances, the 4.5 ns output and 4.5 ns input budgets leave 1 ns of the 10 ns
-ring period for the wire and for the ring_clk skew between the two.
+back four lower. Between two instances, the 4.5 ns output and 4.5 ns input
+budgets leave 1 ns of the 10 ns ring period for the wire and for the ring_clk
+skew between the two.
 
 Scan
 ----
@@ -254,8 +271,8 @@ Scan
 Every flop is on one of eight chains, split by clock domain. In shift mode
 scan_en and scan_mode are 1 and both clocks run at 100 MHz. The flops are
 SDFH, which have only an inverted output, so each flop inverts the bit it
-passes on, and a chain of odd length returns its input inverted. Run signoff-4
-had these chains:
+passes on, and a chain of odd length returns its input inverted. Run signoff-7
+has these chains, 7,778 flops in all:
 
 .. list-table::
    :header-rows: 1
@@ -267,27 +284,31 @@ had these chains:
    * - 0 to 6
      - scan_in[k], scan_out[k]
      - core_clk
-     - 1,096, 1,095, 1,097, 1,096, 1,095, 1,095 and 1,096
+     - 1,096, 1,095, 1,096, 1,096, 1,096, 1,095 and 1,096
    * - 7
      - scan_in[7], scan_out[7]
      - ring_clk
      - 108
 
-scan_en and scan_mode must be 0 in functional use.
+For example, chains 1 and 5 have odd length and return their input inverted,
+and the other six return it as it went in. scan_en and scan_mode must be 0 in
+functional use.
 
 Power and IR drop
 -----------------
 
-On the bench's sustained workload (eight subbands of eight users,
-27.5 us) the block draws 56.5 mW at TT, 33.0 mW of which is the SRAM power that
-the specification assumes: 5 mW for each of the four fakeram_256x64 and the two
-fakeram7_64x256, and 3 mW for the fakeregfile_128x64. The power text of the
-hand-off gives the parts.
+On the bench's sustained workload (eight subbands of eight users, 27.51 us)
+the block draws 56.59 mW at TT. The memories account for 36.54 mW of it: the
+33.0 mW that the specification assumes (5 mW for each of the four
+fakeram_256x64 and the two fakeram7_64x256, and 3 mW for the
+fakeregfile_128x64) and 3.54 mW that the models' own Liberty gives. The power
+text of the hand-off gives the parts. The power and the IR drop below are
+estimates, since both rest on the typical-only SRAM models.
 
 The static IR drop at that power, with every M9 strap held at the supply, is
-1.54% on VDD (10.8 mV) and 0.94% on VSS, against the specification's 3% per
-rail. The SoC grid's own drop up to the straps adds to it, so the SoC must keep
-its share within 1.46% on VDD and 2.06% on VSS at each instance.
+1.63% on VDD (11.4 mV) and 0.74% on VSS (5.2 mV), against the specification's
+3% per rail. The SoC grid's own drop up to the straps adds to it, so the SoC
+must keep its share within 1.37% on VDD and 2.26% on VSS at each instance.
 
 Estimates
 ---------
@@ -335,9 +356,9 @@ uncertainty, so the SoC applies its own. Their arcs start from an ideal edge at
 the clock pin, and each output's table is indexed by the load outside the pin.
 The reset pins' setup arcs come from the block's own bound on the reset wires.
 
-We checked three arcs of each model against a timing report of the same
-layout with the same parasitics, taken without OCV derates and without the
-input driver, as the models are:
+We checked three arcs of each model of signoff-7 against a timing report of
+the same layout with the same parasitics, taken without OCV derates and
+without the input driver, as the models are:
 
 .. list-table::
    :header-rows: 1
@@ -346,36 +367,45 @@ input driver, as the models are:
      - Liberty
      - Same layout
    * - srs_valid setup to core_clk, SS
-     - 40.5 ps (fall), 37.3 ps (rise)
-     - 40.5 ps: 217.2 ps of data into the sounding ingest's clock gate, whose
-       clock arrives at 214.3 ps, plus its 37.7 ps setup
+     - 28.8 ps (rise), 31.8 ps (fall)
+     - 28.8 ps: 203.1 ps of data into the sounding ingest's clock gate, whose
+       clock arrives at 223.1 ps, plus its 48.8 ps setup
    * - srs_valid setup to core_clk, FF
-     - -11.4 ps (rise)
-     - -11.4 ps: 110.0 ps of data, clock at 147.2 ps, setup 25.8 ps
+     - -21.6 ps (rise), -22.7 ps (fall)
+     - -21.6 ps: 109.9 ps of data, clock at 156.8 ps, setup 25.2 ps
    * - prec_valid clock-to-output at 8 fF, SS
-     - 614.8 ps (rise)
-     - 616.1 ps from the core reset register, at 8.3 fF with the wire
+     - 588.4 ps (rise)
+     - 589.8 ps from the core reset register, at 8.33 fF with the wire
    * - prec_valid clock-to-output at 8 fF, FF
-     - 395.4 ps (rise)
-     - 396.3 ps
+     - 394.4 ps (rise)
+     - 395.4 ps at 8.33 fF
    * - core_clk insertion, SS
-     - 255.8 to 328.8 ps
-     - 255.8 to 328.8 ps over the register clock pins
+     - 245.2 to 325.7 ps
+     - 245.2 to 325.7 ps over the register clock pins
    * - core_clk insertion, FF
-     - 171.8 to 228.5 ps
-     - 171.8 to 228.5 ps
+     - 168.7 to 231.3 ps
+     - 168.7 to 231.3 ps
 
-The output arcs agree to within the linear reading of the table between its
-points (0.5 ps at the same load). Sign-off reads the same ports with the 5% OCV
-and the BUFx4 drivers, which the models leave to the SoC. With both, the same
-layout and parasitics give signoff-4's slacks to 0.01 ps: 117.8 ps on srs_valid
-and 87.8 ps on prec_valid at SS, and +0.13 ps of hold on srs_data[19] at FF.
+Read at the same 8.33 fF, the tables give 589.1 ps at SS and 394.7 ps at FF,
+so the output arcs agree with the layout to within 0.7 ps. Sign-off reads the
+same ports with the 5% OCV and the BUFx4 drivers, which the models leave to
+the SoC. With both, the same layout and parasitics give sign-off's slacks to
+within 0.01 ps: 133.92 ps on srs_valid and 108.42 ps on prec_valid at SS, and
++9.66 ps of hold on csi_data[39] at FF, the smallest hold of any port.
 
 Open items
 ----------
 
-- The figures on this page are signoff-4's and are renewed from each later
-  signed-off run.
+- Release 1.0 is not declared. Sign-off passed on signoff-7, but its layout
+  was made by the ECO stage on a copy of signoff-6's routed database, and no
+  clean ``make signoff`` has yet produced it. The two checks that failed on
+  signoff-6 now pass with little to spare. In the clocks check,
+  u_lanes/u_fusion/csi_sample[3] is clocked at 267.0 ps at SS, 41.3 ps ahead
+  of the mean of 308.3 ps, within the 44.45 ps (5% of the period) that every
+  register on a port path must keep, and none of the 294 port registers of
+  core_clk lies outside it. In the electrical check, no pin exceeds the 320 ps
+  slew limit, and the worst is u_fused0/_1499_/A1 at 318.2 ps at SS. A clean
+  run that gives the same verdict will renew the figures on this page.
 - The Liberty models cover the functional mode only. Scan shift at the SoC is
   timed from the shift SDC on the hand-off netlist and SPEF.
 - No model has a typical corner or any power data. The power at the workload

@@ -38,7 +38,8 @@ command on it gave **SIGNOFF PASS** with 30 checks, and every own check
 passed. That is not a clean run at one commit, since the ECO ran on a copy of
 signoff-6's build folder. The clean release run at the commit that carries
 these views has not been made, and both misses stand in signoff/pending until
-it passes.
+it passes. `make handoff` built all nine hand-off files from the signoff-7
+build folder, and doc/integration.rst gives that layout's figures.
 
 RTL freeze is declared at commit 6604a15, with LANES = 2. The outline is fixed
 from the frozen netlist at 52% starting utilization and 3:2: a core of
