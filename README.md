@@ -37,8 +37,8 @@ views/ come from that layout under the run name signoff-7. The whole sign-off
 command on it gave **SIGNOFF PASS** with 30 checks, and every own check
 passed. That is not a clean run at one commit, since the ECO ran on a copy of
 signoff-6's build folder. The clean release run at the commit that carries
-these views has not been made, and both misses stand in signoff/pending until
-it passes. `make handoff` built all nine hand-off files from the signoff-7
+these views is the release candidate: this commit leaves signoff/pending
+empty, so that the run shows whether both misses are mended. `make handoff` built all nine hand-off files from the signoff-7
 build folder, and doc/integration.rst gives that layout's figures.
 
 RTL freeze is declared at commit 6604a15, with LANES = 2. The outline is fixed
@@ -67,7 +67,7 @@ needs a reason from a report, a review or a failing test.
 Open items:
 
 - Release 1.0: the clean `--release --record` run at a commit that carries
-  the signoff-7 views, and with it the two misses in signoff/pending.
+  the signoff-7 views and nothing pending.
 - The flow's sessions load SS and FF together, so the reference register of
   the input budgets is chosen over both corners, and the flow reads input-port
   hold about 25 ps better at SS than sign-off does (runs/release_pass.rst).
