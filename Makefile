@@ -221,6 +221,14 @@ $(VIEWS)/mmse_precoder_ff.lib: $(PNR)/6_final.gds $(STAMPS)/views.stamp
 # A whole run builds the views, so that sign-off compares them with views/.
 signoff: views
 
+# The record of the main figures (runs/signoff.csv) is written by a sign-off run
+# of its own on a built layout: the command refuses --record beside --release,
+# since a release compares its figures with the record, and CI cannot record.
+.PHONY: record
+record: $(PNR)/6_final.gds views
+	@mkdir -p $(PNR)/logs
+	signoff run $(SIGNOFF_CONFIG) --out $(CURDIR)/build/signoff/record -j $(THREADS) --record 2>&1 | tee $(PNR)/logs/record.log
+
 # Short excerpts of a whole run's timing and accumulator-loop reports for runs/
 .PHONY: run_excerpts
 run_excerpts:

@@ -8,21 +8,19 @@ consumer across the carrier on the east, with the four register ring nodes
 chained on one ring. The block runs core_clk at 1.125 GHz (889 ps)
 and ring_clk at 100 MHz, the two asynchronous to each other.
 
-The figures on this page come from run signoff-7. Its layout is the routed
-database of run signoff-6, built by a clean clone of commit f7d44db, taken on
-through the ECO stage of commit 60b6932 in a copy of that build folder. The
-ECO stage made 11 flavour swaps on it (one slew-failing driver from LVT to
-SLVT, and ten clock leaf buffers of early port registers from SLVT to LVT),
-and fill, GDS and the views followed. scripts/integration_figures.sh read the
-figures from that build folder. The whole sign-off command and the project's
-own checks then ran there on the same layout, with signoff-7's views in
-views/. The own checks passed, and sign-off ended with this line::
+The figures on this page come from run signoff-7, the candidate for release
+1.0: a clean clone of commit 2b63a92 built every stage with 12 threads in one
+invocation of ``make signoff``, from an empty build folder. Its ECO stage made
+11 flavour swaps on the routed database (one slew-limited driver from LVT to
+SLVT, and ten clock leaf buffers of early port registers from SLVT to LVT).
+Every own check passed, and the sign-off command at the release bars, run
+again in the same build folder with nothing rebuilt, ended with this line::
 
-   SIGNOFF PASS mmse_precoder: 30 passed; not applicable: lock, frozen, antenna, levels
+   SIGNOFF PASS mmse_precoder: 31 passed; not applicable: frozen, antenna, levels
 
-No clean ``make signoff`` has yet produced this layout, so release 1.0 is not
-declared. The SDCs and the power text quoted below come from ``make handoff``
-of that build folder. The ports, beat formats and registers are given in the
+scripts/integration_figures.sh read the figures from that run's build
+folder. The SDCs and the power text quoted below come from ``make handoff``
+on the same layout. The ports, beat formats and registers are given in the
 interface document, and the floorplan, grid and clock tree are derived in the
 specification.
 
@@ -396,16 +394,17 @@ within 0.01 ps: 133.92 ps on srs_valid and 108.42 ps on prec_valid at SS, and
 Open items
 ----------
 
-- Release 1.0 is not declared. Sign-off passed on signoff-7, but its layout
-  was made by the ECO stage on a copy of signoff-6's routed database, and no
-  clean ``make signoff`` has yet produced it. The two checks that failed on
-  signoff-6 now pass with little to spare. In the clocks check,
+- Release 1.0 is not declared yet: it waits for one clean invocation of
+  ``make signoff SIGNOFF_FLAGS=--release`` at a commit with the renewed
+  record (runs/release_candidate.rst). That run must repeat this layout, so
+  the figures here are expected to stand.
+- The two sign-off checks that failed on the preparatory run signoff-6 pass
+  on release 1.0 with little to spare. In the clocks check,
   u_lanes/u_fusion/csi_sample[3] is clocked at 267.0 ps at SS, 41.3 ps ahead
   of the mean of 308.3 ps, within the 44.45 ps (5% of the period) that every
   register on a port path must keep, and none of the 294 port registers of
   core_clk lies outside it. In the electrical check, no pin exceeds the 320 ps
-  slew limit, and the worst is u_fused0/_1499_/A1 at 318.2 ps at SS. A clean
-  run that gives the same verdict will renew the figures on this page.
+  slew limit, and the worst is u_fused0/_1499_/A1 at 318.2 ps at SS.
 - The Liberty models cover the functional mode only. Scan shift at the SoC is
   timed from the shift SDC on the hand-off netlist and SPEF.
 - No model has a typical corner or any power data. The power at the workload

@@ -391,10 +391,10 @@ those paths keep about 670 ps. The loop gets LVT cells first. SLVT is held to
 25% of all cells.
 
 The worst accumulator-loop paths of each lane, from the layout of run
-signoff-6, are below. Slack is at SS for setup and at FF for hold, and the cell
-counts include both registers.
+signoff-7 (the clean run of commit 2b63a92), are below. Slack is at SS for
+setup and at FF for hold, and the cell counts include both registers.
 
-.. list-table:: Worst accumulator-loop paths, run signoff-6
+.. list-table:: Worst accumulator-loop paths, run signoff-7
    :header-rows: 1
 
    * - Lane
@@ -478,7 +478,6 @@ counts include both registers.
      - +49.8
      - 3
      - 0
-
 
 The SRAMs are modelled at typical only, so their arcs carry a 10% derate on
 top. A read returns data 218 ps after the macro's clock, or 240 ps with the
@@ -807,8 +806,8 @@ as well framed, and its saturation at 511 keeps them discarded. It also has
 a Type II subband whose last flag comes 5 beats early, which must be
 discarded on both streams while the subband after it leaves intact.
 
-In run signoff-6 the ten runs covered 1,385 of 1,386 lines and 587 of 589
-branches, as in signoff-4 and signoff-5. The misses are:
+In run signoff-7 the ten runs covered 1,385 of 1,386 lines and 587 of 589
+branches, as in signoff-4 to signoff-6. The misses are:
 
 - the forward from the second entry of the inversion read queue
   (rtl/mmse_inv_read_queue.sv, line 77), which is taken only when two words

@@ -202,3 +202,15 @@ clocks unless the row names another source. Figures that rest on the typical-onl
      - 0
      - 8,731
      - release_pass.rst
+   * - signoff-7
+     - clean make signoff at 2b63a92 in one invocation, 12 threads: every
+       stage and own check passed, the sign-off command refused --record
+       beside --release; then --release in the same build folder, nothing
+       rebuilt: SIGNOFF PASS, 31 checks; the record in a run of its own
+     - +9.9 (sign-off)
+     - 0
+     - +2.16 (sign-off)
+     - 0 (global route)
+     - 0
+     - 8,731
+     - release_candidate.rst

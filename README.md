@@ -8,10 +8,10 @@ weights W = H^H (H H^H + sigma2 I)^-1 in 16-bit block floating point. It is one
 flat hard macro in ASAP7 at 1.125 GHz with seven SRAM macros, and the SoC
 carries four of them.
 
-![Routed layout, run signoff-6](runs/layout_routed.png)
+![Routed layout, run signoff-7](runs/layout_routed.png)
 
 The picture shows the signal metals M2 to M7 of the routed layout of run
-signoff-6 (runs/release_pass.rst), drawn from its GDS by
+signoff-7 (runs/release_candidate.rst), drawn from its GDS by
 flow/final_picture.py: input banks on the west, the fused buffers in the west
 centre and the working memory to the north-east, which have no layout of their
 own and stay white. runs/layout.png is the placed design of run place-3, with
@@ -19,27 +19,20 @@ cells coloured by unit.
 
 ## Status
 
-Release 1.0 is not declared. The last clean layout, signoff-6, was built by a
-clean `make views` at commit f7d44db with 12 threads, and the whole sign-off
-command ran on it with its views committed (d8ec900) and nothing pending. It
-gave **SIGNOFF FAIL** with 28 checks passing and two failing, and every own
-check passed (runs/release_pass.rst):
-
-- electrical: 28 pins over the 320 ps slew limit at SS (worst 333.5 ps on
-  u_fused0/_1499_/A1), on one net of 64 loads in the fused-buffer wrapper;
-- clocks: the port registers' leaf clkbuf_4_6_0 of fusion's sample clock at
-  45.1 ps before the mean arrival at SS, against 44.45 ps (5% of the period).
-
-The ECO stage now mends both by flavour swaps on the routed database (an SLVT
-driver, and LVT leaf buffers for early port registers), which need no
-routing. On signoff-6's routed database it made 11 swaps, and the views in
-views/ come from that layout under the run name signoff-7. The whole sign-off
-command on it gave **SIGNOFF PASS** with 30 checks, and every own check
-passed. That is not a clean run at one commit, since the ECO ran on a copy of
-signoff-6's build folder. The clean release run at the commit that carries
-these views is the release candidate: this commit leaves signoff/pending
-empty, so that the run shows whether both misses are mended. `make handoff` built all nine hand-off files from the signoff-7
-build folder, and doc/integration.rst gives that layout's figures.
+Release 1.0 is not declared yet; commit 2b63a92 is its candidate. Run
+signoff-7, a clean clone of that commit, ran `make signoff
+SIGNOFF_FLAGS="--release --record" THREADS=12` in one invocation with an empty
+build folder and HOME. Every stage ran, its views equal those in views/ byte
+for byte, and every own check passed, but the sign-off command refused to
+record in a release run, so that make failed. In the same build folder, with
+no file changed and nothing rebuilt, `make signoff SIGNOFF_FLAGS=--release`
+then gave **SIGNOFF PASS** at the release bars with 31 checks (the lock
+check, the die-area goal and the record among them), and every own check
+passed again (runs/release_candidate.rst). A sign-off run of its own renewed
+runs/signoff.csv. The flow's own routed reading has no negative setup or hold
+slack in either mode at SS or FF. Release 1.0 waits for one clean invocation
+of `make signoff SIGNOFF_FLAGS=--release` at a commit with that record, about
+four hours on this machine.
 
 RTL freeze is declared at commit 6604a15, with LANES = 2. The outline is fixed
 from the frozen netlist at 52% starting utilization and 3:2: a core of
@@ -49,35 +42,39 @@ needs a reason from a report, a review or a failing test.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 889 ps, setup slack >= 0 | +9.9 ps in func, +719.6 ps in shift | signoff-6 |
-| Hold at SS and FF | slack >= 0 | +2.16 ps at FF, +25.10 ps at SS | signoff-6 |
-| Accumulator loops | slack >= 0 at SS and FF | setup +237.3 to +260.3 ps at SS, all LVT; hold +49.3 to +51.3 ps at FF | signoff-6 |
-| Throughput, eight users | <= 4,096 cycles per subband | 3,314 | signoff-6, bench workload run |
-| Placed cells | about 50,000 | 63,026 after the tree and repair, 2,898 of them hold buffers | signoff-6 |
-| SLVT share | <= 25% of cells | 1,830 of 63,026 cells, 2.90% | signoff-6 |
-| Outline | about 3:2 at 52% starting utilization | core 204.552 x 136.35 um, die 29,382.0 um2 | signoff-6 |
-| Clock insertion | <= 350 ps | 267.5 to 342.7 ps at SS, 179.4 to 237.8 ps at FF | signoff-6 |
-| Core-domain skew | <= 80 ps | 75.2 ps at SS and 58.4 ps at FF (own check), 74.6 ps (sign-off) | signoff-6 |
-| Port-register skew | within 5% of the period (44.45 ps) | **45.1 ps at SS, missed by 0.6 ps**; 41.3 ps on the signoff-7 layout | signoff-6 |
-| Clock-pin slew at TT | <= 60 ps (sign-off's ASAP7 bar) | 32.6 ps | signoff-6 |
-| Signal slew | Liberty's 320 ps | **28 pins over at SS (333.5 ps), 5 at FF**; none over on the signoff-7 layout | signoff-6 |
-| Routing | M1 to M7, M8 and M9 power, no marker | no overflow, no router marker, DRC passed | signoff-6 |
-| Static IR drop | <= 3% per rail | 1.63% at 56.6 mW (estimate: typical-only SRAM views) | signoff-6 |
+| Core clock at SS, 0.63 V, 100 C | 889 ps, setup slack >= 0 | +9.9 ps in func, +719.6 ps in shift | signoff-7 |
+| Hold at SS and FF | slack >= 0 | +2.16 ps at FF, +25.25 ps at SS | signoff-7 |
+| Accumulator loops | slack >= 0 at SS and FF | setup +237.3 to +260.3 ps at SS, all LVT; hold +49.3 to +51.3 ps at FF | signoff-7 |
+| Throughput, eight users | <= 4,096 cycles per subband | 3,314 | signoff-7, bench workload run |
+| Placed cells | about 50,000 | 63,026 after the tree and repair, 2,898 of them hold buffers | signoff-7 |
+| SLVT share | <= 25% of cells | 1,821 of 63,026 cells, 2.89% | signoff-7 |
+| Outline | about 3:2 at 52% starting utilization | core 204.552 x 136.35 um, die 29,382.0 um2 | signoff-7 |
+| Clock insertion | <= 350 ps | 271.5 to 342.7 ps at SS, 180.9 to 237.8 ps at FF | signoff-7 |
+| Core-domain skew | <= 80 ps | 71.2 ps at SS and 56.9 ps at FF (own check), 70.8 ps (sign-off) | signoff-7 |
+| Port-register skew | within 5% of the period (44.45 ps) | 41.3 ps at SS | signoff-7 |
+| Clock-pin slew at TT | <= 60 ps (sign-off's ASAP7 bar) | 32.6 ps | signoff-7 |
+| Signal slew | Liberty's 320 ps | none over; worst 318.2 ps at SS (u_fused0/_1499_/A1) | signoff-7 |
+| Routing | M1 to M7, M8 and M9 power, no marker | no overflow, no router marker, DRC passed | signoff-7 |
+| Static IR drop | <= 3% per rail | 1.63% at 56.6 mW (estimate: typical-only SRAM views) | signoff-7 |
 
 Open items:
 
-- Release 1.0: the clean `--release --record` run at a commit that carries
-  the signoff-7 views and nothing pending.
 - The flow's sessions load SS and FF together, so the reference register of
   the input budgets is chosen over both corners, and the flow reads input-port
-  hold about 25 ps better at SS than sign-off does (runs/release_pass.rst).
-  Sign-off's figures are the ones that count.
+  and scan_in hold about 25 ps better at SS than sign-off does
+  (runs/release_pass.rst). Sign-off's figures are the ones that count.
+- The ECO stage reads slew and port-register skew once, before its swaps;
+  sign-off is the only reading of the result. Its reading of the arrivals is
+  about 5 ps off sign-off's, so it swapped ten leaves where one was over.
 - An ECO that adds cells costs close to a full detailed route from a fresh
-  session, so the stages before it keep the margin (specification, "Routing
-  and ECO").
+  session, and such a route has not been run to its end on this block, so
+  the stages before it keep the margin (specification, "Routing and ECO").
 - Three surviving mutants, each with a bench invariant, and one line and two
   branches not covered (specification, "Verification").
 - The abstract LEF has no antenna data.
+- The inversion unit's assertion start_while_busy was seen to fire at time
+  zero in a simulation whose registers start from random values, before
+  reset; it is listed, not changed.
 
 Uncertainty (27 ps setup on core_clk, 300 ps on ring_clk, 8 ps hold), port
 budgets (355 ps on the streams, 445 ps on the output, 4.5 ns on the ring) and 5%
@@ -126,15 +123,18 @@ accumulator loops, the four-state reset check and the hold-buffer count), and
 first builds the hand-off views, which sign-off compares with views/. `make
 signoff SIGNOFF_FLAGS=--record` also renews runs/signoff.csv. A full run takes
 about two and a half hours on 8 threads and 24 GB, most of it in detailed
-routing (signoff-5: 2 h 38 min on 8 threads; on a slower machine signoff-6
-took 2 h 47 min to its views on 12 threads, 2 h of it in detailed routing).
+routing (signoff-5: 2 h 38 min on 8 threads; on a slower machine signoff-7
+took 3 h 29 min to its views on 12 threads, 2 h 29 min of it in detailed
+routing, and the sign-off command and own checks 34 minutes more).
 The own checks run four at a time beside the sign-off command.
 
-Release 1.0 is not declared yet: it needs a clean `make signoff` with
-`SIGNOFF_FLAGS="--release --record"` at a commit that carries its own views
-and passes every check. The sign-off command finds the locked limits only in
-a checkout that has them beside it, so the release run must be made from a
-clone next to the project's own checkout.
+A release is a commit whose clean `make signoff SIGNOFF_FLAGS=--release`,
+in one invocation from an empty build folder, gives SIGNOFF PASS and passes
+every own check, at a commit that carries its own views. The sign-off command
+takes --record only in a run of its own, since a release compares its figures
+with the record: `make record` writes runs/signoff.csv from a built layout.
+The command finds the locked limits only in a checkout that has them beside
+it, so a release run is made from a clone next to the project's own checkout.
 
 ## Layout
 
