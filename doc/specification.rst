@@ -715,7 +715,10 @@ to LVT, about 4 ps later, when the register lies more than 40.45 ps before the
 mean, and the 4 ps cover the difference between the stage's reading of the
 arrivals and sign-off's. In signoff-6 one leaf of fusion's sample clock had
 seven CSI sample registers 45.1 ps early. When the swaps leave setup and hold
-met, the database goes on with the swaps alone and is not routed again.
+met, the database goes on with the swaps alone and is not routed again. In run
+signoff-7 the stage made 11 swaps: that INVx4 to SLVT (318.2 ps at sign-off)
+and the leaf buffers of 67 early port registers on ten leaves, after which
+sign-off read the port registers at most 41.3 ps before the mean.
 
 Only the new and resized cells are legalized, with every other cell locked,
 and the stage fails if any other cell has moved. The edits are then made on a

@@ -121,7 +121,9 @@ the sign-off command and the project's own checks (floorplan and starting
 utilization, clock insertion and skew, SLVT share, scan shift simulation,
 accumulator loops, the four-state reset check and the hold-buffer count), and
 first builds the hand-off views, which sign-off compares with views/. `make
-signoff SIGNOFF_FLAGS=--record` also renews runs/signoff.csv. A full run takes
+signoff SIGNOFF_FLAGS=--record` also renews runs/signoff.csv, and `make
+record` does so in a sign-off run of its own on a built layout (the command
+refuses --record beside --release). A full run takes
 about two and a half hours on 8 threads and 24 GB, most of it in detailed
 routing (signoff-5: 2 h 38 min on 8 threads; on a slower machine signoff-7
 took 3 h 29 min to its views on 12 threads, 2 h 29 min of it in detailed
