@@ -6,8 +6,8 @@ finding below comes with a concrete failing case. A second reading of the plan a
 added the cases S1 to S5. The table keeps the failing case, its severity, the
 fix now in the specification or the reason for none, and the test or run that
 covers it. Bench runs are named by their plusargs, and every one of them
-passed in the sign-off of signoff-6 and of signoff-7, on the RTL and on the
-synthesized and final netlists.
+passed in the sign-off of signoff-6, signoff-7 and signoff-8 (release 1.0),
+on the RTL and on the synthesized and final netlists.
 
 .. list-table::
    :header-rows: 1
@@ -90,7 +90,7 @@ synthesized and final netlists.
        enable.
      - test=core_reset with prec_ready held low for 5,000 cycles before the
        reset, and the four-state reset simulation (``make reset_xcheck``,
-       passed in the make of signoff-6 and of signoff-7)
+       passed in the make of signoff-6, signoff-7 and signoff-8)
    * - R8
      - The units add up to 40,500 cells at LANES = 3, which by the plan's own
        rule would pick LANES = 4, because hold buffers on the 968 SRAM inputs,

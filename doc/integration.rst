@@ -8,13 +8,15 @@ consumer across the carrier on the east, with the four register ring nodes
 chained on one ring. The block runs core_clk at 1.125 GHz (889 ps)
 and ring_clk at 100 MHz, the two asynchronous to each other.
 
-The figures on this page come from run signoff-7, the candidate for release
-1.0: a clean clone of commit 2b63a92 built every stage with 12 threads in one
-invocation of ``make signoff``, from an empty build folder. Its ECO stage made
-11 flavour swaps on the routed database (one slew-limited driver from LVT to
+The figures on this page come from run signoff-8, release 1.0: a clean
+clone of commit 31d4e23 built every stage with 12 threads and ran the
+sign-off command at the release bars and every own check, in one invocation
+of ``make signoff`` from an empty build folder. Its layout is that of run
+signoff-7, the clean run of the candidate 2b63a92, figure for figure, and
+its views equal the committed ones byte for byte. The ECO stage made 11
+flavour swaps on the routed database (one slew-limited driver from LVT to
 SLVT, and ten clock leaf buffers of early port registers from SLVT to LVT).
-Every own check passed, and the sign-off command at the release bars, run
-again in the same build folder with nothing rebuilt, ended with this line::
+Every own check passed, and the sign-off command ended with this line::
 
    SIGNOFF PASS mmse_precoder: 31 passed; not applicable: frozen, antenna, levels
 
@@ -77,7 +79,7 @@ Layers and supply
 -----------------
 
 Signals inside the block are routed within M1 to M7, and the routed DEF of
-signoff-7 has no signal wire above M7. M8 and M9 carry only the supply mesh.
+signoff-8 has no signal wire above M7. M8 and M9 carry only the supply mesh.
 The abstract LEF blocks M1 to M9 over the whole block, so the SoC can route
 over it only on the Pad layer. Note that the obstruction ends at
 y = 139.874 um, the top of the block's own shapes, 0.796 um short of the north
@@ -216,9 +218,10 @@ with the clocks, derates and exceptions that sign-off reads, and sources no
 script of the sign-off command. Its comments give the mean arrivals
 at SS and FF, and its port delays take as reference pin the register nearest
 the mean at FF, where the ports' hold margins are smallest, because OpenSTA
-keeps only one reference pin for a port. We read every port of signoff-7 on
-its final database and SPEF under both SDCs. At FF the integration SDC gives
-the mode SDC's slack at every port exactly. At SS its reference lies a little
+keeps only one reference pin for a port. scripts/integration_figures.sh
+reads every port of signoff-8 on its final database and SPEF under both
+SDCs. At FF the integration SDC gives the mode SDC's slack at every port
+exactly. At SS its reference lies a little
 off the mean there, and the port slacks move by up to 0.46 ps for setup and
 0.11 ps for hold in func mode (2.34 and 1.57 ps in shift mode).
 
@@ -269,7 +272,7 @@ Scan
 Every flop is on one of eight chains, split by clock domain. In shift mode
 scan_en and scan_mode are 1 and both clocks run at 100 MHz. The flops are
 SDFH, which have only an inverted output, so each flop inverts the bit it
-passes on, and a chain of odd length returns its input inverted. Run signoff-7
+passes on, and a chain of odd length returns its input inverted. Run signoff-8
 has these chains, 7,778 flops in all:
 
 .. list-table::
@@ -354,9 +357,9 @@ uncertainty, so the SoC applies its own. Their arcs start from an ideal edge at
 the clock pin, and each output's table is indexed by the load outside the pin.
 The reset pins' setup arcs come from the block's own bound on the reset wires.
 
-We checked three arcs of each model of signoff-7 against a timing report of
-the same layout with the same parasitics, taken without OCV derates and
-without the input driver, as the models are:
+scripts/integration_figures.sh checks three arcs of each model of signoff-8
+against a timing report of the same layout with the same parasitics, taken
+without OCV derates and without the input driver, as the models are:
 
 .. list-table::
    :header-rows: 1
@@ -394,10 +397,6 @@ within 0.01 ps: 133.92 ps on srs_valid and 108.42 ps on prec_valid at SS, and
 Open items
 ----------
 
-- Release 1.0 is not declared yet: it waits for one clean invocation of
-  ``make signoff SIGNOFF_FLAGS=--release`` at a commit with the renewed
-  record (runs/release_candidate.rst). That run must repeat this layout, so
-  the figures here are expected to stand.
 - The two sign-off checks that failed on the preparatory run signoff-6 pass
   on release 1.0 with little to spare. In the clocks check,
   u_lanes/u_fusion/csi_sample[3] is clocked at 267.0 ps at SS, 41.3 ps ahead

@@ -391,10 +391,12 @@ those paths keep about 670 ps. The loop gets LVT cells first. SLVT is held to
 25% of all cells.
 
 The worst accumulator-loop paths of each lane, from the layout of run
-signoff-7 (the clean run of commit 2b63a92), are below. Slack is at SS for
-setup and at FF for hold, and the cell counts include both registers.
+signoff-8 (release 1.0, the clean run of commit 31d4e23), are below. They
+equal those of signoff-7, the clean run of the candidate 2b63a92, which
+built the same layout. Slack is at SS for setup and at FF for hold, and the
+cell counts include both registers.
 
-.. list-table:: Worst accumulator-loop paths, run signoff-7
+.. list-table:: Worst accumulator-loop paths, run signoff-8
    :header-rows: 1
 
    * - Lane
@@ -478,6 +480,7 @@ setup and at FF for hold, and the cell counts include both registers.
      - +49.8
      - 3
      - 0
+
 
 The SRAMs are modelled at typical only, so their arcs carry a 10% derate on
 top. A read returns data 218 ps after the macro's clock, or 240 ps with the
@@ -700,8 +703,8 @@ unchanged, saying so, when setup and hold both read at least 1 ps. The margin
 covers the difference between the flow's reading and sign-off's, which was
 1 ps at most on signoff-4. Otherwise it repairs setup by flavour swaps, sizing
 and pin swaps, and hold by a delay buffer in front of each failing endpoint
-whose setup slack can spare it. We place those buffers ourselves, because
-repair_timing -hold estimates every net again from placement and then reads
+whose setup slack can spare it. The stage places those buffers itself,
+because repair_timing -hold estimates every net again from placement and then reads
 the extracted misses as met.
 
 Before that repair the stage mends two misses that only the extracted wires
@@ -715,10 +718,11 @@ to LVT, about 4 ps later, when the register lies more than 40.45 ps before the
 mean, and the 4 ps cover the difference between the stage's reading of the
 arrivals and sign-off's. In signoff-6 one leaf of fusion's sample clock had
 seven CSI sample registers 45.1 ps early. When the swaps leave setup and hold
-met, the database goes on with the swaps alone and is not routed again. In run
-signoff-7 the stage made 11 swaps: that INVx4 to SLVT (318.2 ps at sign-off)
-and the leaf buffers of 67 early port registers on ten leaves, after which
-sign-off read the port registers at most 41.3 ps before the mean.
+met, the database goes on with the swaps alone and is not routed again. In
+runs signoff-7 and signoff-8 (release 1.0) the stage made 11 swaps: that
+INVx4 to SLVT (318.2 ps at sign-off) and the leaf buffers of 67 early port
+registers on ten leaves, after which sign-off read the port registers at most
+41.3 ps before the mean.
 
 Only the new and resized cells are legalized, with every other cell locked,
 and the stage fails if any other cell has moved. The edits are then made on a
@@ -767,10 +771,10 @@ engine and the ring with the sequencer to exact models of their own, and the
 four-state reset check in Icarus (scripts/reset_xcheck.sh) shows that no
 control output is unknown once the resets have acted.
 
-Three mutants of the sign-off draw survive. We found no test that could catch
-any of them, and by our reading of the schedule none changes what the ports
-see. That reading is an argument, not a proof: the sign-off command's own proof
-did not settle them, and we have none of our own. The invariant that each
+Three mutants of the sign-off draw survive. No test has been found that could
+catch any of them, and by the reading of the schedule below none changes what
+the ports see. That reading is an argument, not a proof: the sign-off
+command's own proof did not settle them, and the project has none of its own. The invariant that each
 argument rests on is checked in every bench run instead. The sign-off bench
 may not reach inside the design, so tests/unit/invariants wraps the unchanged
 top-level bench and runs it for every run of design.json, with three
@@ -809,8 +813,8 @@ as well framed, and its saturation at 511 keeps them discarded. It also has
 a Type II subband whose last flag comes 5 beats early, which must be
 discarded on both streams while the subband after it leaves intact.
 
-In run signoff-7 the ten runs covered 1,385 of 1,386 lines and 587 of 589
-branches, as in signoff-4 to signoff-6. The misses are:
+In run signoff-8 (release 1.0) the ten runs covered 1,385 of 1,386 lines and
+587 of 589 branches, as in signoff-4 to signoff-7. The misses are:
 
 - the forward from the second entry of the inversion read queue
   (rtl/mmse_inv_read_queue.sv, line 77), which is taken only when two words

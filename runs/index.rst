@@ -214,3 +214,15 @@ clocks unless the row names another source. Figures that rest on the typical-onl
      - 0
      - 8,731
      - release_candidate.rst
+   * - signoff-8
+     - release 1.0: clean make signoff SIGNOFF_FLAGS=--release at 31d4e23 in
+       one invocation, 12 threads: every stage, the views (equal to views/),
+       every own check and the sign-off command at the release bars: SIGNOFF
+       PASS, 31 checks; the record in a sign-off run of its own
+     - +9.9 (sign-off)
+     - 0
+     - +2.16 (sign-off)
+     - 0 (global route)
+     - 0
+     - 8,731
+     - release_1_0.rst

@@ -6,8 +6,9 @@ built every stage in one invocation from an empty build folder, and every own
 check passed. The sign-off command in that invocation refused the flags it
 was given, so its verdict at the release bars came from a second invocation in
 the same build folder, in which nothing was rebuilt: **SIGNOFF PASS** with 31
-checks. Release 1.0 is therefore not declared yet (below, "What is still to
-run"). runs/release_pass.rst tells how this layout came about, and
+checks. Release 1.0 was therefore not declared on this run. It was declared
+on run signoff-8, the clean run of commit 31d4e23, which repeated this layout
+and gave SIGNOFF PASS in one invocation (runs/release_1_0.rst). runs/release_pass.rst tells how this layout came about, and
 runs/closure_pass.rst how scan order and hold repair were fixed.
 
 The clean invocation
@@ -306,14 +307,13 @@ at FF are in runs/signoff-7_timing.txt, and the accumulator-loop paths of the
 worst lane at SS and FF in runs/signoff-7_accumulator.txt, both written by
 `make run_excerpts` from this run's reports.
 
-What is still to run
---------------------
+What was still to run
+---------------------
 
 - Release 1.0: a clean `make signoff SIGNOFF_FLAGS=--release` in one
   invocation, at a commit that carries the renewed record, from an empty
-  build folder. The flow inputs are those of 2b63a92, so it must repeat this
-  layout. It takes about four hours on this machine, which did not fit after
-  the first invocation had failed.
+  build folder. This was run as signoff-8 at commit 31d4e23, and it passed
+  (runs/release_1_0.rst).
 - The ECO stage's routing of new cells: this layout needed none, and that
   routing from a fresh session has not been run to its end on this block
   (runs/closure_pass.rst).

@@ -8,31 +8,30 @@ weights W = H^H (H H^H + sigma2 I)^-1 in 16-bit block floating point. It is one
 flat hard macro in ASAP7 at 1.125 GHz with seven SRAM macros, and the SoC
 carries four of them.
 
-![Routed layout, run signoff-7](runs/layout_routed.png)
+![Routed layout, run signoff-7 (release 1.0)](runs/layout_routed.png)
 
 The picture shows the signal metals M2 to M7 of the routed layout of run
 signoff-7 (runs/release_candidate.rst), drawn from its GDS by
 flow/final_picture.py: input banks on the west, the fused buffers in the west
 centre and the working memory to the north-east, which have no layout of their
-own and stay white. runs/layout.png is the placed design of run place-3, with
-cells coloured by unit.
+own and stay white. Release 1.0's run signoff-8 repeated this layout: every
+sign-off figure and the views are the same. runs/layout.png is the placed
+design of run place-3, with cells coloured by unit.
 
 ## Status
 
-Release 1.0 is not declared yet; commit 2b63a92 is its candidate. Run
-signoff-7, a clean clone of that commit, ran `make signoff
-SIGNOFF_FLAGS="--release --record" THREADS=12` in one invocation with an empty
-build folder and HOME. Every stage ran, its views equal those in views/ byte
-for byte, and every own check passed, but the sign-off command refused to
-record in a release run, so that make failed. In the same build folder, with
-no file changed and nothing rebuilt, `make signoff SIGNOFF_FLAGS=--release`
-then gave **SIGNOFF PASS** at the release bars with 31 checks (the lock
-check, the die-area goal and the record among them), and every own check
-passed again (runs/release_candidate.rst). A sign-off run of its own renewed
-runs/signoff.csv. The flow's own routed reading has no negative setup or hold
-slack in either mode at SS or FF. Release 1.0 waits for one clean invocation
-of `make signoff SIGNOFF_FLAGS=--release` at a commit with that record, about
-four hours on this machine.
+**Release 1.0 is commit 31d4e23**, signed off by run signoff-8. A fresh clone
+of that commit, with an empty build folder and HOME, ran `make signoff
+SIGNOFF_FLAGS=--release THREADS=12` in one invocation, from every stage to
+the views, the sign-off command and the own checks (2 h 58 min on this
+machine). It ended in **SIGNOFF PASS** at the release bars with 31 checks,
+the lock check, the die-area goal and the record among them, and every own
+check passed (runs/release_1_0.rst). Its layout and views are signoff-7's,
+byte for byte, and the views' header lines name signoff-7. The flow's own
+routed reading has no negative setup or hold slack in either mode at SS or
+FF. The sign-off command takes --record only in a run of its own, so the
+record of signoff-8 (runs/signoff.csv) was written by a second sign-off run
+on the same build folder, not in the release invocation.
 
 RTL freeze is declared at commit 6604a15, with LANES = 2. The outline is fixed
 from the frozen netlist at 52% starting utilization and 3:2: a core of
@@ -40,22 +39,36 @@ from the frozen netlist at 52% starting utilization and 3:2: a core of
 (29,382.0 um2), which the locked limits hold as a goal. A later RTL change
 needs a reason from a report, a review or a failing test.
 
+The targets, as measured in release 1.0's run signoff-8:
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 889 ps, setup slack >= 0 | +9.9 ps in func, +719.6 ps in shift | signoff-7 |
-| Hold at SS and FF | slack >= 0 | +2.16 ps at FF, +25.25 ps at SS | signoff-7 |
-| Accumulator loops | slack >= 0 at SS and FF | setup +237.3 to +260.3 ps at SS, all LVT; hold +49.3 to +51.3 ps at FF | signoff-7 |
-| Throughput, eight users | <= 4,096 cycles per subband | 3,314 | signoff-7, bench workload run |
-| Placed cells | about 50,000 | 63,026 after the tree and repair, 2,898 of them hold buffers | signoff-7 |
-| SLVT share | <= 25% of cells | 1,821 of 63,026 cells, 2.89% | signoff-7 |
-| Outline | about 3:2 at 52% starting utilization | core 204.552 x 136.35 um, die 29,382.0 um2 | signoff-7 |
-| Clock insertion | <= 350 ps | 271.5 to 342.7 ps at SS, 180.9 to 237.8 ps at FF | signoff-7 |
-| Core-domain skew | <= 80 ps | 71.2 ps at SS and 56.9 ps at FF (own check), 70.8 ps (sign-off) | signoff-7 |
-| Port-register skew | within 5% of the period (44.45 ps) | 41.3 ps at SS | signoff-7 |
-| Clock-pin slew at TT | <= 60 ps (sign-off's ASAP7 bar) | 32.6 ps | signoff-7 |
-| Signal slew | Liberty's 320 ps | none over; worst 318.2 ps at SS (u_fused0/_1499_/A1) | signoff-7 |
-| Routing | M1 to M7, M8 and M9 power, no marker | no overflow, no router marker, DRC passed | signoff-7 |
-| Static IR drop | <= 3% per rail | 1.63% at 56.6 mW (estimate: typical-only SRAM views) | signoff-7 |
+| Core clock at SS, 0.63 V, 100 C | 889 ps, setup slack >= 0 | +9.9 ps in func, +719.6 ps in shift | signoff-8 |
+| Hold at SS and FF | slack >= 0 | +2.16 ps at FF, +25.25 ps at SS | signoff-8 |
+| Accumulator loops | slack >= 0 at SS and FF | setup +237.3 to +260.3 ps at SS, all LVT; hold +49.3 to +51.3 ps at FF | signoff-8 |
+| Throughput, eight users | <= 4,096 cycles per subband | 3,314 | signoff-8, bench workload run |
+| Placed cells | about 50,000 | 63,026 after the tree and repair, 2,898 of them hold buffers | signoff-8 |
+| SLVT share | <= 25% of cells | 1,821 of 63,026 cells, 2.89% | signoff-8 |
+| Outline | about 3:2 at 52% starting utilization | core 204.552 x 136.35 um, die 29,382.0 um2 | signoff-8 |
+| Clock insertion | <= 350 ps | 271.5 to 342.7 ps at SS, 180.9 to 237.8 ps at FF | signoff-8 |
+| Core-domain skew | <= 80 ps | 71.2 ps at SS and 56.9 ps at FF (own check), 70.8 ps (sign-off) | signoff-8 |
+| Port-register skew | within 5% of the period (44.45 ps) | 41.3 ps at SS | signoff-8 |
+| Clock-pin slew at TT | <= 60 ps (sign-off's ASAP7 bar) | 32.6 ps | signoff-8 |
+| Signal slew | Liberty's 320 ps | none over; worst 318.2 ps at SS (u_fused0/_1499_/A1) | signoff-8 |
+| Routing | M1 to M7, M8 and M9 power, no marker | no overflow, no router marker, DRC passed | signoff-8 |
+| Static IR drop | <= 3% per rail | 1.63% at 56.6 mW (estimate: typical-only SRAM views) | signoff-8 |
+
+Closed in release 1.0 (signoff-8):
+
+- Every check of the sign-off command at the release bars, the die-area goal
+  and the record included, and every own check.
+- Setup and hold in both modes at SS and FF, in sign-off and in the flow's
+  own routed reading (runs/release_1_0.rst).
+- Scan order against the built clock tree: hold buffers down from 5,528 in
+  signoff-4 to 2,898, scan-input ones from 4,101 to 285
+  (runs/closure_pass.rst).
+- The hand-off views by `make handoff`; the LEF and both Liberty models in
+  views/ pass the rebuilt check (doc/integration.rst).
 
 Open items:
 
@@ -124,10 +137,11 @@ first builds the hand-off views, which sign-off compares with views/. `make
 signoff SIGNOFF_FLAGS=--record` also renews runs/signoff.csv, and `make
 record` does so in a sign-off run of its own on a built layout (the command
 refuses --record beside --release). A full run takes
-about two and a half hours on 8 threads and 24 GB, most of it in detailed
-routing (signoff-5: 2 h 38 min on 8 threads; on a slower machine signoff-7
-took 3 h 29 min to its views on 12 threads, 2 h 29 min of it in detailed
-routing, and the sign-off command and own checks 34 minutes more).
+about two and a half hours on 8 to 12 threads and up to 27 GB, most of it in detailed
+routing (signoff-5: 2 h 38 min on 8 threads; signoff-8, release 1.0, took
+2 h 35 min to its views on 12 threads, 1 h 46 min of it in detailed routing,
+and the sign-off command and own checks 22 minutes more; signoff-7 took
+3 h 29 min to its views on the same machine and threads).
 The own checks run four at a time beside the sign-off command.
 
 A release is a commit whose clean `make signoff SIGNOFF_FLAGS=--release`,
@@ -137,6 +151,10 @@ takes --record only in a run of its own, since a release compares its figures
 with the record: `make record` writes runs/signoff.csv from a built layout.
 The command finds the locked limits only in a checkout that has them beside
 it, so a release run is made from a clone next to the project's own checkout.
+Release 1.0 is commit 31d4e23 with run signoff-8 (runs/release_1_0.rst).
+A later release keeps the released design buildable: its clean run at the
+release bars starts from the same flow, and views/ changes only with the
+layout.
 
 ## Layout
 
