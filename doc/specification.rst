@@ -742,7 +742,14 @@ minutes for the whole route. The global router's incremental mode cannot help
 here, since its callbacks must be open while cells change and closing it gave
 every net new guides. An ECO that adds cells therefore costs close to a full
 detailed route, so the earlier stages keep enough margin that the routed
-reading needs none. Global route repairs setup to 15 ps, since signoff-4's
+reading needs none. From a fresh session the router can also stop with
+DRT-1231 on a pin of a net that the ECO did not touch; flow/eco_route.tcl
+then removes that net's wires, keeps its guides and routes again, up to four
+attempts. On a copy of signoff-8's database with two new hold buffers (probe
+eco-5) this got past DRT-1231, but the router then read about 900
+metal-spacing markers on M1 and M2 that its passes did not reduce, and the
+probe was stopped: routing new cells from a fresh session is not yet run to
+its end on this block. Global route repairs setup to 15 ps, since signoff-4's
 routed reading came out 5.6 ps below its global-route reading.
 
 Hold is first repaired at the clock tree and global-route stages. There, the

@@ -30,9 +30,67 @@ proc unrouted_nets {block} {
     return $nets
 }
 
+# From a fresh session the router finds the pins' access points for the whole
+# block again, and it can stop with DRT-1231 (a pin without access point) on a
+# net that the ECO did not touch. As 'signoff help closing' advises, that
+# net's wires are removed too, its guides kept, and the route starts again.
+proc access_failures {log} {
+    set channel [open $log]
+    set text [read $channel]
+    close $channel
+    set pins {}
+    foreach {match pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text] {
+        lappend pins $pin
+    }
+    return [lsort -unique $pins]
+}
+proc add_pin_guides {net} {
+    global block
+    set tech [[$block getDataBase] getTech]
+    set grid [[$block getGCellGrid] getGridX]
+    set gcell [expr {[lindex $grid 1] - [lindex $grid 0]}]
+    set die [$block getDieArea]
+    set pins [$net getTermBBox]
+    set box [odb::Rect]
+    $box init [expr {max([$die xMin], ([$pins xMin] / $gcell - 1) * $gcell)}] \
+        [expr {max([$die yMin], ([$pins yMin] / $gcell - 1) * $gcell)}] \
+        [expr {min([$die xMax], ([$pins xMax] / $gcell + 2) * $gcell)}] \
+        [expr {min([$die yMax], ([$pins yMax] / $gcell + 2) * $gcell)}]
+    foreach {layer via_layer} {M1 M2 M2 M3 M3 M3} {
+        odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via_layer] $box 0
+    }
+}
+
 set start [clock seconds]
-detailed_route -output_drc $pnr_dir/reports/5_eco_drc.rpt -verbose 1
-utl::report "ECO detailed route: [expr {[clock seconds] - $start}] s"
+set attempt 0
+set released {}
+while 1 {
+    incr attempt
+    set log $pnr_dir/eco/droute_$attempt.log
+    if {![catch {tee -file $log {detailed_route -output_drc $pnr_dir/reports/5_eco_drc.rpt -verbose 1}} message]} {
+        break
+    }
+    set pins [access_failures $log]
+    if {[llength $pins] == 0 || $attempt >= 4} {
+        utl::error FLW 117 "ECO detailed route failed on attempt $attempt: $message"
+    }
+    foreach pin $pins {
+        set term [$block findITerm $pin]
+        if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+            utl::error FLW 118 "ECO detailed route: no net on $pin, which has no access point"
+        }
+        set net [$term getNet]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        if {[llength [$net getGuides]] == 0} {
+            add_pin_guides $net
+        }
+        lappend released [$net getName]
+        utl::report "ECO detailed route, attempt $attempt: $pin has no access point; the wires of [$net getName] are removed"
+    }
+}
+utl::report "ECO detailed route: [expr {[clock seconds] - $start}] s, $attempt attempts, [llength [lsort -unique $released]] nets released for DRT-1231"
 
 # Wires and markers
 set unrouted [unrouted_nets $block]

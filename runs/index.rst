@@ -226,3 +226,14 @@ clocks unless the row names another source. Figures that rest on the typical-onl
      - 0
      - 8,731
      - release_1_0.rst
+   * - eco-5
+     - probe: the ECO stage with a 3 ps hold margin on a copy of signoff-8's
+       routed database; 2 hold buffers, 4 nets; routing from a fresh session
+       got past DRT-1231 by its remedy, then stood at 911 markers (stopped)
+     - +9.9 (flow)
+     - 0
+     - +3.0 (flow, before routing)
+     - not run
+     - 911 (router, stopped)
+     - not measured
+     - release_1_0.rst

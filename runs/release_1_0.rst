@@ -338,11 +338,42 @@ worst lane at SS and FF in runs/signoff-8_accumulator.txt, both written by
 scripts/timing_excerpt.py and scripts/accumulator_excerpt.py from this run's
 reports.
 
+ECO probe eco-5: new cells routed from a fresh session
+------------------------------------------------------
+
+To see the ECO stage add cells and route them on this layout, a copy of
+flow/eco.tcl with a hold margin of 3 ps in place of 1 ps ran on a copy of
+signoff-8's routed database (the probe's script and database stay outside
+the repository). It made the same 11 flavour swaps, then read two endpoints
+below 3 ps of hold at FF, placed two hold buffers (worst hold then 3.0 ps),
+legalized them with every other cell locked, and left four nets to route
+again, in 613 s.
+
+flow/eco_route.tcl then routed the copy in a session of its own, 7 threads:
+the detailed router stopped 15 minutes in with::
+
+   [ERROR DRT-1231] Pin u_inversion/u_coef_store/g_column\[5\].g_row\[4\].value\[9\]$_DFF_P_/D does not have access point
+
+on a net that the ECO had not touched. As 'signoff help closing' advises,
+flow/eco_route.tcl now takes the pins that DRT-1231 names from the router's
+log, removes the wires of their nets, keeps their guides and routes again in
+the same session, up to four attempts. On the same copy, with 12 threads, the
+first attempt stopped on the same pin, the wires of net3594 (37 pins) were
+removed, and the second attempt went past it. But the router, working
+through every tile of the block from this fresh session, read 950 markers
+after its first pass (23 min 36 s) and 911 after the second (20 min 48 s,
+27.2 GB peak): 293 metal-spacing markers on M1, which carries no routing,
+and 618 on M2, which the passes did not reduce. The routing that signoff-8
+wrote in its own session had none. The probe was stopped there, after 58
+minutes. Why a fresh session reads these markers was not found, so the ECO
+stage's routing of new cells is still not run to its end on this block.
+
 What stays open
 ---------------
 
-- The ECO stage's routing of new cells: this layout needed none, and that
-  routing from a fresh session has not been run to its end on this block
-  (runs/closure_pass.rst).
+- The ECO stage's routing of new cells from a fresh session: DRT-1231 now has
+  its remedy, but the router then reads about 900 metal-spacing markers on M1
+  and M2 that it does not repair (probe eco-5, above). This layout needed no
+  new cell.
 - Antenna rules: the kit has none, and the sign-off command reports the
   antenna check as not applicable.

@@ -82,6 +82,9 @@ Open items:
 - An ECO that adds cells costs close to a full detailed route from a fresh
   session, and such a route has not been run to its end on this block, so
   the stages before it keep the margin (specification, "Routing and ECO").
+  Probe eco-5 got past the router's DRT-1231 stop with its remedy, now in
+  flow/eco_route.tcl, and then stood at about 900 metal-spacing markers on
+  M1 and M2 that the router did not repair (runs/release_1_0.rst).
 - Three surviving mutants, each with a bench invariant, and one line and two
   branches not covered (specification, "Verification").
 - The abstract LEF has no antenna data.
@@ -152,9 +155,10 @@ with the record: `make record` writes runs/signoff.csv from a built layout.
 The command finds the locked limits only in a checkout that has them beside
 it, so a release run is made from a clone next to the project's own checkout.
 Release 1.0 is commit 31d4e23 with run signoff-8 (runs/release_1_0.rst).
-A later release keeps the released design buildable: its clean run at the
-release bars starts from the same flow, and views/ changes only with the
-layout.
+A later release keeps the released design buildable, and views/ changes
+only with the layout. Since 31d4e23 the flow has changed only in
+flow/eco_route.tcl (the DRT-1231 remedy), which runs only when the ECO stage
+adds or resizes cells; signoff-8's ECO stage added none.
 
 ## Layout
 
