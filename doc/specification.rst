@@ -829,3 +829,131 @@ In run signoff-8 (release 1.0) the ten runs covered 1,385 of 1,386 lines and
 - the default arm of the inversion sequencer's pass decode
   (rtl/mmse_inv_sequencer.sv, line 539, its line and its branch), which only
   FINISH and the unused codes of the pass register select.
+
+ECO 1: consistent SUBBANDS read
+-------------------------------
+
+Release 1.0 returns SUBBANDS_HI straight from the ring's status snapshot,
+which is renewed about every ten ring cycles. A snapshot can therefore land
+between the frames that read SUBBANDS_LO and SUBBANDS_HI. With the count at
+0x00FF when SUBBANDS_LO is read, the next subband's last beat taken and a new
+snapshot in place, SUBBANDS_HI reads 0x01 and software assembles 0x01FF for a
+true 0x0100. From release 1.1 a read of SUBBANDS_LO also loads bits 15:8 of
+the same snapshot into a holding register of the ring domain, and a read of
+SUBBANDS_HI returns the held byte. The interface document gives the reset
+values and the order that software must use.
+
+The change is made as an ECO on release 1.0's routed database, so that the
+released RTL, constraints and scripts still rebuild release 1.0. Its plan is
+as follows.
+
+RTL and tests
+~~~~~~~~~~~~~
+
+The node brings out the read strobe that it already decodes on the third byte
+(access_read). The register module gains subbands_high (8 bits, cleared by the
+ring reset) and loads it when access_read meets address 0x03, and the read
+multiplexer takes it for address 0x04. The core side and the snapshot
+crossing do not change. The RTL change is eco/subbands_hold_rtl.patch and the
+bench, model and design-file change is eco/subbands_hold_bench.patch. make
+applies both to a copy of the tree under build/eco/src, and the ECO's
+sign-off configuration reads that copy.
+
+Netlist patch
+~~~~~~~~~~~~~
+
+The copy is synthesized with release 1.0's settings (flow/config.mk and the
+same cells kept out). No tool computes a functional patch, so
+eco/cone_patch.py compares the release netlist with the patched one endpoint
+by endpoint. An endpoint is a register input, a macro input or an output
+port, and its signature is the structure of its fan-in cone (cell types and
+pin names down to registers, macros, ports and ties, without cell or net
+names). An endpoint whose signature differs, or that is new, is changed, and
+its whole cone is copied from the patched netlist into a copy of release
+1.0's routed database before fill (5_eco.odb). A copied gate keeps its scope
+and takes the prefix eco1. Cones read release registers by their names, which
+both syntheses keep. Gates of the release that then drive nothing are
+removed, while the clock tree's dummy loads, which drive nothing by design,
+stay.
+
+Because the node and register modules are synthesized again as a whole, the
+logic optimizer restructures more than the changed bits. On the dry run the
+patch changed 37 endpoints: the eight new holding flops, out_data[7:0] of the
+node, the node's command, address, position and addressed flops, USERS,
+SCALE and the configuration crossing's pending flag, all in the ring domain.
+It copied 318 gates and removed 261. The core domain is not touched.
+
+The new flops become SDFHx1, like every flop of the release after its scan
+swap. Each one takes its clock leaf and scan enable from the release flop
+that feeds most of its cone, which is a ring flop close by (on the dry run
+clknet_3_7_0_ring_clk_regs). The ring reset reaches them through their data
+cone, since the reset is synchronous.
+
+Placement
+~~~~~~~~~
+
+Each new cell starts at the mean of the pins it connects to, taken several
+times over so that cells joined only to new cells follow them, and the
+detailed placer legalizes the new cells while every release cell is locked.
+The stage fails if a release cell has moved. The new cells land in the ring
+logic between the ring pins on the south edge and the register flops (x 106
+to 134 um, y 3 to 103 um). On the dry run no new cell moved more than 3 um
+from its start.
+
+Scan
+~~~~
+
+The eight new flops join the ring domain's chain (chain 7) at its end,
+between its last flop and the buffer of scan_out[7], nearest neighbour first.
+An even count keeps the chain's inversion. The scan shift simulation runs all
+eight chains on the ECO's final netlist, and it fails when a scan flop is off
+every chain.
+
+Routing
+~~~~~~~
+
+Every net whose pins changed, and every net of a new cell, loses its wires
+(420 nets on the dry run, among them one ring clock leaf with 21 pins, the
+scan-enable net of the ring area and the ring reset). Every other wire stays.
+The touched nets are routed from a fresh session, since the session that
+routed the block is long gone. In release 1.0's probe eco-5 such a route
+stood at about 900 metal-spacing markers on M1 and M2 that the router did not
+reduce, so the cause is found first on a short probe (see the ECO 1 run
+record). If three well-founded attempts at an incremental route fail, the
+ECO's placement is routed from its guides with every wire removed, the
+placement stays frozen, and the incremental route is listed as open.
+
+Sign-off
+~~~~~~~~
+
+signoff/mmse_precoder_eco1.toml includes the same locked limits and its own
+[frozen] table, which starts from release 1.0's final database
+(build/pnr/6_final.odb). It keeps ports, pins, pin order, outline,
+placement and the clock tree. The exceptions are the removed gates and the
+fill cells that the new cells displace (placement), and the new flops, which
+are new sinks of the ring clock (clock_tree). Logic, netlist and base layers
+are not kept, since the change is functional. The goals on the [frozen]
+figures, set from this plan before the run, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - From the plan
+   * - cells_added
+     - at most 1,500
+     - 326 cells and about 650 fill cells in the sites that removed gates leave
+   * - cells_removed
+     - at most 1,500
+     - 261 gates and about 800 fill cells under the new cells
+   * - cells_moved
+     - 0
+     - every release cell is locked
+   * - nets_rerouted
+     - at most 840
+     - 420 touched nets, and as many neighbours again that the router may move
+
+Every target of release 1.0 still holds at the ECO: setup and hold in both
+modes at SS and FF, insertion, skew, SLVT share, IR drop, die area and
+throughput.

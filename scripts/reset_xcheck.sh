@@ -4,7 +4,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-out=build/xcheck
+out=${XCHECK_OUT:-build/xcheck}
 mkdir -p "$out"
 
 if [ $# -ge 1 ]; then

@@ -1,0 +1,39 @@
+# ECO 1 routed database: the spliced DEF, checked and timed as routed
+
+source flow/setup.tcl
+read_views
+read_corners {SS FF}
+read_def $pnr_dir/5_2_spliced.def
+global_connect
+set block [ord::get_db_block]
+
+# Every net with two pins or more has wires.
+set unrouted {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+        lappend unrouted [$net getName]
+    }
+}
+if {[llength $unrouted] > 0} {
+    utl::error FLW 230 "ECO 1: [llength $unrouted] nets without wires: [lrange $unrouted 0 9]"
+}
+
+# Timing as routed, both modes at SS and FF
+set ::clock_tree_built 1
+read_flow_constraints 0
+set_input_delay {*}[at_mean_arrival core_clk] 0 [get_ports {scan_en scan_mode}]
+set_propagated_clock [all_clocks]
+file mkdir $pnr_dir/eco
+source flow/eco_timing.tcl
+extract routed
+mode_readings "ECO 1 as routed"
+lassign [slacks "ECO 1 as routed"] setup hold
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded > $pnr_dir/eco/setup_routed.rpt
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded > $pnr_dir/eco/hold_routed.rpt
+report_checks -path_delay min -through [get_pins -of_objects [get_cells u_ring/u_registers/subbands_high*] -filter "direction == input"] \
+    -group_path_count 20 > $pnr_dir/eco/hold_new_flops.rpt
+if {$setup < 0 || $hold < 0} {
+    utl::error FLW 231 [format "ECO 1 misses timing as routed: setup %.1f ps, hold %.1f ps" $setup $hold]
+}
+write_db $pnr_dir/5_eco.odb
