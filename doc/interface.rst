@@ -264,12 +264,12 @@ Registers
      - SUBBANDS_LO
      - read
      - 0
-     - subbands sent, bits 7:0
+     - subbands sent, bits 7:0; a read also holds bits 15:8 for SUBBANDS_HI
    * - 0x04
      - SUBBANDS_HI
      - read
      - 0
-     - subbands sent, bits 15:8
+     - subbands sent, bits 15:8, as held by the last read of SUBBANDS_LO
    * - 0x05
      - FRAME_ERRORS
      - read
@@ -296,6 +296,18 @@ counters saturate at 255 and SUBBANDS wraps at 65,536. All five count in the
 core and are cleared only by a core reset. A subband counts in SUBBANDS when
 its last output beat is taken.
 
+SUBBANDS takes two frames to read, and a new snapshot (see below) can arrive
+between them. Software must therefore read SUBBANDS_LO first and SUBBANDS_HI
+second. A read of SUBBANDS_LO also copies bits 15:8 of the same snapshot into a
+holding register in the ring domain, and a read of SUBBANDS_HI returns that
+register, so both bytes come from one snapshot. If the count is 0x00FF when
+SUBBANDS_LO is read and 0x0100 by the time SUBBANDS_HI is read, the pair reads
+0x00FF, and the next pair reads 0x0100. The holding register is cleared by a
+ring reset and kept through a core reset (see Resets).
+
+This behaviour holds from release 1.1 on. Release 1.0 read SUBBANDS_HI straight
+from the snapshot, so the same pair of reads could give 0x01FF.
+
 Configuration and status crossing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -316,6 +328,8 @@ a subband.
 Status and counters cross from the core to the ring as a snapshot. The ring
 asks for a snapshot as soon as the last one has arrived, so a read of
 registers 0x02 to 0x08 returns values at most about ten ring cycles old.
+SUBBANDS_HI is the exception, since it returns the byte held at the last read
+of SUBBANDS_LO.
 
 Resets
 ------
@@ -342,6 +356,11 @@ stay low until that transfer has completed, which takes 10 to 15 ring cycles
 with the default configuration, or with a transfer that began during the
 reset, in place of the ring's current values.
 
+A core reset does not touch the SUBBANDS_HI holding register. After a core
+reset, SUBBANDS_HI still returns the byte held by the last read of SUBBANDS_LO
+before the reset, until SUBBANDS_LO is read again. The cleared counts reach the
+ring with the following snapshots as before.
+
 Both streams restart at a subband boundary: after a core reset, the first beat
 taken on each stream is the first beat of a subband. The core cannot tell where
 a source stands in its subband, so the sources and the consumer of the output
@@ -361,6 +380,9 @@ descriptors. Streams and the output are not stopped by a ring reset. A ring rese
 clear the counters. For about the first six ring cycles after it, a read
 returns the counts as they stood when the ring reset began, and then the
 current ones.
+
+A ring reset clears the SUBBANDS_HI holding register, so SUBBANDS_HI reads 0
+after a ring reset, power-up included, until SUBBANDS_LO is first read.
 
 Errors
 ------
@@ -434,3 +456,12 @@ Requests that meet
    * - counters
      - an error and a snapshot in one cycle
      - the snapshot takes the count before the increment
+   * - SUBBANDS_LO and SUBBANDS_HI
+     - a new snapshot between the read of SUBBANDS_LO and the read of SUBBANDS_HI
+     - the pair is consistent, because SUBBANDS_HI returns the high byte of the snapshot that SUBBANDS_LO was read from
+   * - SUBBANDS_LO and SUBBANDS_HI
+     - a new snapshot in the ring cycle of the SUBBANDS_LO read
+     - the pair is consistent, because the low byte and the held high byte are taken from one snapshot at the same ring edge
+   * - SUBBANDS_LO and SUBBANDS_HI
+     - SUBBANDS_HI read before SUBBANDS_LO
+     - the order is not free, and SUBBANDS_HI returns the byte held by the previous read of SUBBANDS_LO

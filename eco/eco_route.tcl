@@ -13,6 +13,7 @@ source flow/setup.tcl
 read_views
 read_def $pnr_dir/5_1_edit.def
 source $pnr_dir/eco/held.tcl
+file mkdir $pnr_dir/reports
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
