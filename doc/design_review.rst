@@ -156,3 +156,64 @@ fits the inversion budget. The three u_work regions do not collide, since the
 Gram pass of m waits for the inversion of m-2. The accumulators have headroom,
 with Gram sums near 2^37 against 40 bits. The macros fit the outline and the
 pin counts fit every edge.
+
+ECO 1
+-----
+
+The ECO 1 plan (specification, "ECO 1: consistent SUBBANDS read") was given
+to a reviewer with no part in it, with only the requirements and the
+specification. Its findings, and what was done with each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 45
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+   * - E1
+     - The fallback (every wire routed again) cannot meet the nets_rerouted
+       goal of 840, and it loses release margins measured on the old wires
+       (318.2 ps slew against 320 ps, port registers 41.3 ps against 44.45 ps).
+     - high
+     - The fallback stays a listed miss if it is ever used. The route was
+       changed to hold every untouched wire as special wiring, so release
+       wires are kept (runs/eco1_routing.rst). Not yet routed to its end.
+   * - E2
+     - Appended at the end of chain 7, the new flops follow a flop on another
+       ring leaf, and the step can fail hold in shift mode at FF.
+     - medium
+     - The new flops join chain 7 right after a chain flop on their own leaf
+       (u_ring/u_node/access_addr[6] on the dry run). Hold as routed is read
+       by eco/eco_join.tcl, which is not yet reached.
+   * - E3
+     - A cone signature without the names of the registers it reads could
+       miss a multiplexer moved to the new register.
+     - medium
+     - The signature already names the registers, ports and macro pins at its
+       leaves; the plan now says so. No equivalence run before placement.
+   * - E4
+     - Guides on M1 to M3 for every touched net would route the ring clock
+       leaf below M4.
+     - medium
+     - The touched nets get guides from the global router with the release's
+       layer ranges, with the constraints read so that clock nets are found
+       (1,263 found on the second try).
+   * - E5
+     - The grown ring clock leaf (12 to 20 sinks) is not checked for slew.
+     - low
+     - Left to sign-off's clock-pin slew and the own clock-tree check, which
+       have not run on the ECO.
+   * - E6
+     - No bench case fails on release 1.0, and a core reset between the two
+       reads is not specified.
+     - medium
+     - test=subbands carries the count from 0x00FF to 0x0100 across a
+       snapshot and fails on release 1.0 (SUBBANDS_HI after the next
+       subband: 01ff, expected 00ff). The interface gives the core-reset case.
+   * - E7
+     - Software that reads SUBBANDS_HI first gets a stale byte of any age.
+     - low
+     - The interface document gives the required order and the outcome of a
+       SUBBANDS_HI read that comes first.

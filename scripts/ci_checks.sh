@@ -69,6 +69,9 @@ check unit_lanes python3 tests/unit/lanes/run_lanes.py
 check unit_integration make -C tests/unit/integration
 check bench_invariants tests/unit/invariants/run.sh
 
+# ECO 1: the patched copy's bench in the ECO's own configuration
+check eco_bench make eco_bench THREADS="$THREADS"
+
 # Flow through placement at full size, then early sign-off and floorplan targets
 check flow_place make place THREADS="$THREADS"
 check signoff_early signoff_early
