@@ -70,6 +70,14 @@ Closed in release 1.0 (signoff-8):
 - The hand-off views by `make handoff`; the LEF and both Liberty models in
   views/ pass the rebuilt check (doc/integration.rst).
 
+ECO 1 (SUBBANDS read as one 16-bit value, for release 1.1) is in progress and
+not signed off. Its RTL and bench patches are in eco/, the bench case fails on
+release 1.0's RTL and passes on the patched copy (`make eco_bench`, in CI), and
+the edit of release 1.0's routed database is scripted (eco/eco.mk). Its
+routing with every untouched wire held has not yet been run to its end
+(runs/eco1_routing.rst), so `make signoff`, which now goes on to the ECO after
+release 1.0, fails at the ECO's routing stage. Release 1.0 stays as released.
+
 Open items:
 
 - The flow's sessions load SS and FF together, so the reference register of
