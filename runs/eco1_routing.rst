@@ -2,8 +2,9 @@ ECO 1 routing probes
 ====================
 
 These probes looked for the cause of the markers that stopped probe eco-5,
-and tried a route of ECO 1's touched nets. None of them reached a finished
-ECO layout, so ECO 1 and release 1.1 are not signed off.
+and routed ECO 1's touched nets. The third try routed them with no marker,
+but no finished ECO layout exists yet, so ECO 1 and release 1.1 are not
+signed off.
 
 Release 1.0's database was rebuilt for the probes from signoff-8's routed
 database by flow/eco.tcl and flow/finish.tcl. The ECO stage read setup
@@ -54,9 +55,19 @@ routers then route only the touched nets.
        per-pass marker report could not be written (ODB-0269, no reports
        folder), fixed in the script
 
-Most markers of the second try after its second pass were eolKeepOut (238)
-and shorts (80) on M2 and M3. Where they sit has not been read yet. A third
-try was started and ended with the session, so its figures are not known.
+   * - 3
+     - the same 809 nets, with the reports folder made
+     - 2,149, 436, 354, 31, 7, 7, 0
+     - routed with no marker in 1,380 s of routing (1,442 s for the session,
+       12.0 GB peak at 8 threads); 5_2_routed.def written
+
+The markers of the second try after its second pass were mostly eolKeepOut
+(238) and shorts (80) on M2 and M3, and the third try's passes cleared them.
+So the incremental route of ECO 1's nets with every other wire held reaches
+zero markers in about 24 minutes, against about 1 h 46 min for a whole
+detailed route. The splice of the routed nets into the edited DEF, the check
+and timing of the result (eco/eco_join.tcl) and every later stage have not
+been run yet.
 
 The edit itself (eco/eco_edit.tcl) ran on the rebuilt database: 326 cells
 added (318 copied gates and 8 SDFHx1), 261 dead gates removed, the new cells

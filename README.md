@@ -74,9 +74,10 @@ ECO 1 (SUBBANDS read as one 16-bit value, for release 1.1) is in progress and
 not signed off. Its RTL and bench patches are in eco/, the bench case fails on
 release 1.0's RTL and passes on the patched copy (`make eco_bench`, in CI), and
 the edit of release 1.0's routed database is scripted (eco/eco.mk). Its
-routing with every untouched wire held has not yet been run to its end
-(runs/eco1_routing.rst), so `make signoff`, which now goes on to the ECO after
-release 1.0, fails at the ECO's routing stage. Release 1.0 stays as released.
+routing with every untouched wire held reached zero markers on 809 nets in
+about 24 minutes (runs/eco1_routing.rst), but the splice, finish, views and
+the ECO's sign-off have not been run, so ECO 1 is not signed off and `make
+signoff`, which now goes on to the ECO after release 1.0, is untried there. Release 1.0 stays as released.
 
 Open items:
 
