@@ -169,17 +169,18 @@ own_checks: $(PNR)/6_final.gds
 
 # Sign-off of the whole flow from synthesis to GDS, with the own checks beside it
 # The own checks' output goes to a log of its own and is shown once both end.
-# ECO 1 is built on release 1.0's routed database while release 1.0 is signed
-# off, and is signed off after it with its own configuration.
+# ECO 1 is built on release 1.0's routed database once release 1.0 is signed
+# off, since its detailed route (26 GB) does not fit beside the sign-off
+# command in memory, and is signed off after it with its own configuration.
 signoff: $(PNR)/6_final.gds
 	@failed=0; \
 	( signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee $(PNR)/logs/signoff.log ) & \
 	signoff_pid=$$!; \
 	$(MAKE) --no-print-directory own_checks > $(PNR)/logs/own_checks.log 2>&1 || failed=1; \
-	mkdir -p $(ECO_PNR)/logs; \
-	$(MAKE) --no-print-directory eco_views > $(ECO_PNR)/logs/eco_build.log 2>&1 || failed=1; \
 	wait $$signoff_pid || failed=1; \
 	cat $(PNR)/logs/own_checks.log; \
+	mkdir -p $(ECO_PNR)/logs; \
+	$(MAKE) --no-print-directory eco_views > $(ECO_PNR)/logs/eco_build.log 2>&1 || failed=1; \
 	tail -n 20 $(ECO_PNR)/logs/eco_build.log; \
 	$(MAKE) --no-print-directory eco_signoff || failed=1; \
 	exit $$failed

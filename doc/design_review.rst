@@ -177,9 +177,14 @@ specification. Its findings, and what was done with each:
        goal of 840, and it loses release margins measured on the old wires
        (318.2 ps slew against 320 ps, port registers 41.3 ps against 44.45 ps).
      - high
-     - The fallback stays a listed miss if it is ever used. The route was
-       changed to hold every untouched wire as special wiring, so release
-       wires are kept (runs/eco1_routing.rst). Not yet routed to its end.
+     - The route was first changed to hold every untouched wire as special
+       wiring, so that release wires are kept (runs/eco1_routing.rst). That
+       route and its rounds did not converge (runs/eco1_layout.rst), and the
+       fallback is now the ECO's route. Its plan routes every net, so the
+       goal became the edited layout's 63,309 nets with two pins or more,
+       set before the run; the incremental route and its goal of 840 are
+       listed as open and missed. The release margins on old wires are read
+       again by the ECO's sign-off on the new wires.
    * - E2
      - Appended at the end of chain 7, the new flops follow a flop on another
        ring leaf, and the step can fail hold in shift mode at FF.

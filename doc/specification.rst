@@ -915,48 +915,39 @@ Routing
 
 Every net whose pins changed, and every net of a new cell, loses its wires
 (420 nets on the dry run, among them one ring clock leaf with 21 pins, the
-scan-enable net of the ring area and the ring reset). The session that
-routed the block is long gone, and a detailed route from a fresh session
-walks every tile of the block again: on release 1.0's own routed database,
-unchanged, it stopped with DRT-1231 on a pin of an untouched net, with or
-without the stored access points (the ECO 1 routing record). The ECO
-therefore routes with every other wire held:
+scan-enable net of the ring area and the ring reset).
 
-- eco/hold_nets.py reads the edited layout's DEF and writes, for each routed
-  net that the ECO did not touch, its wires and vias as exact shapes. A net
-  whose M1 or M2 wires cross a new cell is released instead and routed with
-  the touched nets (389 more nets on the dry run, 809 in all).
-- eco/eco_route.tcl, a scratch session from that DEF, makes each held net
-  special with its shapes as special wiring, which the routers keep as it
-  is, and routes the touched and released nets globally and in detail, with
-  the release's layers (signals M2 to M7, clocks M4 to M7). The stage fails
-  on any marker left.
-- eco/wire_copy.py copies the routed nets' wiring from the scratch DEF into
-  the edited database, which keeps the module hierarchy that the timer and
-  the parasitics need (a layout read from a DEF is flat, and its extracted
-  parasitics did not find their instances).
-- The router keeps to the spacing of the held wiring but not to its corner
-  spacing. So eco/eco_check.tcl runs the router's own check on the copied
-  layout, in the box of the routed nets, and every held net that a marker
-  pairs with a routed net joins the routed ones in the next round
-  (eco/route_rounds.sh, at most four rounds). That round reads the copied
-  layout, keeps every routed net's wires as regular wiring and clears only
-  the nets on both sides of the markers, so that the router repairs them
-  against each other with every rule. Supply nets are never released, and a
-  marker that the router leaves on routed nets alone stops the stage.
-- eco/eco_join.tcl fails on any net left without wires and on any net whose
-  wiring differs from its source (the routed nets from the scratch DEF, all
-  others from the edited DEF), then extracts and times both modes at SS and
-  FF and fails on a negative setup or hold slack. Extraction puts every wire
-  into connected order and drops the router's patches, so the database goes
-  on as copied, not as extracted.
+The ECO routes the edited placement as release 1.0's own route did
+(eco/eco_reroute.tcl): every cell is locked for the session, every signal
+and clock wire is destroyed, and pin access, global route and detailed route
+run with the release's settings (signals M2 to M7, clocks M4 to M7, a layer
+adjustment of 0.25, 50 congestion iterations). Nothing is repaired there,
+so no cell is added, moved or resized by routing; the supply grid stays as
+it is. The stage fails on any marker that the router leaves.
+eco/eco_join.tcl then fails on any net without wires, extracts and times
+both modes at SS and FF, and fails on a negative setup or hold slack. The
+extractor puts every wire into connected order and drops the router's
+patches, so the database goes on as routed, not as extracted.
 
-On the dry run the first route ended with no marker after seven passes, but
-its layout failed the sign-off command's corner-spacing checks, and the
-rounds have not yet converged (the ECO 1 layout record). If they cannot be
-made to, the ECO's placement is routed from its guides with every wire
-removed, the placement stays frozen, and the incremental route is listed as
-open.
+This is the fallback of the plan. The incremental route of the touched nets
+alone, with every other wire kept, is open, after three attempts (the ECO 1
+routing and layout records):
+
+- A detailed route from a fresh session walks every tile of the block again:
+  on release 1.0's own routed database, unchanged, it stopped with DRT-1231
+  on a pin of an untouched net, with or without the stored access points.
+- A scratch session from the edited layout's DEF held every untouched net as
+  special wiring (eco/hold_nets.py, eco/eco_route.tcl) and routed the 809
+  touched nets and nets over new cells with no router marker; the wiring was
+  copied into the edited database (eco/wire_copy.py). The router kept to the
+  spacing of the held wiring but not to its corner spacing: the sign-off
+  command found 167 corner-spacing markers, each between a routed and a held
+  net (layout eco1-1), and the deck 80 corner-to-corner errors.
+- Rounds that route the held nets in those markers with the others
+  (eco/route_rounds.sh, eco/eco_check.tcl, the target eco_route_rounds)
+  came down to one marker between the supply net VSS and a routed net, which
+  stood for the rest of the round's 20 passes, and a fourth round stood at
+  one to three. They did not converge.
 
 Sign-off
 ~~~~~~~~
@@ -990,8 +981,17 @@ figures, set from this plan before the run, are:
      - 0
      - every release cell is locked
    * - nets_rerouted
-     - at most 840
-     - 420 touched nets, and as many neighbours again that the router may move
+     - at most 63,309
+     - the route with every wire destroyed routes every net with two pins or
+       more of the edited layout: 63,309
+
+The first plan routed only the touched nets, and set nets_rerouted at most
+840: the 420 touched nets and as many neighbours again that the router may
+move. That method is open (Routing, above), and its layout eco1-1 missed the
+goal with 1,063 nets. The plan changed to the fallback before the run that
+routes with every wire destroyed, and the goal with it; the count of 63,309
+is the edited layout's, taken before that route. The goal of 840 stands as
+the incremental route's, missed.
 
 Every target of release 1.0 still holds at the ECO: setup and hold in both
 modes at SS and FF, insertion, skew, SLVT share, IR drop, die area and

@@ -8,13 +8,13 @@ ECO_FLOW := $(ECO)/flow
 ECO_STAMPS := $(ECO_PNR)/stamps
 ECO_NETLIST := $(ECO_FLOW)/results/asap7/mmse_precoder/base/1_2_yosys.v
 ECO_PATCHES := eco/subbands_hold_rtl.patch eco/subbands_hold_bench.patch
-ECO_RUN_NAME ?= eco1-1
+ECO_RUN_NAME ?= eco1-2
 ECO_SIGNOFF_CONFIG := signoff/mmse_precoder_eco1.toml
 ECO_SIGNOFF_OUT := $(CURDIR)/build/signoff/mmse_precoder_eco1
 ECO_STAGE = @mkdir -p $(ECO_PNR)/logs $(ECO_PNR)/reports && /usr/bin/time -f '$@: %e s, %M kB' -a -o $(ECO_PNR)/logs/times.txt
 ECO_TREE = $(shell find rtl tb tests model -name __pycache__ -prune -o -type f -print | LC_ALL=C sort) design.json
 
-.PHONY: eco_picture eco_source eco_synth eco_edit eco_route eco_finish eco_views eco_frozen_table eco_signoff eco_own_checks eco_record eco_handoff eco_bench
+.PHONY: eco_route_rounds eco_picture eco_source eco_synth eco_edit eco_route eco_finish eco_views eco_frozen_table eco_signoff eco_own_checks eco_record eco_handoff eco_bench
 
 # Patched copy of the tree
 # The release's files stay as they are. The copy has both patches, and its
@@ -67,23 +67,33 @@ $(ECO_PNR)/5_1_edit.odb: $(PNR)/5_eco.odb $(ECO)/patch/patch.tcl $(ECO_STAMPS)/e
 	$(ECO_STAGE) env PNR=$(ECO_PNR) ECO_START=$(PNR)/5_eco.odb ECO_PATCH=$(ECO)/patch/patch.tcl \
 		$(OPENROAD) eco/eco_edit.tcl 2>&1 | tee $(ECO_PNR)/logs/5_1_edit.log
 
-# Routing of the touched nets, with every other wire held
-# The held wires come from the edited layout's DEF. The routed nets' wiring is
-# copied from the scratch DEF into the edited database, which keeps the module
-# hierarchy, and checked by the router there; held nets beside a marker are
-# routed with the others in the next round. The result is compared with its
-# sources and timed.
+# Routing of the edited placement
+# Every signal and clock wire is destroyed, and the edited placement, locked,
+# is routed from new guides with the release's settings (eco/eco_reroute.tcl).
+# The incremental route of the touched nets with every other wire held is
+# open (runs/eco1_layout.rst); its rounds stay as the target eco_route_rounds,
+# which is not part of the release. The routed database is timed as routed.
 eco_route: $(ECO_PNR)/5_eco.odb
 
 ECO_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
 
-$(ECO_STAMPS)/route.stamp: eco/route_rounds.sh eco/eco_route.tcl eco/eco_check.tcl eco/wire_copy.py eco/eco_join.tcl eco/hold_nets.py flow/setup.tcl flow/eco_timing.tcl \
+$(ECO_STAMPS)/route.stamp: eco/eco_reroute.tcl eco/route_markers.tcl eco/eco_join.tcl flow/setup.tcl flow/eco_timing.tcl \
 		constraints/func.sdc constraints/shift.sdc FORCE
 	@scripts/stamp.sh $@ $(filter-out FORCE,$^)
 
 $(ECO_PNR)/5_eco.odb: $(ECO_PNR)/5_1_edit.odb $(ECO_STAMPS)/route.stamp
+	$(ECO_STAGE) env PNR=$(ECO_PNR) $(OPENROAD) eco/eco_reroute.tcl 2>&1 | tee $(ECO_PNR)/logs/5_2_reroute.log
+	$(ECO_STAGE) env PNR=$(ECO_PNR) ECO_ROUTED=5_2_rerouted.odb $(OPENROAD) eco/eco_join.tcl 2>&1 | tee $(ECO_PNR)/logs/5_3_join.log
+
+# The incremental route, in rounds (open): the touched nets with every other
+# wire held come from the edited layout's DEF; their wiring is copied from the
+# scratch DEF into the edited database, which keeps the module hierarchy, and
+# checked by the router there; held nets beside a marker are routed with the
+# others in the next round. Its result, 5_2_joined.odb, is compared with its
+# sources and timed into 5_eco_rounds.odb.
+eco_route_rounds: $(ECO_PNR)/5_1_edit.odb
 	$(ECO_STAGE) env PNR=$(ECO_PNR) bash eco/route_rounds.sh 2>&1 | tee $(ECO_PNR)/logs/5_2_rounds.log
-	$(ECO_STAGE) env PNR=$(ECO_PNR) $(OPENROAD) eco/eco_join.tcl 2>&1 | tee $(ECO_PNR)/logs/5_3_join.log
+	$(ECO_STAGE) env PNR=$(ECO_PNR) ECO_ROUTED=5_2_joined.odb $(OPENROAD) eco/eco_join.tcl 2>&1 | tee $(ECO_PNR)/logs/5_3_join_rounds.log
 
 # Fill, final database, netlist, GDS and parasitics, by the release's own stage
 eco_finish: $(ECO_PNR)/6_final.gds

@@ -1,9 +1,18 @@
-# ECO 1 routed database: the joined layout, checked and timed as routed
+# ECO 1 routed database: the routed layout, checked and timed as routed
+#
+# ECO_ROUTED names the routed database: 5_2_rerouted.odb from the route with
+# every wire destroyed (eco/eco_reroute.tcl), or 5_2_joined.odb from the
+# incremental rounds (eco/route_rounds.sh), whose wiring is also compared
+# with its sources and which goes on as 5_eco_rounds.odb.
 
 source flow/setup.tcl
 read_views
 read_corners {SS FF}
-read_db $pnr_dir/5_2_joined.odb
+set routed_db $::env(ECO_ROUTED)
+if {$routed_db ni {5_2_rerouted.odb 5_2_joined.odb}} {
+    utl::error FLW 232 "ECO 1: unknown routed database $routed_db"
+}
+read_db $pnr_dir/$routed_db
 set block [ord::get_db_block]
 
 # Every net with two pins or more has wires.
@@ -19,9 +28,11 @@ if {[llength $unrouted] > 0} {
 }
 
 # Routed nets wired as in the scratch session, every other net as edited
-write_def $pnr_dir/eco/joined.def
-exec python3 eco/hold_nets.py compare $pnr_dir/eco/joined.def --routed $pnr_dir/5_2_routed.def \
-    --edited $pnr_dir/5_1_edit.def --touched $pnr_dir/eco/routed_nets.txt >@ stdout
+if {$routed_db eq "5_2_joined.odb"} {
+    write_def $pnr_dir/eco/joined.def
+    exec python3 eco/hold_nets.py compare $pnr_dir/eco/joined.def --routed $pnr_dir/5_2_routed.def \
+        --edited $pnr_dir/5_1_edit.def --touched $pnr_dir/eco/routed_nets.txt >@ stdout
+}
 
 # Timing as routed, both modes at SS and FF
 set ::clock_tree_built 1
@@ -41,7 +52,9 @@ if {$setup < 0 || $hold < 0} {
     utl::error FLW 231 [format "ECO 1 misses timing as routed: setup %.1f ps, hold %.1f ps" $setup $hold]
 }
 # The session's database has been extracted, and the extractor puts every
-# wire into connected order, which drops the router's patches from the
-# untouched nets. So the joined database goes on as it was read.
-file copy -force $pnr_dir/5_2_joined.odb $pnr_dir/5_eco.odb
-file mtime $pnr_dir/5_eco.odb [clock seconds]
+# wire into connected order, which drops the router's patches. So the routed
+# database goes on as it was read.
+# The rounds' result is kept apart from the release's route.
+set out [expr {$routed_db eq "5_2_joined.odb" ? "5_eco_rounds.odb" : "5_eco.odb"}]
+file copy -force $pnr_dir/$routed_db $pnr_dir/$out
+file mtime $pnr_dir/$out [clock seconds]

@@ -71,6 +71,9 @@ check bench_invariants tests/unit/invariants/run.sh
 
 # ECO 1: the patched copy's bench in the ECO's own configuration
 check eco_bench make eco_bench THREADS="$THREADS"
+# The ECO route's marker count: a clean report passes, one marker fails
+check eco_markers tclsh eco/route_markers.tcl tests/cases/eco_markers/clean.rpt
+check eco_markers_bad_input fails_with 'left 1 markers' tclsh eco/route_markers.tcl tests/cases/eco_markers/one_marker.rpt
 
 # Flow through placement at full size, then early sign-off and floorplan targets
 check flow_place make place THREADS="$THREADS"

@@ -204,12 +204,15 @@ The own checks run four at a time beside the sign-off command.
 
 ECO 1 has targets of its own in eco/eco.mk, all on copies under build/eco:
 `make eco_source` (the patched tree), `make eco_synth`, `make eco_edit` (the
-cones copied into release 1.0's routed database), `make eco_route` (routing
-rounds, wiring copy, check and timing), `make eco_finish`, `make eco_views`,
+cones copied into release 1.0's routed database), `make eco_route` (the
+edited placement, locked, routed from new guides with every wire destroyed,
+then timed as routed), `make eco_route_rounds` (the open incremental route:
+rounds with every other wire held, wiring copy, check and timing; not part of
+the release), `make eco_finish`, `make eco_views`,
 `make eco_signoff` (the ECO's sign-off configuration with its own checks
 beside it), `make eco_record`, `make eco_handoff` (in build/eco/handoff) and
 `make eco_picture` (the ECO region, runs/eco1_region.png). `make signoff`
-goes on to the ECO once release 1.0 is built.
+goes on to the ECO once release 1.0 is signed off.
 
 A release is a commit whose clean `make signoff SIGNOFF_FLAGS=--release`,
 in one invocation from an empty build folder, gives SIGNOFF PASS and passes
