@@ -13,3 +13,17 @@ mmse_precoder,setup_slack_ns,0.009893
 mmse_precoder,synth_cells,59530
 mmse_precoder,timed_endpoints,33452
 mmse_precoder,wire_length_um,379274
+mmse_precoder_eco1,bench_cycles_per_subband,3314
+mmse_precoder_eco1,cell_area_um2,8739.46
+mmse_precoder_eco1,core_area_um2,27890.7
+mmse_precoder_eco1,die_area_um2,29382
+mmse_precoder_eco1,excepted_endpoints,268
+mmse_precoder_eco1,exceptions,16
+mmse_precoder_eco1,hold_slack_ns,0.002153
+mmse_precoder_eco1,max_delays_ns,0.889
+mmse_precoder_eco1,period_ns,0.889
+mmse_precoder_eco1,power_mw,56.601
+mmse_precoder_eco1,setup_slack_ns,0.008269
+mmse_precoder_eco1,synth_cells,59569
+mmse_precoder_eco1,timed_endpoints,33484
+mmse_precoder_eco1,wire_length_um,382341
