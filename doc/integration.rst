@@ -26,6 +26,68 @@ on the same layout. The ports, beat formats and registers are given in the
 interface document, and the floorplan, grid and clock tree are derived in the
 specification.
 
+Release 1.1: the ECO 1 layout
+-----------------------------
+
+Release 1.1 hands off the layout of ECO 1 (the SUBBANDS read pair; the
+interface document gives the holding register, its resets and the order of
+reads). It is release 1.0's routed layout with 326 cells added near the ring
+logic, 261 dead gates removed, no release cell moved, and every net routed
+again from new guides on the same placement. Ports, pins, pin order, outline,
+the supply grid and the clock tree's cells are release 1.0's, so the outline,
+pins, grid, port budgets and register ring below hold unchanged. The figures
+that moved are read by scripts/integration_figures.sh from the build of
+layout eco1-2 (SIGNOFF_DIR set to its record run, which gave SIGNOFF PASS
+mmse_precoder_eco1 with 31 checks); the views of eco1-2 are kept in
+views/eco1 and ``make eco_handoff`` builds the hand-off into
+build/eco/handoff.
+
+.. list-table:: Figures of release 1.1 that differ from release 1.0
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (signoff-8)
+     - Release 1.1 (eco1-2)
+   * - Scan chain 7 (ring_clk)
+     - 108 flops, 7,778 in all
+     - 116 flops, 7,786 in all (the eight holding flops; even length, so
+       the chain still returns its input as it went in)
+   * - core_clk insertion at the register clock pins, Liberty and layout, SS
+     - 245.2 to 325.7 ps
+     - 246.2 to 324.6 ps
+   * - core_clk insertion, FF
+     - 168.7 to 231.3 ps
+     - 168.4 to 230.5 ps
+   * - srs_valid setup to core_clk (rise), SS and FF
+     - 28.8 ps, -21.6 ps
+     - 33.5 ps, -17.9 ps
+   * - prec_valid clock-to-output at 8 fF (rise), SS and FF
+     - 588.4 ps, 394.4 ps
+     - 600.4 ps, 403.2 ps
+   * - Sign-off slack at SS: srs_valid setup, prec_valid setup
+     - 133.92 ps, 108.42 ps
+     - 128.85 ps, 96.48 ps
+   * - Smallest hold of any port at FF (sign-off)
+     - +9.66 ps, csi_data[39]
+     - +15.89 ps, scan_in[6]; of a data port +17.99 ps, csi_data[32]
+   * - Power on the workload (estimate), IR drop on VDD and VSS
+     - 56.59 mW, 1.63% and 0.74%
+     - 56.60 mW, 1.63% and 0.74%
+
+The Liberty models of eco1-2 agree with the layout as release 1.0's did:
+insertion exactly, the output arcs within 0.7 ps at the same load, and
+sign-off's port slacks within 0.01 ps. The integration SDC moves port slacks
+at SS by up to 1.36 ps for setup and 0.58 ps for hold in func mode (2.94 and
+1.35 ps in shift mode), and not at all at FF. The scan chain lengths of
+eco1-2 come from the ECO's scan shift simulation (SCAN PASS, 7,786 flops on
+8 chains), since the ECO writes no scan-chain report of its own and the
+figure script's scan reading fails on its build. The two margins that were
+slim in release 1.0 grew: the worst signal slew is 308.2 ps at SS
+(u_lanes/u_fusion/_3600_/A) against 320 ps, and the earliest port register
+of core_clk is 39.1 ps ahead of the mean at SS, against 44.45 ps.
+
+The sections below give release 1.0's figures where they differ.
+
 Outline and pins
 ----------------
 

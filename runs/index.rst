@@ -261,3 +261,16 @@ clocks unless the row names another source. Figures that rest on the typical-onl
      - 80 (DRC deck), 167 (router check)
      - 8,739
      - eco1_layout.rst
+   * - eco1-2
+     - ECO 1 on signoff-9's routed database: 326 cells added, 261 removed,
+       the edited placement routed from new guides with every wire
+       destroyed (markers by pass 23,614 to 0 in five passes); the ECO's
+       sign-off with the record flag: SIGNOFF PASS, 31 checks; 37,322 nets
+       rerouted
+     - +8.3 (sign-off)
+     - 0
+     - +2.15 (sign-off)
+     - 0 (global route)
+     - 0
+     - 8,739
+     - eco1_layout.rst

@@ -1,6 +1,8 @@
 #!/usr/bin/env bash
 # Figures of the integration notes, from one build folder
 # Usage: scripts/integration_figures.sh BUILD [WORK]
+# SIGNOFF_DIR, if set, names the sign-off output folder of the layout in
+# BUILD/pnr (default BUILD/signoff/mmse_precoder).
 set -uo pipefail
 
 if [ $# -lt 1 ] || [ $# -gt 2 ]; then

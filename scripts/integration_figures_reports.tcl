@@ -31,7 +31,11 @@ proc ps {ns} {
 }
 
 # Sign-off report
+# SIGNOFF_DIR names another configuration's output folder, such as the ECO's.
 set signoff_dir $build/signoff/mmse_precoder
+if {[info exists ::env(SIGNOFF_DIR)]} {
+    set signoff_dir $::env(SIGNOFF_DIR)
+}
 set report ""
 if {![file exists $signoff_dir/report.json]} {
     fail "signoff: no $signoff_dir/report.json"
