@@ -190,8 +190,10 @@ specification. Its findings, and what was done with each:
        ring leaf, and the step can fail hold in shift mode at FF.
      - medium
      - The new flops join chain 7 right after a chain flop on their own leaf
-       (u_ring/u_node/access_addr[6] on the dry run). Hold as routed is read
-       by eco/eco_join.tcl, which is not yet reached.
+       (u_ring/u_node/access_addr[6] on the dry run). eco/eco_join.tcl
+       read shift-mode hold at FF as routed at +8.5 ps (layouts eco1-2 and
+       signoff-10), and the sign-off command's hold at FF, both modes, at
+       +2.15 ps.
    * - E3
      - A cone signature without the names of the registers it reads could
        miss a multiplexer moved to the new register.

@@ -748,8 +748,10 @@ then removes that net's wires, keeps its guides and routes again, up to four
 attempts. On a copy of signoff-8's database with two new hold buffers (probe
 eco-5) this got past DRT-1231, but the router then read about 900
 metal-spacing markers on M1 and M2 that its passes did not reduce, and the
-probe was stopped: routing new cells from a fresh session is not yet run to
-its end on this block. Global route repairs setup to 15 ps, since signoff-4's
+probe was stopped: routing new cells from a fresh session with the old
+wires kept is not yet run to its end on this block. ECO 1 instead routes its
+edited placement with every wire destroyed ("ECO 1", Routing), which took
+2,741 s and reached no marker. Global route repairs setup to 15 ps, since signoff-4's
 routed reading came out 5.6 ps below its global-route reading.
 
 Hold is first repaired at the clock tree and global-route stages. There, the

@@ -274,3 +274,16 @@ clocks unless the row names another source. Figures that rest on the typical-onl
      - 0
      - 8,739
      - eco1_layout.rst
+   * - signoff-10
+     - release 1.1: make signoff SIGNOFF_FLAGS=--release THREADS=12 at
+       cfa7f35 from an empty build folder; release 1.0 rebuilt as
+       signoff-8 (SIGNOFF PASS, 31 checks), then the ECO as eco1-2 (SIGNOFF
+       PASS mmse_precoder_eco1, 32 checks); every own check passed; the ECO
+       figures in this row
+     - +8.3 (sign-off)
+     - 0
+     - +2.15 (sign-off)
+     - 0 (global route)
+     - 0
+     - 8,739
+     - release_1_1.rst

@@ -34,6 +34,51 @@ with these colours):
 
 ## Status
 
+**Release 1.1 is commit cfa7f35**, signed off by run signoff-10. It carries
+ECO 1: SUBBANDS reads as one 16-bit value, since a read of SUBBANDS_LO holds
+bits 15:8 of the same snapshot for SUBBANDS_HI (doc/interface.rst). The
+change is an ECO on release 1.0's routed layout. Release 1.0's RTL,
+constraints and scripts stay as they were, and the RTL and bench patches are
+in eco/. A fresh clone of cfa7f35, with an empty build folder and HOME, ran
+`make signoff SIGNOFF_FLAGS=--release THREADS=12` in one invocation
+(runs/release_1_1.rst). It rebuilt release 1.0 and signed it off with the
+base configuration: **SIGNOFF PASS** mmse_precoder, 31 checks. It then built
+the ECO on that database and signed it off with
+signoff/mmse_precoder_eco1.toml: **SIGNOFF PASS** mmse_precoder_eco1, 32
+checks, the frozen table, the goals and the record among them. Every own
+check of both layouts passed. The ECO layout is eco1-2's (runs/eco1_layout.rst), figure for
+figure, and its views equal those in views/eco1 byte for byte.
+
+The ECO adds 326 cells near the ring logic on the south edge and removes 261
+dead gates. No release cell moved. The eight new holding flops are on the
+ring domain's scan chain 7. The incremental route of the touched nets alone
+did not converge, so the ECO routes the edited placement, locked, from new
+guides with every wire destroyed. This is the plan's fallback
+(specification, "ECO 1", Routing). The incremental route stays open.
+
+| ECO figure | Goal or target | Release 1.1 (eco1-2, signoff-10) | Release 1.0 (signoff-8) |
+|---|---|---|---|
+| Setup, func at SS | >= 0 | +8.3 ps | +9.9 ps |
+| Hold (worst, FF) | >= 0 | +2.15 ps | +2.16 ps |
+| Core clock insertion at SS, skew (own check) | <= 350 ps, <= 80 ps | 271.7 to 341.1 ps, 69.4 ps | 271.5 to 342.7 ps, 71.2 ps |
+| Core clock insertion at FF, skew (own check) | <= 350 ps, <= 80 ps | 180.3 to 236.8 ps, 56.6 ps | 180.9 to 237.8 ps, 56.9 ps |
+| Ring clock insertion at SS, skew (own check) | <= 350 ps | 127.5 to 145.0 ps, 17.5 ps, 116 clock pins | 127.1 to 143.8 ps, 16.8 ps, 108 clock pins |
+| Port-register skew at SS | <= 44.45 ps | 39.1 ps | 41.3 ps |
+| Signal slew | <= 320 ps | worst 308.2 ps at SS | worst 318.2 ps at SS |
+| SLVT share | <= 25% | 1,821 of 63,091 cells, 2.89% | 1,821 of 63,026, 2.89% |
+| Static IR drop | <= 3% per rail | 1.63% at 56.60 mW (estimate) | 1.63% at 56.59 mW |
+| Die area | 29,382.0 um2 | 29,382.0 um2 | 29,382.0 um2 |
+| Throughput, eight users | <= 4,096 cycles per subband | 3,314 | 3,314 |
+| Routing, DRC | no marker | none, passed | none, passed |
+| cells_added, cells_removed, cells_moved | <= 1,500, <= 1,500, 0 | 326, 261, 0 | |
+| nets_rerouted | <= 63,309 (the fallback's plan) | 37,322 | |
+
+The first plan's goal for nets_rerouted was at most 840, for the incremental
+route. That method is open and missed it: its layout eco1-1 rerouted 1,063
+nets and failed with 167 corner-spacing markers. The plan changed to the
+fallback before the run, and the goal became the edited layout's 63,309
+routed nets (specification, "ECO 1", Sign-off; design review, E1).
+
 **Release 1.0 is commit 31d4e23**, signed off by run signoff-8. A fresh clone
 of that commit, with an empty build folder and HOME, ran `make signoff
 SIGNOFF_FLAGS=--release THREADS=12` in one invocation, from every stage to
@@ -84,49 +129,27 @@ Closed in release 1.0 (signoff-8):
 - The hand-off views by `make handoff`; the LEF and both Liberty models in
   views/ pass the rebuilt check (doc/integration.rst).
 
-ECO 1 (SUBBANDS read as one 16-bit value, for release 1.1) is in progress and
-not signed off; release 1.0 stays as released. The RTL and bench patches are
-in eco/, and the bench case fails on release 1.0's RTL and passes on the
-patched copy (`make eco_bench`, in CI). On this machine, whose build folder
-started empty, `make signoff SIGNOFF_FLAGS=--release THREADS=12` rebuilt
-release 1.0 (run signoff-9, at commit c0fbe12): the release stages repeated
-signoff-8 figure for figure and the sign-off command gave **SIGNOFF PASS**
-with 31 checks (runs/eco1_layout.rst). The same invocation went on to the
-ECO and stopped at its join stage. After the fixes in that record, the ECO
-layout eco1-1 (326 cells added, 261 removed, no release cell moved, 809 nets
-routed with every other wire held) was judged by the ECO's own configuration
-with the record flag:
+Closed in release 1.1 (signoff-10, ECO layout eco1-2):
 
-| ECO figure | Goal or target | eco1-1 | signoff-8 (release 1.0) |
-|---|---|---|---|
-| Setup, func at SS | >= 0 | +9.9 ps | +9.9 ps |
-| Hold (worst, FF) | >= 0 | +2.86 ps | +2.16 ps |
-| Core clock insertion at SS, skew | <= 350 ps, <= 80 ps | 271.4 to 342.7 ps, 71.3 ps | 271.5 to 342.7 ps, 71.2 ps |
-| Ring clock insertion at SS, skew | <= 350 ps | 128.5 to 144.4 ps, 15.9 ps, 116 clock pins | 127.1 to 143.8 ps, 16.8 ps, 108 clock pins |
-| SLVT share | <= 25% | 1,821 of 63,091 cells, 2.89% | 2.89% |
-| cells_added, cells_removed, cells_moved | <= 1,500, <= 1,500, 0 | 326, 261, 0 | |
-| nets_rerouted | <= 840 (from the plan) | **1,063, missed** | |
-| Router check of the routed nets (routing) | no marker | **167 corner-spacing markers on M2 to M4, failed** | none |
-| DRC deck | no marker | **M2.S.6 28 and M3.S.6 52 in the ECO region, failed** | passed |
-
-The run's other 28 checks passed, among them frozen, lvs, equiv, rtl, bench,
-gatesim, slack, clocks and ir, and every own check passed on eco1-1 (clock
-tree at SS and FF, SLVT share, scan shift through all eight chains with 7,786
-flops, accumulator loops, the four-state reset check on the patched RTL).
-The markers lie between a routed net and a held one: the router keeps to the
-spacing of held special wiring but not to its corner spacing. The ECO's
-routing stage now runs in rounds (eco/route_rounds.sh) in which the router's
-own check of the copied layout names the held nets beside a marker, and those
-nets are routed again with their neighbours' wires kept. Run by hand step by
-step, the third round stood at one metal-spacing marker against VSS that no
-release can take up, so the rounds have not converged (the record gives each
-round). So eco1-1 is not signed off, its views in views/eco1 are
-of a layout that fails, no clean run of release 1.1 exists, and the
-nets_rerouted goal, set from the plan at 840, is missed by the method that
-routes the nets over new cells as well.
+- ECO 1 as a scripted stage on release 1.0's routed database (eco/eco.mk).
+  The bench case of the fault fails on release 1.0's RTL and passes on the
+  patched copy (`make eco_bench`, in CI). Both configurations gave SIGNOFF
+  PASS at the release bars in one clean `make signoff`, and every own check
+  of both layouts passed (runs/release_1_1.rst).
+- The hand-off of the ECO layout by `make eco_handoff`, with its views in
+  views/eco1 (doc/integration.rst, "Release 1.1").
 
 Open items:
 
+- ECO 1's incremental route is open: the route of the touched nets alone,
+  with every other wire kept. Its best layout, eco1-1, routed 809 nets and
+  left 167 corner-spacing markers between routed and held nets. The router
+  keeps to the spacing of held special wiring but not to its corner
+  spacing. Rounds that route the held nets in those markers stood at one to
+  three markers (runs/eco1_layout.rst). Its goal of 840 nets rerouted is
+  missed. Release 1.1 uses the fallback route instead.
+- The reset qualification of start_while_busy (optional in ECO 1) was not
+  made.
 - The flow's sessions load SS and FF together, so the reference register of
   the input budgets is chosen over both corners, and the flow reads input-port
   and scan_in hold about 25 ps better at SS than sign-off does
@@ -199,7 +222,9 @@ about two and a half hours on 8 to 12 threads and up to 27 GB, most of it in det
 routing (signoff-5: 2 h 38 min on 8 threads; signoff-8, release 1.0, took
 2 h 35 min to its views on 12 threads, 1 h 46 min of it in detailed routing,
 and the sign-off command and own checks 22 minutes more; signoff-7 took
-3 h 29 min to its views on the same machine and threads).
+3 h 29 min to its views on the same machine and threads). On the present
+machine, signoff-10 (release 1.0 and ECO 1, both signed off) took 2 h 23 min
+on 12 threads and up to 28.1 GB.
 The own checks run four at a time beside the sign-off command.
 
 ECO 1 has targets of its own in eco/eco.mk, all on copies under build/eco:
@@ -223,9 +248,12 @@ The command finds the locked limits only in a checkout that has them beside
 it, so a release run is made from a clone next to the project's own checkout.
 Release 1.0 is commit 31d4e23 with run signoff-8 (runs/release_1_0.rst).
 A later release keeps the released design buildable, and views/ changes
-only with the layout. Since 31d4e23 the flow has changed only in
+only with the layout. Since 31d4e23 the release's flow has changed only in
 flow/eco_route.tcl (the DRT-1231 remedy), which runs only when the ECO stage
-adds or resizes cells; signoff-8's ECO stage added none.
+adds or resizes cells (signoff-8's ECO stage added none), and in the
+Makefile's signoff target, which goes on to ECO 1 after release 1.0's
+sign-off; signoff-10 repeated release 1.0's stages figure for figure.
+Release 1.1 is commit cfa7f35 with run signoff-10 (runs/release_1_1.rst).
 
 ## Layout
 
