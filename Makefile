@@ -172,6 +172,7 @@ own_checks: $(PNR)/6_final.gds
 # ECO 1 is built on release 1.0's routed database once release 1.0 is signed
 # off, since its detailed route (26 GB) does not fit beside the sign-off
 # command in memory, and is signed off after it with its own configuration.
+# ECO 2 follows on ECO 1's final database, with a configuration of its own.
 signoff: $(PNR)/6_final.gds
 	@failed=0; \
 	( signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee $(PNR)/logs/signoff.log ) & \
@@ -183,6 +184,10 @@ signoff: $(PNR)/6_final.gds
 	$(MAKE) --no-print-directory eco_views > $(ECO_PNR)/logs/eco_build.log 2>&1 || failed=1; \
 	tail -n 20 $(ECO_PNR)/logs/eco_build.log; \
 	$(MAKE) --no-print-directory eco_signoff || failed=1; \
+	mkdir -p $(ECO2_PNR)/logs; \
+	$(MAKE) --no-print-directory eco2_views > $(ECO2_PNR)/logs/eco2_build.log 2>&1 || failed=1; \
+	tail -n 20 $(ECO2_PNR)/logs/eco2_build.log; \
+	$(MAKE) --no-print-directory eco2_signoff || failed=1; \
 	exit $$failed
 
 clean:
@@ -204,6 +209,7 @@ ci:
 	THREADS=$(THREADS) bash scripts/ci_checks.sh
 
 include eco/eco.mk
+include eco/eco2.mk
 
 # Hand-off views
 # GDS, netlist and SPEF come from the finish stage. The abstract LEF and a

@@ -998,3 +998,213 @@ the incremental route's, missed.
 Every target of release 1.0 still holds at the ECO: setup and hold in both
 modes at SS and FF, insertion, skew, SLVT share, IR drop, die area and
 throughput.
+
+ECO 2: leakage recovery by threshold-voltage swaps
+--------------------------------------------------
+
+Release 1.1 uses LVT and SLVT cells only. Synthesis and repair were given the
+two fast flavours (flow/config.mk), so no cell was ever offered in RVT. At the
+kit's TT corner an LVT cell leaks about ten times as much as its RVT twin, and
+an SLVT cell about ten times as much as the LVT one (INVx2 leaks about 0.1, 1
+and 10 nW). The R, L and SL masters of a cell have the same size, pins and
+obstructions, and their LEFs differ only in the threshold-voltage implant
+layers. A flavour swap therefore moves no cell and no wire. ECO 2 recovers
+leakage on release 1.1's routed layout by such swaps alone. It changes no RTL
+and no wire, and it keeps the signed-off margins. The result is release 1.2.
+
+Baseline
+~~~~~~~~
+
+Sign-off computes power at TT with the workload's activity. For release 1.1
+(run signoff-10) it gives leakage_power_mw = 1.0438 mW and power_mw = 56.601
+mW. eco/eco2_leakage.tcl sums each cell's Liberty leakage at one corner in a
+session of its own, by cell group and flavour. It reads the default state
+probabilities, not the workload's, so its TT figure is 2% under sign-off's.
+
+.. list-table:: Release 1.1 by cell group (eco/eco2_leakage.tcl)
+   :header-rows: 1
+
+   * - Group
+     - Cells (LVT / SLVT)
+     - Leakage at TT (uW)
+     - At SS, 0.63 V, 100 C (uW)
+     - At FF (uW)
+   * - SRAM macros
+     - 7
+     - 902.3
+     - 902.3
+     - 902.3
+   * - Clock-tree buffers (drivers of clock nets)
+     - 1,134 (10 / 1,124)
+     - 45.1
+     - 299.8
+     - 27.6
+   * - Clock gates
+     - 127 (127 / 0)
+     - 0.4
+     - 3.8
+     - 0.2
+   * - Balancing loads of the tree (clkload)
+     - 710 (323 / 387)
+     - 3.6
+     - 19.3
+     - 2.4
+   * - Port registers
+     - 314 (313 / 1)
+     - 0.9
+     - 8.4
+     - 0.5
+   * - Other registers
+     - 7,472 (7,451 / 21)
+     - 20.8
+     - 198.5
+     - 11.4
+   * - Hold buffers
+     - 2,898 (2,898 / 0)
+     - 2.0
+     - 18.8
+     - 1.1
+   * - Other logic
+     - 50,436 (50,148 / 288)
+     - 43.7
+     - 418.1
+     - 23.9
+   * - Total
+     - 63,098
+     - 1,018.6
+     - 1,869.0
+     - 969.4
+
+No cell is RVT. Of the 1,821 SLVT cells, 1,511 belong to the clock tree. The
+flops are all LVT but 22, and every hold buffer is LVT.
+
+The seven SRAMs leak 902.3 uW at every corner, which is 86% of sign-off's
+figure at TT. That value is the kit's memory Liberty, which has one typical
+view, so it is an estimate. No swap reaches it. With every cell outside the
+clock tree and the memories in RVT, whatever the timing, eco/eco2_leakage.tcl
+gives 958.0 uW at TT (6.0% less), 1,316.9 uW at SS (29.5% less) and 938.0 uW
+at FF (3.2% less). Even an RVT clock tree would leave the memories' 902.3 uW,
+which is 86% of sign-off's 1.0438 mW. A goal of 60% of leakage_power_mw (a cut
+of 40%) therefore cannot be met by swaps. It stays in the configuration as
+set and is listed open with this bound as its cause. The cut that swaps can
+reach is measured on the cells that they may touch, and the plan sets its
+own target there.
+
+Swap rule
+~~~~~~~~~
+
+Swaps go from SLVT to LVT or RVT, and from LVT to RVT, never the other way.
+The following cells are never swapped:
+
+- The clock tree: every cell that drives a net that the tree builder marked
+  as a clock net (the BUFx12 buffers), the clock gates, and the tree's
+  balancing loads (clkload), which are the cells of its leaves that are not
+  registers. A swap there would move insertion and skew.
+- Port registers, the registers where a path from an input or to an output
+  port starts or ends (314). Their spread of clock arrival is held to 5% of
+  the period (44.45 ps) and stands at 39.1 ps at SS. An RVT register's clock
+  pin is 3% lighter (0.448 fF against 0.462 fF for SDFHx1), so a swap moves
+  its own arrival, and the 5.4 ps left is kept for the integration.
+- Memories, taps and fill. Cells whose RVT twin lacks a LEF master or a
+  Liberty cell at SS would be left out too; there are none.
+
+Every other register, hold buffer and logic cell is a candidate: 60,806 cells.
+A swapped register's lighter clock pin changes the leaf's delay by well under
+a picosecond, and the clock-tree check measures the result.
+
+Each swap is judged with an incremental timing update in one OpenROAD session
+at SS in functional mode, on release 1.1's extracted parasitics, with the
+constraints' 5% derates (eco/eco2_swap.tcl). A swap changes the input
+capacitance that the driver sees and the slew at every load, so no table of
+delays is used. The guard bands are:
+
+- Setup at SS: every path through a swapped cell keeps at least 20 ps of
+  slack in functional mode. Release 1.1's worst path (+8.3 ps) therefore
+  stays on cells that keep their flavour, and the margin covers the step from
+  the session's timing to sign-off's fresh extraction. The design's worst
+  setup slack may not fall below +7.3 ps (release 1.1 less 1 ps). Shift mode,
+  at 10 ns, has more than 700 ps.
+- Hold at FF: the worst hold slack in both modes stays at or above release
+  1.1's +2.15 ps. A slower cell only adds hold slack on its own paths, but its
+  lighter input pins speed up its driver a little, so the readings check it.
+- Slew: every net that a swapped cell drives stays at 300 ps or less at SS,
+  20 ps inside Liberty's 320 ps, and no capacitance limit is broken.
+
+Order
+~~~~~
+
+Every candidate first takes its RVT twin. All paths that then end below the
+guard band (up to five per endpoint) give cells back, the most delay for the
+least leakage saved first, until about the path's deficit is recovered. An
+RVT cell at SS is about a third slower than its LVT twin, so a quarter of its
+delay in RVT counts as recovered. A register on the path counts as 80 ps,
+since it adds about 20 ps to its clock-to-output delay or its setup time. An
+SLVT cell goes back to LVT first. Rounds repeat until no path through a
+swapped cell is below the guard band. When the path search finds nothing
+to give back, every swapped cell whose worst path through any of its pins is
+below the band goes back. Leakage saved is each cell's Liberty leakage at
+SS, so the order follows the corner where leakage is highest.
+
+After the swaps, the final database, netlist, GDS and parasitics are written
+(eco/eco2_finish.tcl), and the layout is timed as routed in four sessions,
+each mode at SS and at FF, with a fresh extraction (eco/eco2_readings.tcl).
+The stage fails if setup at SS falls below +7.3 ps, hold at FF below +2.15
+ps, a swapped cell's path below the guard band, or if any slew or capacitance
+limit is broken.
+
+Sign-off
+~~~~~~~~
+
+signoff/mmse_precoder_eco2.toml includes the same locked limits. The design
+file and files.synth are ECO 1's, since the function is release 1.1's. Its
+[frozen] table starts from release 1.1's final database
+(build/eco/pnr/6_final.odb) and keeps ports, pins, pin order, outline,
+placement, the clock tree and the logic, and the wires, vias and fill on
+every layer from V0 to V9. The goals, set before the run, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - From the plan
+   * - cells_added, cells_removed, cells_moved, nets_rerouted
+     - 0
+     - swaps of flavour only
+   * - cells_resized
+     - at most 60,806
+     - the candidates of the swap rule; the dry run swapped 42,243
+   * - leakage_power_mw
+     - at most 0.6263 mW
+     - 60% of release 1.1's 1.0438 mW; cannot be met (Baseline, above)
+   * - power_mw
+     - at most 56.601 mW
+     - release 1.1's figure
+   * - setup_slack_ns
+     - at least 0.0073
+     - release 1.1's +8.3 ps less 1 ps
+   * - hold_slack_ns
+     - at least 0.00115
+     - release 1.1's +2.15 ps less 1 ps
+
+The plan's own target is a cut of at least half of the leakage at TT of the
+cells that the rule may swap (registers, port registers, hold buffers and
+other logic: 67.3 uW in release 1.1). The dry run gave 26.2 uW, a cut of
+61%, and 977.5 uW in all (4.0% less) at TT and 1,492.1 uW (20.2% less) at
+SS. Every target of release 1.1 must still hold: slew, port-register skew,
+insertion and skew, IR drop, die area and throughput.
+
+Only the ECO 2 sessions read the RVT LEF and Liberty. The release's own checks
+(clock tree, SLVT share, scan shift, accumulator loops) run unchanged on the
+ECO 2 layout through eco/eco2_with_rvt.tcl, which adds the RVT views where
+flow/setup.tcl names the flavours, and the scan simulation takes its cell
+models from a folder that holds all three flavours. The accumulator table of
+the ECO counts RVT cells too. The four-state reset check reads ECO 1's RTL.
+eco/lef_flavours.py checks that the R, L and SL LEF masters of every swapped
+cell agree apart from the implant layers. Release 1.0's and ECO 1's scripts
+and settings do not change. The stage records the hashes of both final
+databases before it starts, and an own check compares them afterwards. The
+same check compares the DEF and netlist of both with those of release 1.0's
+run signoff-10 and ECO 1's layout eco1-2 (eco/eco2_sources.sha256), which
+every build so far has given byte for byte. The databases themselves differ
+as files between builds, so they are compared only within a run.

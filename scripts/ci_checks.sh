@@ -74,6 +74,11 @@ check eco_bench make eco_bench THREADS="$THREADS"
 # The ECO route's marker count: a clean report passes, one marker fails
 check eco_markers tclsh eco/route_markers.tcl tests/cases/eco_markers/clean.rpt
 check eco_markers_bad_input fails_with 'left 1 markers' tclsh eco/route_markers.tcl tests/cases/eco_markers/one_marker.rpt
+# ECO 2: the LEF twins of swapped cells, and the leakage table on good and worse tables
+check lef_flavours python3 eco/lef_flavours.py --swaps tests/cases/lef_flavours/swaps.txt --lef R=tests/cases/lef_flavours/cells_R.lef --lef L=tests/cases/lef_flavours/cells_L.lef --lef SL=tests/cases/lef_flavours/cells_SL.lef
+check lef_flavours_bad_input fails_with 'NAND2xp5 pin B port 1 layer M1 shape 1: R has RECT 0.09 0.09 0.108 0.18, L has RECT 0.09 0.108 0.108 0.198' python3 eco/lef_flavours.py --swaps tests/cases/lef_flavours/swaps.txt --lef R=tests/cases/lef_flavours/cells_R.lef --lef L=tests/cases/lef_flavours/cells_L_pin_moved.lef --lef SL=tests/cases/lef_flavours/cells_SL.lef
+check eco2_leakage_table python3 eco/eco2_leakage_table.py tests/cases/eco2_leakage/good --min-cut 50
+check eco2_leakage_table_bad_input fails_with 'leaks more than release 1.1 at SS' python3 eco/eco2_leakage_table.py tests/cases/eco2_leakage/worse_at_ss --min-cut 50
 
 # Flow through placement at full size, then early sign-off and floorplan targets
 check flow_place make place THREADS="$THREADS"
