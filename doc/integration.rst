@@ -26,6 +26,59 @@ on the same layout. The ports, beat formats and registers are given in the
 interface document, and the floorplan, grid and clock tree are derived in the
 specification.
 
+Release 1.2: the ECO 2 layout
+-----------------------------
+
+Release 1.2 hands off the layout of ECO 2, which is release 1.1's layout with
+42,243 cells in another threshold-voltage flavour: 42,080 from LVT to RVT, 44
+from SLVT to RVT and 119 from SLVT to LVT. No cell moved and no wire, via or
+fill changed, and the sign-off command's frozen check confirms that ports,
+pins, pin order, outline, placement, clock tree, logic and every layer from
+V0 to V9 are release 1.1's. The outline, pins, supply and register ring
+below therefore hold as they are. The clock tree, the port registers and the
+memories kept their flavours. The abstract LEF keeps release 1.1's pins and
+obstructions and also lists the RVT implant layers (RVTN, RVTP) over the
+block, which the SoC can ignore. The SoC must read the RVT Liberty and LEF of
+the kit beside the L and SL ones when it reads the block's netlist.
+
+The Liberty models of layout eco2-1 are in views/eco2, and
+``make eco2_handoff`` builds the hand-off into build/eco2/handoff. The
+figures that moved come from eco2-1's sign-off and own checks.
+scripts/integration_figures.sh reads the L and SL views only and was not run
+on this layout, so the port arcs and insertion figures of the models were
+not measured for this section.
+
+.. list-table:: Figures of release 1.2 that differ from release 1.1
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (eco1-2)
+     - Release 1.2 (eco2-1)
+   * - Leakage at TT on the workload (sign-off)
+     - 1.0438 mW
+     - 0.9996 mW
+   * - Leakage at SS, 0.63 V, 100 C (own script, default states)
+     - 1.869 mW
+     - 1.492 mW
+   * - Power on the workload (estimate)
+     - 56.60 mW
+     - 55.99 mW
+   * - IR drop on VDD
+     - 1.63%
+     - 1.62%
+   * - Worst setup at SS, worst hold at FF (sign-off)
+     - +8.3 ps, +2.15 ps
+     - +9.6 ps, +8.67 ps
+   * - core_clk insertion at SS and FF, clock tree check
+     - 271.7 to 341.1 ps, 180.3 to 236.8 ps
+     - 271.7 to 341.0 ps, 180.3 to 236.8 ps
+   * - Port-register skew at SS (sign-off)
+     - 39.1 ps
+     - 39.1 ps
+
+Most of the block's leakage is the SRAM models' 0.902 mW, which is an
+estimate from the kit's typical-only memory views.
+
 Release 1.1: the ECO 1 layout
 -----------------------------
 

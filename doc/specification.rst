@@ -1208,3 +1208,87 @@ same check compares the DEF and netlist of both with those of release 1.0's
 run signoff-10 and ECO 1's layout eco1-2 (eco/eco2_sources.sha256), which
 every build so far has given byte for byte. The databases themselves differ
 as files between builds, so they are compared only within a run.
+
+Accumulator loops
+~~~~~~~~~~~~~~~~~
+
+The worst accumulator-loop path of every lane on the ECO 2 layout, with its
+threshold-voltage mix, written by eco/eco2_accumulator_table.py from the own
+check of run eco2-1. Nearly every cell on the loops took RVT, and setup at SS
+fell from +256.4 ps in release 1.1 to +41.5 ps at worst.
+
+.. list-table:: Worst accumulator-loop paths, run eco2-1
+   :header-rows: 1
+
+   * - Lane
+     - Accumulator
+     - Check
+     - Logic levels
+     - Slack (ps)
+     - RVT cells
+     - LVT cells
+     - SLVT cells
+   * - 0
+     - I
+     - Setup at SS
+     - 11
+     - +57.1
+     - 12
+     - 1
+     - 0
+   * - 0
+     - I
+     - Hold at FF
+     - 3
+     - +66.1
+     - 4
+     - 0
+     - 0
+   * - 0
+     - Q
+     - Setup at SS
+     - 11
+     - +42.3
+     - 13
+     - 0
+     - 0
+   * - 0
+     - Q
+     - Hold at FF
+     - 2
+     - +67.6
+     - 3
+     - 0
+     - 0
+   * - 1
+     - I
+     - Setup at SS
+     - 11
+     - +50.0
+     - 12
+     - 1
+     - 0
+   * - 1
+     - I
+     - Hold at FF
+     - 3
+     - +66.8
+     - 4
+     - 0
+     - 0
+   * - 1
+     - Q
+     - Setup at SS
+     - 11
+     - +41.5
+     - 12
+     - 1
+     - 0
+   * - 1
+     - Q
+     - Hold at FF
+     - 2
+     - +66.2
+     - 3
+     - 0
+     - 0

@@ -22,7 +22,7 @@ ECO2_MIN_CUT_PCT := 50
 ECO2_SETTINGS = ECO2_GROUPS="$(ECO2_GROUPS)" ECO2_SETUP_GUARD_PS=$(ECO2_SETUP_GUARD_PS) \
 	ECO2_SLEW_LIMIT_PS=$(ECO2_SLEW_LIMIT_PS) ECO2_MIN_SETUP_PS=$(ECO2_MIN_SETUP_PS) ECO2_MIN_HOLD_PS=$(ECO2_MIN_HOLD_PS)
 
-.PHONY: eco2_swap eco2_finish eco2_views eco2_own_checks eco2_signoff eco2_record eco2_handoff eco2_leakage_release
+.PHONY: eco2_picture eco2_swap eco2_finish eco2_views eco2_own_checks eco2_signoff eco2_record eco2_handoff eco2_leakage_release
 
 # Swaps
 # The databases of release 1.0 and ECO 1 are hashed before the stage, and the
@@ -188,3 +188,10 @@ $(ECO2_HANDOFF)/mmse_precoder_power.txt: $(ECO2_SIGNOFF_OUT)/report.json scripts
 	python3 scripts/handoff_power.py --report $< --limits signoff/mmse_precoder.limits.toml \
 		--odb $(ECO2_PNR)/6_final.odb --netlist $(ECO2_PNR)/6_final.v --run $(ECO2_RUN_NAME) > $@.partial
 	mv $@.partial $@
+
+# Picture of the ECO 2 layout: RVT green, LVT blue, SLVT red, clock tree yellow
+eco2_picture: $(ECO2_PNR)/reports/vt_layout.png
+
+$(ECO2_PNR)/reports/vt_layout.png: $(ECO2_PNR)/6_final.gds eco/eco2_boxes.tcl eco/eco2_picture.py
+	PNR=$(ECO2_PNR) $(OPENROAD) eco/eco2_boxes.tcl > $(ECO2_PNR)/logs/vt_boxes.log 2>&1
+	QT_QPA_PLATFORM=offscreen klayout -z -r eco/eco2_picture.py -rd boxes_file=$(ECO2_PNR)/reports/vt_boxes.txt -rd png_file=$@

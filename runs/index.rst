@@ -287,3 +287,15 @@ clocks unless the row names another source. Figures that rest on the typical-onl
      - 0
      - 8,739
      - release_1_1.rst
+   * - eco2-1
+     - ECO 2 on signoff-10's release 1.1 layout: 42,243 cells to another
+       threshold-voltage flavour, nothing moved or rerouted; sign-off
+       SIGNOFF FAIL mmse_precoder_eco2 on the record (no row yet) with the
+       leakage goal open (0.9996 mW against 0.6263); 30 checks passed
+     - +9.6 (sign-off)
+     - 0
+     - +8.67 (sign-off)
+     - 0 (global route)
+     - 0
+     - 8,739
+     - eco2_layout.rst

@@ -27,3 +27,17 @@ mmse_precoder_eco1,setup_slack_ns,0.008269
 mmse_precoder_eco1,synth_cells,59569
 mmse_precoder_eco1,timed_endpoints,33484
 mmse_precoder_eco1,wire_length_um,382341
+mmse_precoder_eco2,bench_cycles_per_subband,3314
+mmse_precoder_eco2,cell_area_um2,8739.46
+mmse_precoder_eco2,core_area_um2,27890.7
+mmse_precoder_eco2,die_area_um2,29382
+mmse_precoder_eco2,excepted_endpoints,268
+mmse_precoder_eco2,exceptions,16
+mmse_precoder_eco2,hold_slack_ns,0.008673
+mmse_precoder_eco2,max_delays_ns,0.889
+mmse_precoder_eco2,period_ns,0.889
+mmse_precoder_eco2,power_mw,55.9877
+mmse_precoder_eco2,setup_slack_ns,0.009599
+mmse_precoder_eco2,synth_cells,59569
+mmse_precoder_eco2,timed_endpoints,33484
+mmse_precoder_eco2,wire_length_um,382341

@@ -34,6 +34,53 @@ with these colours):
 
 ## Status
 
+**Release 1.2 is commit 6a1b900, and it is not signed off on its leakage
+goal.** It carries ECO 2, which swaps the threshold-voltage flavour of cells
+on release 1.1's routed layout to cut leakage, and moves no cell and no wire
+(specification, "ECO 2"). Its layout eco2-1 (runs/eco2_layout.rst) gave
+42,243 of the 60,806 cells that the rule may swap their RVT twin, and its
+sign-off with signoff/mmse_precoder_eco2.toml passed every check but two:
+
+- The goal leakage_power_mw at most 0.6263 mW (60% of release 1.1's 1.0438
+  mW) is missed at 0.9996 mW, a cut of 4.2%, and stands in signoff/pending.
+  The seven SRAM models leak 0.902 mW, 86% of release 1.1's figure, and no
+  swap reaches them. Even with every cell outside the clock tree and the
+  memories in RVT, timing ignored, the own script reads only 6.0% less at
+  TT. Release 1.2 is not signed off on this item.
+- The record check failed in that run, since ECO 2 had no row in
+  runs/signoff.csv yet. `make eco2_record` then wrote the row in a run of
+  its own, which ended in SIGNOFF OPEN mmse_precoder_eco2 with the leakage
+  goal as the only item open.
+
+The cells that the rule may swap leak 61% less at TT (own script, target at
+least 50%), and at SS, where leakage is highest, the whole block leaks 20%
+less. Setup is +9.6 ps and hold +8.7 ps, power on the workload fell from
+56.60 to 55.99 mW (estimate), and every other target holds. The figures are those of
+layout eco2-1, built and signed off on the build folder of run signoff-10 at
+commit 6a1b900 (runs/eco2_layout.rst), and `make eco2_record` then wrote
+its row of runs/signoff.csv.
+
+| ECO 2 figure | Goal or target | Release 1.2 (eco2-1) | Release 1.1 (signoff-10) |
+|---|---|---|---|
+| leakage_power_mw at TT (sign-off, workload) | <= 0.6263 mW | 0.9996 mW, missed | 1.0438 mW |
+| power_mw (estimate) | <= 56.601 mW | 55.99 mW | 56.60 mW |
+| Leakage of the swappable cells at TT (own script) | cut >= 50% | 26.2 against 67.3 uW, 61% | |
+| Leakage at SS, 0.63 V, 100 C (own script) | | 1,492.1 uW | 1,869.0 uW |
+| Setup, func at SS | >= +7.3 ps | +9.6 ps | +8.3 ps |
+| Hold (worst, FF) | >= +1.15 ps | +8.67 ps | +2.15 ps |
+| Every path through a swapped cell at SS | >= 20 ps (guard band) | 20.0 ps | |
+| cells_added, cells_removed, cells_moved, nets_rerouted | 0 | 0, 0, 0, 0 | |
+| cells_resized | <= 60,806 | 42,243 | |
+| Cells in RVT, LVT, SLVT | | 42,124, 19,309, 1,658 | 0, 61,270, 1,821 |
+| Core clock insertion at SS, skew (own check) | <= 350 ps, <= 80 ps | 271.7 to 341.0 ps, 69.3 ps | 271.7 to 341.1 ps, 69.4 ps |
+| Port-register skew at SS | <= 44.45 ps | 39.1 ps | 39.1 ps |
+| SLVT share | <= 25% | 2.63% | 2.89% |
+| Static IR drop | <= 3% per rail | 1.62% (estimate) | 1.63% |
+| Accumulator loops, worst setup at SS | >= 0 | +41.5 ps | +256.4 ps |
+| Die area, throughput | 29,382.0 um2, <= 4,096 cycles | unchanged | 29,382.0 um2, 3,314 |
+
+![Cells of layout eco2-1 by flavour: RVT green, LVT blue, SLVT red, clock tree yellow](runs/eco2_vt.png)
+
 **Release 1.1 is commit cfa7f35**, signed off by run signoff-10. It carries
 ECO 1: SUBBANDS reads as one 16-bit value, since a read of SUBBANDS_LO holds
 bits 15:8 of the same snapshot for SUBBANDS_HI (doc/interface.rst). The
@@ -141,6 +188,13 @@ Closed in release 1.1 (signoff-10, ECO layout eco1-2):
 
 Open items:
 
+- ECO 2's leakage goal (60% of release 1.1's leakage_power_mw) is missed at
+  0.9996 mW and cannot be met by swaps, since the SRAM models hold 86% of
+  the figure (signoff/pending; specification, "ECO 2", Baseline).
+- The ECO 2 plan was not given to a reviewer who had no part in it.
+- scripts/integration_figures.sh reads the L and SL views only, so it was not
+  run on the ECO 2 layout; doc/integration.rst gives ECO 2's figures from its
+  sign-off and own checks.
 - ECO 1's incremental route is open: the route of the touched nets alone,
   with every other wire kept. Its best layout, eco1-1, routed 809 nets and
   left 167 corner-spacing markers between routed and held nets. The router
@@ -238,6 +292,15 @@ the release), `make eco_finish`, `make eco_views`,
 beside it), `make eco_record`, `make eco_handoff` (in build/eco/handoff) and
 `make eco_picture` (the ECO region, runs/eco1_region.png). `make signoff`
 goes on to the ECO once release 1.0 is signed off.
+
+ECO 2 has its targets in eco/eco2.mk, under build/eco2: `make eco2_swap`
+(the swaps on ECO 1's final database, timed at SS), `make eco2_finish`
+(final views, then both modes timed at SS and FF as routed),
+`make eco2_views`, `make eco2_leakage_release` (release 1.1's leakage and
+the swap-only bound by corner), `make eco2_own_checks`, `make eco2_signoff`,
+`make eco2_record`, `make eco2_handoff` (in build/eco2/handoff) and
+`make eco2_picture` (cells by flavour, runs/eco2_vt.png). `make signoff`
+goes on to ECO 2 after ECO 1.
 
 A release is a commit whose clean `make signoff SIGNOFF_FLAGS=--release`,
 in one invocation from an empty build folder, gives SIGNOFF PASS and passes
