@@ -43,10 +43,11 @@ the kit beside the L and SL ones when it reads the block's netlist.
 
 The Liberty models of layout eco2-1 are in views/eco2, and
 ``make eco2_handoff`` builds the hand-off into build/eco2/handoff. The
-figures that moved come from eco2-1's sign-off and own checks.
-scripts/integration_figures.sh reads the L and SL views only and was not run
-on this layout, so the port arcs and insertion figures of the models were
-not measured for this section.
+figures that moved come from eco2-1's sign-off and own checks, and the
+models' port arcs from eco/eco2_view_arcs.py, which sets the arcs of
+views/eco1 and views/eco2 side by side. scripts/integration_figures.sh reads
+the L and SL views only and was not run on this layout, so the models'
+insertion figures were not read for this section.
 
 .. list-table:: Figures of release 1.2 that differ from release 1.1
    :header-rows: 1
@@ -75,9 +76,30 @@ not measured for this section.
    * - Port-register skew at SS (sign-off)
      - 39.1 ps
      - 39.1 ps
+   * - srs_valid setup and hold to core_clk (rise) in the model, SS
+     - 33.5 ps, 88.0 ps
+     - 101.1 ps, 8.4 ps
+   * - srs_valid setup and hold to core_clk (rise) in the model, FF
+     - -17.9 ps, 105.8 ps
+     - 3.9 ps, 80.6 ps
+   * - ring_in_frame setup and hold to ring_clk (rise) in the model, SS
+     - 13.6 ps, 7.7 ps
+     - 43.6 ps, -21.4 ps
+   * - prec_valid clock-to-output (rise) over the model's loads, SS
+     - 585.6 to 781.7 ps
+     - 630.8 to 923.0 ps
+   * - prec_valid clock-to-output (rise) over the model's loads, FF
+     - 396.0 to 491.4 ps
+     - 411.4 to 532.1 ps
 
-Most of the block's leakage is the SRAM models' 0.902 mW, which is an
-estimate from the kit's typical-only memory views.
+The port paths gave up margin, because their logic and buffers took RVT
+where the paths had more than the guard band to spare. The input ports now
+ask for up to 68 ps more setup at SS and the outputs take up to 141 ps more
+at the largest load of the model. Sign-off's slack check passes at the
+specification's port budgets, and the stage's readings keep at least 20 ps
+on every path through a swapped cell. An SoC that times the block from these models
+sees the new arcs. Most of the block's leakage is the SRAM models' 0.902 mW,
+which is an estimate from the kit's typical-only memory views.
 
 Release 1.1: the ECO 1 layout
 -----------------------------

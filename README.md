@@ -193,8 +193,12 @@ Open items:
   the figure (signoff/pending; specification, "ECO 2", Baseline).
 - The ECO 2 plan was not given to a reviewer who had no part in it.
 - scripts/integration_figures.sh reads the L and SL views only, so it was not
-  run on the ECO 2 layout; doc/integration.rst gives ECO 2's figures from its
-  sign-off and own checks.
+  run on the ECO 2 layout. doc/integration.rst gives ECO 2's figures from its
+  sign-off, its own checks and the models' port arcs (eco/eco2_view_arcs.py),
+  and the models' insertion figures were not read.
+- ECO 2 spent port margin: the input ports ask for up to 68 ps more setup at
+  SS in the models, and the outputs take up to 141 ps more at the largest
+  load (doc/integration.rst, "Release 1.2").
 - ECO 1's incremental route is open: the route of the touched nets alone,
   with every other wire kept. Its best layout, eco1-1, routed 809 nets and
   left 167 corner-spacing markers between routed and held nets. The router
