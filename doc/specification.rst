@@ -1136,10 +1136,13 @@ Order
 Every candidate first takes its RVT twin. All paths that then end below the
 guard band (up to five per endpoint) give cells back, the most delay for the
 least leakage saved first, until about the path's deficit is recovered. An
-RVT cell at SS is about a third slower than its LVT twin, so a quarter of its
-delay in RVT counts as recovered. A register on the path counts as 80 ps,
-since it adds about 20 ps to its clock-to-output delay or its setup time. An
-SLVT cell goes back to LVT first. Rounds repeat until no path through a
+RVT cell at SS is about a quarter slower than its LVT twin (INVx2 at one
+table point: 41.7 ps against 33.2 ps), and the stage counts a quarter of a
+cell's delay in RVT as recovered, which is a little more than a give-back
+returns. The rounds make up the difference. A register on the path counts as
+80 ps, since RVT adds 10 to 20 ps to its setup time (SDFHx1: 36.5 ps against
+25.8 ps at the sharpest slews) and to its clock-to-output delay. An SLVT cell
+goes back to LVT first. Rounds repeat until no path through a
 swapped cell is below the guard band. When the path search finds nothing
 to give back, every swapped cell whose worst path through any of its pins is
 below the band goes back. Leakage saved is each cell's Liberty leakage at
