@@ -299,3 +299,17 @@ clocks unless the row names another source. Figures that rest on the typical-onl
      - 0
      - 8,739
      - eco2_layout.rst
+   * - signoff-11
+     - release 1.2: make signoff SIGNOFF_FLAGS=--release THREADS=12 at
+       6a1b900 from an empty build folder; release 1.0 and ECO 1 rebuilt as
+       in signoff-10 (SIGNOFF PASS, 31 and 32 checks), then ECO 2 as eco2-1
+       (SIGNOFF FAIL mmse_precoder_eco2: leakage goal and record; at
+       2342e4a, with the record row, only the leakage goal); every own
+       check passed; the ECO 2 figures in this row
+     - +9.6 (sign-off)
+     - 0
+     - +8.67 (sign-off)
+     - 0 (global route)
+     - 0
+     - 8,739
+     - release_1_2.rst

@@ -34,12 +34,17 @@ with these colours):
 
 ## Status
 
-**Release 1.2 is commit 6a1b900, and it is not signed off on its leakage
-goal.** It carries ECO 2, which swaps the threshold-voltage flavour of cells
+**Release 1.2 is commit 6a1b900, run signoff-11, and it is not signed off
+on its leakage goal.** It carries ECO 2, which swaps the threshold-voltage flavour of cells
 on release 1.1's routed layout to cut leakage, and moves no cell and no wire
-(specification, "ECO 2"). Its layout eco2-1 (runs/eco2_layout.rst) gave
-42,243 of the 60,806 cells that the rule may swap their RVT twin, and its
-sign-off with signoff/mmse_precoder_eco2.toml passed every check but two:
+(specification, "ECO 2"). A fresh clone of 6a1b900, with an empty build
+folder and HOME, ran `make signoff SIGNOFF_FLAGS=--release THREADS=12` in one
+invocation (runs/release_1_2.rst). It rebuilt release 1.0 and ECO 1 and
+signed both off again (**SIGNOFF PASS** mmse_precoder, 31 checks, and
+mmse_precoder_eco1, 32 checks), then built ECO 2 on ECO 1's layout. ECO 2
+gave 42,243 of the 60,806 cells that the rule may swap their RVT twin, the
+same layout as eco2-1 (runs/eco2_layout.rst), and its sign-off with
+signoff/mmse_precoder_eco2.toml passed every check but two:
 
 - The goal leakage_power_mw at most 0.6263 mW (60% of release 1.1's 1.0438
   mW) is missed at 0.9996 mW, a cut of 4.2%, and stands in signoff/pending.
@@ -47,20 +52,22 @@ sign-off with signoff/mmse_precoder_eco2.toml passed every check but two:
   swap reaches them. Even with every cell outside the clock tree and the
   memories in RVT, timing ignored, the own script reads only 6.0% less at
   TT. Release 1.2 is not signed off on this item.
-- The record check failed in that run, since ECO 2 had no row in
-  runs/signoff.csv yet. `make eco2_record` then wrote the row in a run of
-  its own, which ended in SIGNOFF OPEN mmse_precoder_eco2 with the leakage
-  goal as the only item open.
+- The record check failed in that run, since ECO 2's row of
+  runs/signoff.csv was written after 6a1b900 by `make eco2_record` on layout
+  eco2-1. The sign-off command run again on signoff-11's build from commit
+  2342e4a, which has the row and otherwise differs only in documents and in
+  scripts that the build does not run, passed the record and failed only
+  the leakage goal (31 checks passed).
 
 The cells that the rule may swap leak 61% less at TT (own script, target at
 least 50%), and at SS, where leakage is highest, the whole block leaks 20%
 less. Setup is +9.6 ps and hold +8.7 ps, power on the workload fell from
-56.60 to 55.99 mW (estimate), and every other target holds. The figures are those of
-layout eco2-1, built and signed off on the build folder of run signoff-10 at
-commit 6a1b900 (runs/eco2_layout.rst), and `make eco2_record` then wrote
-its row of runs/signoff.csv.
+56.60 to 55.99 mW (estimate), and every other target holds. Every own check
+of the three layouts passed, and release 1.0's and ECO 1's DEF and netlist
+came out byte for byte as in signoff-10 and eco1-2. The figures below are
+signoff-11's, which equal those of layout eco2-1.
 
-| ECO 2 figure | Goal or target | Release 1.2 (eco2-1) | Release 1.1 (signoff-10) |
+| ECO 2 figure | Goal or target | Release 1.2 (signoff-11) | Release 1.1 (signoff-10) |
 |---|---|---|---|
 | leakage_power_mw at TT (sign-off, workload) | <= 0.6263 mW | 0.9996 mW, missed | 1.0438 mW |
 | power_mw (estimate) | <= 56.601 mW | 55.99 mW | 56.60 mW |
@@ -77,7 +84,7 @@ its row of runs/signoff.csv.
 | SLVT share | <= 25% | 2.63% | 2.89% |
 | Static IR drop | <= 3% per rail | 1.62% (estimate) | 1.63% |
 | Accumulator loops, worst setup at SS | >= 0 | +41.5 ps | +256.4 ps |
-| Die area, throughput | 29,382.0 um2, <= 4,096 cycles | unchanged | 29,382.0 um2, 3,314 |
+| Die area, throughput | 29,382.0 um2, <= 4,096 cycles per subband | 29,382.0 um2, 3,314 | 29,382.0 um2, 3,314 |
 
 ![Cells of layout eco2-1 by flavour: RVT green, LVT blue, SLVT red, clock tree yellow](runs/eco2_vt.png)
 
@@ -282,7 +289,8 @@ routing (signoff-5: 2 h 38 min on 8 threads; signoff-8, release 1.0, took
 and the sign-off command and own checks 22 minutes more; signoff-7 took
 3 h 29 min to its views on the same machine and threads). On the present
 machine, signoff-10 (release 1.0 and ECO 1, both signed off) took 2 h 23 min
-on 12 threads and up to 28.1 GB.
+on 12 threads and up to 28.1 GB, and signoff-11 (with ECO 2) 3 h 6 min and
+up to 27.4 GB, with other sign-off runs beside it.
 The own checks run four at a time beside the sign-off command.
 
 ECO 1 has targets of its own in eco/eco.mk, all on copies under build/eco:
@@ -321,6 +329,10 @@ adds or resizes cells (signoff-8's ECO stage added none), and in the
 Makefile's signoff target, which goes on to ECO 1 after release 1.0's
 sign-off; signoff-10 repeated release 1.0's stages figure for figure.
 Release 1.1 is commit cfa7f35 with run signoff-10 (runs/release_1_1.rst).
+Release 1.2 is commit 6a1b900 with run signoff-11 (runs/release_1_2.rst), not
+signed off on ECO 2's leakage goal. The Makefile's signoff target goes on to
+ECO 2 after ECO 1, and no other file that release 1.0's or ECO 1's build
+reads has changed.
 
 ## Layout
 
