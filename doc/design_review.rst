@@ -224,3 +224,68 @@ specification. Its findings, and what was done with each:
      - low
      - The interface document gives the required order and the outcome of a
        SUBBANDS_HI read that comes first.
+
+Revision B
+----------
+
+The revision B plan (specification, "Revision B") was reviewed by a reader
+with no part in it, who had the requirements and the plan alone. Three
+serious faults were found, and the plan was fixed before the first run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - The spares were planned as RVT and placed before global placement,
+       while the flow reads the L and SL views only until the flavour stage.
+       The 194 spare flops would have no Liberty in placement, scan, the tree
+       and routing, so their shift steps (up to 388) would never be repaired
+       for hold, and sign-off, which reads every flavour in use, would time
+       them at FF.
+     - serious
+     - Every spare is LVT (0.94 uW of leakage at TT, 0.09% of release 1.1's
+       figure), so every session that sees them has their views. The flavour
+       stage never swaps a spare.
+     - The placement stage stops on an unconstrained endpoint, so the first
+       placement shows no untimed spare pin. Sign-off's hold at FF in shift
+       mode with the spares on the chains.
+   * - B2
+     - ECO 1 made metal-only needs eight ring_clk flops in the ring area. A
+       spare on a core leaf and a core chain would leave a ring flop inside a
+       core chain with an unchecked shift step, since func.sdc cuts hold
+       between the clocks, and its step from an early leaf to a late one
+       fails shift hold at FF with no buffer to mend it. Tied off instead, the
+       flops are unclocked and break the shift simulation's count.
+     - serious
+     - The four ring clusters stand on the ring domain's flops, with their
+       flops on ring_clk and on the ring's chain 7. The other spare flops
+       hang on ungated core_clk leaves. Both are stitched in tree order.
+     - The shift simulation through every chain with the spares in, and the
+       dry run of ECO 1's eight holding flops on ring-area spares, which
+       reports each spare's leaf and chain.
+   * - B3
+     - ECO 2 gave cells back only until every path through a swapped cell
+       kept 20 ps, and layout eco2-1 ended at exactly 20.0 ps. With a 20 ps
+       sign-off aim, the step between the flow's timing and sign-off's (about
+       1 ps) leaves those paths at 19 ps, and one spare NAND2 adds 25 to 35
+       ps at SS before the detour to a cluster about 15 um away.
+     - serious
+     - The flavour stage's guard band is 21 ps, and 55 ps in the control
+       logic (u_ring, u_sequencer, the inversion unit's u_sequencer and
+       u_read_queue).
+     - The flavour stage's own report of the worst path through a swapped
+       cell, by region, against its band, and sign-off's setup goal of +20 ps
+       in func at SS.
+
+The reader also checked and found to hold: 97 clusters of 13 cells and 194
+tie cells take about 190 um2 of rows and move starting utilization from
+51.9% to about 52.6%. About 64,500 placed cells stays well under the
+ceiling. The five worst setup paths of signoff-8 all launch from the sample
+gate's leaf at 321.3 ps and capture at 271.4 ps, so the clock tree fix aims
+at the right paths.

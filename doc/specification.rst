@@ -1295,3 +1295,189 @@ fell from +256.4 ps in release 1.1 to +41.5 ps at worst.
      - 3
      - 0
      - 0
+
+Revision B
+----------
+
+Releases 1.1 and 1.2 changed release 1.0's routed layout by ECO. Revision B
+is the next base layout. It folds both ECOs into the source, adds spare cells
+so that the next fix can be metal-only, and keeps the targets, the outline,
+the pins and the memories of release 1.0. It becomes release 2.0, and
+``make signoff`` at head builds it alone. Releases 1.0 to 1.2 rebuild from
+their own commits.
+
+RTL and tests
+~~~~~~~~~~~~~
+
+The only RTL change is ECO 1's: the ring node brings out its read strobe,
+and the register block loads SUBBANDS bits 15:8 into an 8-bit holding
+register on a SUBBANDS_LO read and returns that byte for SUBBANDS_HI
+(interface document, "Registers"). The reason is ECO 1's failing bench case.
+On release 1.0's RTL the subbands run stops with "SUBBANDS_LO read at 00ff
+and SUBBANDS_HI after the next subband: 01ff, expected 00ff", since the high
+byte was read live from a later snapshot. The patch of ECO 1 is applied as it
+was signed off in release 1.1, so the eight holding flops and their logic are
+the same as in layout eco1-2.
+
+ECO 1's bench patch goes into the testbench (the subbands run, the
+SUBBANDS_HI checks of the reset runs and the model of the read pair), the
+reference model and its tests, design.json and the ring's unit bench. The
+cases are generated again from the model. A [[fault]] of the sign-off
+configuration undoes the fold in a copy of the RTL, and the bench must catch
+it. Mutants and coverage are drawn again on the new RTL, and a new survivor
+gets a better test.
+
+Spare cells
+~~~~~~~~~~~
+
+Revision B carries 97 clusters of 13 spare cells, all LVT, placed and fixed
+in the floorplan stage before global placement (flow/spares.tcl):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Per cluster
+     - Inputs
+   * - NAND2x1, NOR2x1, INVx2
+     - 2 each
+     - NOR2 to TIEHI, the others to TIELO
+   * - BUFx2, AOI22x1, OAI22x1, XOR2x1, MAJx2
+     - 1 each
+     - OAI22 to TIEHI, the others to TIELO
+   * - SDFHx1
+     - 2
+     - D to TIELO, SE on scan_en, SI on the chain
+   * - TIEHIx1, TIELOx1
+     - 1 each
+     -
+
+That is 1,261 spare cells and 194 tie cells, 1,455 in all, with 189.5 um2 of
+area. Outputs of the spare gates are left open. Release 1.0 placed 63,026
+cells, so revision B expects about 63,000 placed cells without spares and
+about 64,500 with them, well under the ceiling of 100,000. Starting
+utilization moves from 51.9% to 52.6%, inside the floorplan check's window of
+50% to 65%.
+
+The clusters follow the logic. An untimed trial placement (16 s) shows where
+each unit's cells land, and the core is cut into 12 by 8 tiles of about 17
+by 17 um. The 93 core clusters are shared out over the tiles in proportion to
+their cells, with the control logic (u_ring, u_sequencer, the inversion
+unit's u_sequencer and u_read_queue) counted four times and the lanes twice,
+at most three to a tile. A tile's clusters stand 6 um apart around the
+weighted centre of its cells. Four more clusters stand around the centre of
+the ring domain's 116 flops (123.7, 53.9 um in the first floorplan). No
+cluster point lies within 4 um of a memory's halo, a pin channel or the core
+edge. The trial placement is then cleared, and each cluster is put on free
+sites in three rows and fixed (FIRM), so placement, repair and the clock tree
+work round it. Every later stage marks the spares dont_touch, so no repair,
+including the timing ECO stage, ever uses or sizes one.
+
+Spare flops are clocked and on the scan chains, since a tied-off flop would be
+unclocked to timing and would break the shift simulation's count. The flops
+of the four ring clusters (8 flops) hang on ring_clk and join the ring's chain
+7, and the other 186 hang on core_clk. Their clock pin is joined to the port's
+net before the tree is built, so the tree gives them ungated leaves. Both
+chain stitches (by location after placement, then by leaf in tree order after
+the tree) treat a spare flop like any other of its domain, so a metal-only
+fix never needs a hold buffer on a shift step. The shift simulation runs every
+chain with the spares in.
+
+A dry run maps ECO 1's eight holding flops (u_ring/u_registers/subbands_high)
+to the nearest ring-area spare flops of the routed layout and reports, for
+each, the distance, whether the spare's clock pin is on a ring_clk leaf and
+whether it sits on chain 7.
+
+Clock tree
+~~~~~~~~~~
+
+Release 1.0's worst setup path launched from the leaf behind fusion's sample
+gate (u_lanes/u_fusion/u_sample_gate) at 321 ps and captured at 271 ps. The
+gate drives 4 levels of its own subtree plus a split leaf, so its registers
+arrive about 50 ps after the median. After the leaves are split, each
+core_clk gate whose registers arrive more than 20 ps after the median, on
+average, is moved to the ungated tap of the tree whose arrival brings that
+mean back to the median, with a cost of 0.5 ps per um of distance. The
+memories' gates are placed the same way, which is unchanged. Setup and hold
+repair follow as before.
+
+Flavour stage
+~~~~~~~~~~~~~
+
+ECO 2's swap rule becomes a stage of the flow (flow/flavour.tcl). It runs on
+the routed database with extracted parasitics, after detailed routing and
+before the timing ECO stage, and every session after it reads the RVT views.
+Swaps go from SLVT to LVT or RVT and from LVT to RVT. Every candidate first
+takes its RVT twin, and cells are then given back along failing paths, the
+most delay per leakage saved first, each round judged by incremental timing
+in func at SS.
+
+These cells keep the flavour that closure gave them: the clock tree (its
+buffers, gates and balancing loads), the spares, the memories, taps and fill,
+and every cell on a port path, from an input port to its first registers and
+from the last registers to an output port, the port registers included. The
+SoC is timed against those arcs, and in release 1.2 the swaps made the input
+ports ask for up to 68 ps more setup.
+
+The guard band is the setup aim of +20 ps plus the step of about 1 ps between
+the flow's timing and sign-off's, so every path through a swapped cell keeps
+21 ps of setup in func at SS. In the control logic, where a fix is likeliest
+(u_ring, u_sequencer, and the inversion unit's u_sequencer and u_read_queue),
+the band is 55 ps: one spare gate at SS (25 to 35 ps) and its detour to the
+nearest cluster, about 15 um away. Hold at FF in both modes must stay at
+least +2.15 ps, and no net of a swapped cell may exceed 300 ps of slew at SS.
+The stage fails if any of these breaks. ECO 2 took about 7 minutes and 3.8 GB
+for the same work.
+
+The SLVT share and the accumulator-loop record are taken on the final
+layout, after the stage. The timing ECO stage, fill, GDS, SPEF, netlist and
+views follow as in release 1.0.
+
+Hand-off
+~~~~~~~~
+
+The abstract LEF must keep release 1.1's size, pin names, pin shapes and pin
+layers, so that the SoC floorplan holds. Release 1.1's abstract is kept as
+views/release_1_1/mmse_precoder.lef, and an own check
+(scripts/lef_pins_check.py) compares the SIZE and PIN sections of the built
+abstract with it. The integration notes list every Liberty arc that moves by
+more than 10 ps against release 1.1.
+
+Goals
+~~~~~
+
+signoff/mmse_precoder.toml is revision B's configuration. Besides the locked
+limits it carries these goals, set before the first run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - Derivation
+   * - setup_slack_ns
+     - at least 0.020 (func at SS)
+     - the margin that a metal-only fix can spend
+   * - hold_slack_ns
+     - at least 0.00215
+     - release 1.1's +2.15 ps
+   * - leakage_power_mw
+     - at most 1.0005
+     - release 1.2's 0.9996 mW plus the spares' own leakage
+   * - power_mw
+     - at most 56.601
+     - release 1.1's figure
+
+The spares' leakage at TT is taken from the LVT Liberty of each cell, as the
+mean over its input states: 9.7 nW a cluster (SDFHx1 1.30 nW, XOR2x1 1.13 nW,
+MAJx2 0.95 nW, the rest less), so 0.94 uW for 97 clusters. The goal is
+0.9996 + 0.0009 = 1.0005 mW. It assumes that the flavour
+stage saves as much as ECO 2 did, although its guard bands are wider and it
+leaves the port paths alone, so it is tight. A goal that three different,
+well-founded attempts miss stays in signoff/pending with its best figure and
+cause.
+
+Where the logic or equivalence checks flag the spares (constant outputs,
+flops that the RTL lacks), signoff/mmse_precoder.toml lists them by the
+command's own entries ([[allow]], [[inserted]]) with that reason, and
+equivalence must pass with them in.
