@@ -79,7 +79,8 @@
       "+test=ring_reset",
       "+test=framing",
       "+test=numeric",
-      "+test=registers"
+      "+test=registers",
+      "+test=subbands"
     ]
   },
   "spec": "doc/specification.rst",

@@ -305,9 +305,6 @@ SUBBANDS_LO is read and 0x0100 by the time SUBBANDS_HI is read, the pair reads
 0x00FF, and the next pair reads 0x0100. The holding register is cleared by a
 ring reset and kept through a core reset (see Resets).
 
-This behaviour holds from release 1.1 on. Release 1.0 read SUBBANDS_HI straight
-from the snapshot, so the same pair of reads could give 0x01FF.
-
 Configuration and status crossing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -358,8 +355,8 @@ reset, in place of the ring's current values.
 
 A core reset does not touch the SUBBANDS_HI holding register. After a core
 reset, SUBBANDS_HI still returns the byte held by the last read of SUBBANDS_LO
-before the reset, until SUBBANDS_LO is read again. The cleared counts reach the
-ring with the following snapshots as before.
+before the reset, until SUBBANDS_LO is read again. SUBBANDS_LO and the other
+status registers show the cleared counts once the next snapshot arrives.
 
 Both streams restart at a subband boundary: after a core reset, the first beat
 taken on each stream is the first beat of a subband. The core cannot tell where

@@ -771,9 +771,13 @@ by step with exact rational rounding, and writes the case sets in tests/cases.
 The top-level bench (tb/mmse_precoder_tb.sv) was written from this
 specification and the interface document, not from the RTL. It checks every
 output beat, exponent and last flag against the cases, the valid/ready rules,
-the ring bytes and the counters, in ten runs: workload (which prints the
+the ring bytes and the counters, in eleven runs: workload (which prints the
 throughput figure), users, stalls with two seeds, config, core_reset,
-ring_reset, framing, numeric and registers.
+ring_reset, framing, numeric, registers and subbands. The subbands run plays
+one subband of the users case (one user) 260 times, reads SUBBANDS_LO at
+0x00FF and SUBBANDS_HI only after a later snapshot has arrived, and expects
+0x00FF and then 0x0100. It then reads SUBBANDS_HI in the first ring cycle
+after a ring reset alone (0) and after a core reset alone (the held byte).
 
 The unit benches in tests/unit hold the FMA, the inversion unit, the lane
 engine and the ring with the sequencer to exact models of their own, and the
@@ -822,8 +826,11 @@ as well framed, and its saturation at 511 keeps them discarded. It also has
 a Type II subband whose last flag comes 5 beats early, which must be
 discarded on both streams while the subband after it leaves intact.
 
-In run signoff-8 (release 1.0) the ten runs covered 1,385 of 1,386 lines and
-587 of 589 branches, as in signoff-4 to signoff-7. The misses are:
+On revision B's RTL the eleven runs cover 1,390 of 1,391 lines and 590 of 592
+branches (sign-off with --only coverage,mutants,faults on the folded RTL), and
+the draw catches 29 of 30 mutants and 18 of 20 in control logic, with the same
+three survivors as before. In run signoff-8 (release 1.0) the ten runs covered
+1,385 of 1,386 lines and 587 of 589 branches. The misses are the same in both:
 
 - the forward from the second entry of the inversion read queue
   (rtl/mmse_inv_read_queue.sv, line 77), which is taken only when two words

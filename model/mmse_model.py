@@ -579,6 +579,44 @@ def run_streams(srs_stream, csi_stream, configuration):
     return results
 
 
+# Register ring
+
+class SubbandsRegisters:
+    """SUBBANDS as the ring reads it: the core's count, the snapshot that
+    reaches the ring, and the high byte held at each read of SUBBANDS_LO.
+    With hold=False, SUBBANDS_HI reads the snapshot as release 1.0 did."""
+
+    def __init__(self, hold=True):
+        self.hold = hold
+        self.count = 0
+        self.snapshot = 0
+        self.held_high = 0
+
+    def subband_sent(self):
+        self.count = (self.count + 1) % 65536
+
+    def renew_snapshot(self):
+        self.snapshot = self.count
+
+    def read_low(self):
+        self.held_high = self.snapshot >> 8
+        return self.snapshot & 0xFF
+
+    def read_high(self):
+        return self.held_high if self.hold else self.snapshot >> 8
+
+    def ring_reset(self):
+        self.held_high = 0
+
+    # The snapshot keeps the old count until the next one arrives.
+    def core_reset(self):
+        self.count = 0
+
+    def read_pair(self):
+        low = self.read_low()
+        return self.read_high() << 8 | low
+
+
 # Case files
 
 def read_hex(path):

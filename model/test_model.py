@@ -286,6 +286,44 @@ def test_workload_against_floating_point():
         assert error < 2e-3, error
 
 
+# Register ring
+
+def carry_between_reads(registers):
+    for _ in range(255):
+        registers.subband_sent()
+    registers.renew_snapshot()
+    low = registers.read_low()
+    registers.subband_sent()
+    registers.renew_snapshot()
+    return registers.read_high() << 8 | low
+
+
+def test_subbands_pair_across_carry():
+    registers = model.SubbandsRegisters()
+    assert carry_between_reads(registers) == 0x00FF
+    assert registers.read_pair() == 0x0100
+    assert carry_between_reads(model.SubbandsRegisters(hold=False)) == 0x01FF
+
+
+def test_subbands_high_after_resets():
+    registers = model.SubbandsRegisters()
+    for _ in range(0x0102):
+        registers.subband_sent()
+    registers.renew_snapshot()
+    assert registers.read_high() == 0
+
+    assert registers.read_pair() == 0x0102
+    registers.ring_reset()
+    assert registers.read_high() == 0
+    assert registers.read_pair() == 0x0102
+
+    registers.core_reset()
+    assert registers.read_high() == 1
+    registers.renew_snapshot()
+    assert registers.read_high() == 1
+    assert registers.read_pair() == 0
+
+
 def main():
     tests = [(name, value) for name, value in globals().items() if name.startswith("test_") and callable(value)]
     failures = 0

@@ -26,6 +26,7 @@ module mmse_ring (
   localparam int STATUS_BITS = 49;
 
   logic                   access_write;
+  logic                   access_read;
   logic [6:0]             access_addr;
   logic [7:0]             access_wdata;
   logic [7:0]             read_data;
@@ -46,6 +47,7 @@ module mmse_ring (
     .out_data     (ring_out_data),
     .out_frame    (ring_out_frame),
     .access_write (access_write),
+    .access_read  (access_read),
     .access_addr  (access_addr),
     .access_wdata (access_wdata),
     .read_data    (read_data)
@@ -56,6 +58,7 @@ module mmse_ring (
     .clk                  (ring_clk),
     .rst                  (ring_rst),
     .access_write         (access_write),
+    .access_read          (access_read),
     .access_addr          (access_addr),
     .access_wdata         (access_wdata),
     .read_data            (read_data),

@@ -13,6 +13,7 @@ module mmse_ring_node (
   output logic       out_frame,
 
   output logic       access_write,
+  output logic       access_read,
   output logic [6:0] access_addr,
   output logic [7:0] access_wdata,
   input  logic [7:0] read_data
@@ -27,7 +28,6 @@ module mmse_ring_node (
   logic       addressed;
   logic       command_write;
   logic [6:0] command_addr;
-  logic       read_byte;
   logic [7:0] forward_data;
 
   // Input stage
@@ -74,12 +74,12 @@ module mmse_ring_node (
   assign access_write = (position == 2'd2) & addressed & command_write;
   assign access_addr = command_addr;
   assign access_wdata = byte_data;
-  assign read_byte = (position == 2'd2) & addressed & ~command_write;
+  assign access_read = (position == 2'd2) & addressed & ~command_write;
 
   always_comb begin
     if (position == 2'd0) begin
       forward_data = byte_data - 8'd1;
-    end else if (read_byte) begin
+    end else if (access_read) begin
       forward_data = read_data;
     end else begin
       forward_data = byte_data;

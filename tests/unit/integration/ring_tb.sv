@@ -157,6 +157,7 @@ module ring_tb;
   logic [3:0] model_users = 4'd8;
   logic [4:0] model_scale = 5'd16;
   logic       model_loaded = 1'b0;
+  logic [7:0] model_subbands_high = 8'd0;
   logic       pair_held [16][32];
   logic       status_exact = 1'b0;
 
@@ -179,7 +180,7 @@ module ring_tb;
       REG_SCALE: return {3'd0, model_scale};
       REG_STATUS: return {7'd0, model_loaded};
       REG_SUBBANDS_LO: return subbands[7:0];
-      REG_SUBBANDS_HI: return subbands[15:8];
+      REG_SUBBANDS_HI: return model_subbands_high;
       REG_FRAME_ERRORS: return frame_errors;
       REG_HEADER_ERRORS: return header_errors;
       REG_PIVOT_ERRORS: return pivot_errors;
@@ -193,6 +194,7 @@ module ring_tb;
     model_addressed = 1'b0;
     model_users = 4'd8;
     model_scale = 5'd16;
+    model_subbands_high = 8'd0;
     pair_held[8][16] = 1'b1;
   endfunction
 
@@ -222,6 +224,9 @@ module ring_tb;
       end else begin
         forwarded = model_read(model_addr);
         exact = !status_register(model_addr) || status_exact;
+        if (model_addr == REG_SUBBANDS_LO) begin
+          model_subbands_high = subbands[15:8];
+        end
       end
     end
     return forwarded;
@@ -644,6 +649,68 @@ module ring_tb;
     end
   endtask
 
+  // SUBBANDS read low byte first across a carry, then each reset alone while
+  // the held high byte differs from the count's
+  task automatic subbands_pair();
+    automatic int tag;
+    automatic logic [7:0] low;
+    automatic logic [7:0] high;
+
+    @(negedge core_clk);
+    subbands = 16'h12FF;
+    wait_ring_cycles(SETTLE_RING_CYCLES);
+    ring_read(REG_SUBBANDS_LO, low);
+    @(negedge core_clk);
+    subbands = 16'h1300;
+    wait_ring_cycles(SETTLE_RING_CYCLES);
+    ring_read(REG_SUBBANDS_HI, high);
+    if ({high, low} !== 16'h12FF) begin
+      fail($sformatf("SUBBANDS read as %h across a carry, expected 12ff", {high, low}));
+    end
+    expect_read(REG_SUBBANDS_LO, 8'h00, "SUBBANDS_LO after the carry");
+    expect_read(REG_SUBBANDS_HI, 8'h13, "SUBBANDS_HI after the carry");
+
+    // Core reset alone: the held byte stays while the count clears
+    core_rst_n = 1'b0;
+    model_loaded = 1'b0;
+    wait_ring_cycles(SETTLE_RING_CYCLES);
+    expect_read(REG_SUBBANDS_HI, 8'h13, "SUBBANDS_HI during a core reset");
+    @(negedge ring_clk);
+    users_at_release = model_users;
+    core_rst_n = 1'b1;
+    @(negedge ring_clk);
+    push_frame(8'd0, 1'b0, REG_SUBBANDS_HI, 8'h00, tag);
+    wait_reply(tag);
+    if (reply_value[tag] !== 8'h13) begin
+      fail($sformatf("SUBBANDS_HI read %h in the first ring cycle after a core reset, expected the held 13",
+                     reply_value[tag]));
+    end
+    model_loaded = 1'b1;
+    expect_core_config("reload after a core reset with SUBBANDS_HI held");
+    expect_read(REG_SUBBANDS_LO, 8'h00, "SUBBANDS_LO after a core reset");
+    expect_read(REG_SUBBANDS_HI, 8'h00, "SUBBANDS_HI after a core reset and a read of SUBBANDS_LO");
+
+    // Ring reset alone: the held byte clears while the count stands
+    @(negedge core_clk);
+    subbands = 16'h3456;
+    wait_ring_cycles(SETTLE_RING_CYCLES);
+    expect_read(REG_SUBBANDS_LO, 8'h56, "SUBBANDS_LO before a ring reset");
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    wait_ring_cycles(6);
+    ring_queue.delete();
+    ring_rst_n = 1'b1;
+    @(negedge ring_clk);
+    push_frame(8'd0, 1'b0, REG_SUBBANDS_HI, 8'h00, tag);
+    wait_reply(tag);
+    if (reply_value[tag] !== 8'h00) begin
+      fail($sformatf("SUBBANDS_HI read %h in the first ring cycle after a ring reset, expected 00", reply_value[tag]));
+    end
+    expect_core_config("defaults after a ring reset with SUBBANDS_HI held");
+    expect_read(REG_SUBBANDS_LO, 8'h56, "SUBBANDS_LO after a ring reset");
+    expect_read(REG_SUBBANDS_HI, 8'h34, "SUBBANDS_HI after a ring reset and a read of SUBBANDS_LO");
+  endtask
+
   initial begin
     for (int i = 0; i < 1024; i++) begin
       reply_seen[i] = 1'b0;
@@ -677,6 +744,8 @@ module ring_tb;
     random_traffic(100);
     ring_reset_alone(1'b0);
     ring_reset_alone(1'b1);
+    random_traffic(100);
+    subbands_pair();
     random_traffic(100);
     wait_ring_cycles(10);
 

@@ -17,21 +17,29 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --x-assign uniq
   $(cat "$build/files.txt") tests/unit/invariants/mmse_invariants_tb.sv > "$build/verilator.log" 2>&1
 
 failed=0
+ran=0
 while read -r plusargs; do
   name=$(echo "$plusargs" | tr -d '+' | tr ' ' ',')
   if [ -n "$only" ] && [ "$only" != "$name" ]; then
     continue
   fi
+  ran=$((ran + 1))
   log="$build/$name.log"
   "$build/obj/Vmmse_invariants_tb" $plusargs +period_ns=0.889 > "$log" 2>&1 || true
   grep "invariant \|^checked:" "$log" | head -n 4 || true
   if grep -q "^BENCH PASS" "$log" && ! grep -q "BENCH FAIL\|invariant \|%Error" "$log"; then
     echo "PASS  $name"
   else
+    grep "error: " "$log" | grep -v "error: invariant " | head -n 2 || true
     echo "FAIL  $name: $(grep 'BENCH FAIL' "$log" | head -n 1)"
     failed=$((failed + 1))
   fi
 done < "$build/runs.txt"
+
+if [ "$ran" -eq 0 ]; then
+  echo "INVARIANTS FAIL: design.json has no run named $only"
+  exit 1
+fi
 
 if [ "$failed" -ne 0 ]; then
   echo "INVARIANTS FAIL: $failed runs"
