@@ -33,7 +33,7 @@ SIGNOFF_OUT ?= $(CURDIR)/build/signoff/mmse_precoder
 # --record renews runs/signoff.csv after a full run
 SIGNOFF_FLAGS ?=
 
-.PHONY: synth floorplan place report check_floorplan check_floorplan_bad cases ci views clean eco reset_xcheck own_checks signoff final_picture hold_buffers accumulator_paths
+.PHONY: synth floorplan place report check_floorplan check_floorplan_bad cases ci views clean eco flavour reset_xcheck own_checks signoff final_picture hold_buffers accumulator_paths lef_pins spare_dry_run leakage
 
 # Synthesis
 synth: $(NETLIST)
@@ -48,7 +48,7 @@ $(NETLIST): $(STAMPS)/synth.stamp
 # Floorplan, power grid and scan flops
 floorplan: $(PNR)/2_floorplan.odb
 
-$(STAMPS)/floorplan.stamp: flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl constraints/func.sdc FORCE
+$(STAMPS)/floorplan.stamp: flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl flow/spares.tcl flow/clock_domain.tcl constraints/func.sdc FORCE
 	@scripts/stamp.sh $@ $(filter-out FORCE,$^)
 
 $(PNR)/2_floorplan.odb: $(NETLIST) $(STAMPS)/floorplan.stamp
@@ -85,7 +85,7 @@ check_floorplan: $(PNR)/3_place.odb
 # Scan chains
 scan: $(PNR)/3_scan.odb
 
-$(STAMPS)/scan.stamp: flow/scan_stitch.tcl FORCE
+$(STAMPS)/scan.stamp: flow/scan_stitch.tcl flow/clock_domain.tcl FORCE
 	@scripts/stamp.sh $@ $(filter-out FORCE,$^)
 
 $(PNR)/3_scan.odb: $(PNR)/3_place.odb $(STAMPS)/scan.stamp
@@ -94,7 +94,7 @@ $(PNR)/3_scan.odb: $(PNR)/3_place.odb $(STAMPS)/scan.stamp
 # Clock tree and repair
 cts: $(PNR)/4_cts.odb
 
-$(STAMPS)/cts.stamp: flow/cts.tcl flow/clock_leaves.tcl flow/scan_order.tcl constraints/func.sdc FORCE
+$(STAMPS)/cts.stamp: flow/cts.tcl flow/clock_leaves.tcl flow/clock_domain.tcl flow/scan_order.tcl constraints/func.sdc FORCE
 	@scripts/stamp.sh $@ $(filter-out FORCE,$^)
 
 $(PNR)/4_cts.odb: $(PNR)/3_scan.odb $(STAMPS)/cts.stamp
@@ -112,6 +112,19 @@ $(PNR)/5_route.odb: $(PNR)/4_cts.odb $(STAMPS)/route.stamp
 	$(STAGE) $(OPENROAD) flow/route.tcl 2>&1 | tee $(PNR)/logs/5_route.log
 	$(STAGE) $(OPENROAD) flow/droute.tcl 2>&1 | tee $(PNR)/logs/5_droute.log
 
+# Threshold-voltage swaps on the routed layout, with readings of both modes at
+# SS and FF before and after them. Only a layout that passes the readings
+# becomes 5_flavour.odb.
+flavour: $(PNR)/5_flavour.odb
+
+$(STAMPS)/flavour.stamp: flow/flavour.tcl flow/flavour_readings.tcl flow/setup.tcl constraints/func.sdc constraints/shift.sdc FORCE
+	@scripts/stamp.sh $@ $(filter-out FORCE,$^)
+
+$(PNR)/5_flavour.odb: $(PNR)/5_route.odb $(STAMPS)/flavour.stamp
+	$(STAGE) env READINGS=before $(OPENROAD) flow/flavour_readings.tcl 2>&1 | tee $(PNR)/logs/5_flavour_before.log
+	$(STAGE) $(OPENROAD) flow/flavour.tcl 2>&1 | tee $(PNR)/logs/5_flavour.log
+	$(STAGE) env READINGS=after $(OPENROAD) flow/flavour_readings.tcl 2>&1 | tee $(PNR)/logs/5_flavour_after.log
+
 # Setup and hold repair on the routed layout with extracted wires; without a
 # miss the routed database goes on unchanged
 eco: $(PNR)/5_eco.odb
@@ -121,7 +134,7 @@ $(STAMPS)/eco.stamp: flow/eco.tcl flow/eco_route.tcl flow/eco_timing.tcl flow/se
 
 # The repair session writes 5_eco_edit.odb when it changed anything, and the
 # touched nets are then routed in a session of their own.
-$(PNR)/5_eco.odb: $(PNR)/5_route.odb $(STAMPS)/eco.stamp
+$(PNR)/5_eco.odb: $(PNR)/5_flavour.odb $(STAMPS)/eco.stamp
 	$(STAGE) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(PNR)/logs/5_eco.log
 	@if [ -f $(PNR)/5_eco_edit.odb ]; then \
 		/usr/bin/time -f '$@ (routing): %e s, %M kB' -a -o $(PNR)/logs/times.txt \
@@ -131,7 +144,7 @@ $(PNR)/5_eco.odb: $(PNR)/5_route.odb $(STAMPS)/eco.stamp
 # Fill, final database, DEF, netlist, GDS and parasitics
 finish: $(PNR)/6_final.gds
 
-$(STAMPS)/finish.stamp: flow/finish.tcl flow/setup.tcl FORCE
+$(STAMPS)/finish.stamp: flow/finish.tcl flow/gds_undated.py flow/setup.tcl FORCE
 	@scripts/stamp.sh $@ $(filter-out FORCE,$^)
 
 $(PNR)/6_final.gds: $(PNR)/5_eco.odb $(STAMPS)/finish.stamp
@@ -153,6 +166,12 @@ accumulator_paths: $(PNR)/6_final.gds
 	CORNER=FF openroad -no_init -no_splash -exit scripts/accumulator_paths.tcl 2>&1 | tee $(PNR)/reports/accumulator_ff.txt
 	python3 scripts/accumulator_table.py $(PNR)/reports --run $(RUN_NAME) > $(PNR)/reports/accumulator_table.rst
 
+# Leakage of the final layout at TT, SS and FF, by flavour
+leakage: $(PNR)/6_final.gds
+	for corner in TT SS FF; do \
+		CORNER=$$corner openroad -no_init -no_splash -exit scripts/leakage.tcl 2>&1 | tee $(PNR)/reports/leakage_$$corner.txt || exit 1; \
+	done
+
 # Hold buffers of the tree and global-route stages by the endpoint they serve
 hold_buffers: $(PNR)/6_final.gds
 	openroad -no_init -no_splash -threads 2 -exit scripts/hold_buffers.tcl 2>&1 | tee $(PNR)/logs/hold_buffers.log
@@ -160,8 +179,17 @@ hold_buffers: $(PNR)/6_final.gds
 reset_xcheck:
 	scripts/reset_xcheck.sh
 
+# The SoC floorplan is drawn on release 1.1's outline and pins, so the abstract must keep them.
+lef_pins: $(PNR)/views/mmse_precoder.lef
+	python3 scripts/lef_pins_check.py views/release_1_1/mmse_precoder.lef $(PNR)/views/mmse_precoder.lef 2>&1 | tee $(PNR)/reports/lef_pins.txt
+
+# ECO 1's holding flops mapped to ring-area spares of the final layout
+spare_dry_run: $(PNR)/6_final.gds
+	CHECK_DB=$(PNR)/6_final.odb openroad -no_init -no_splash -exit scripts/spare_dry_run.tcl 2>&1 | tee $(PNR)/reports/spare_dry_run.txt
+
 # Every own check runs, and the target fails if any of them failed.
-OWN_CHECKS := check_floorplan clock_tree_check slvt_share scan_shift_sim accumulator_paths reset_xcheck hold_buffers
+OWN_CHECKS := check_floorplan clock_tree_check slvt_share scan_shift_sim accumulator_paths reset_xcheck hold_buffers \
+	lef_pins spare_dry_run
 OWN_JOBS ?= 4
 
 own_checks: $(PNR)/6_final.gds
@@ -169,10 +197,6 @@ own_checks: $(PNR)/6_final.gds
 
 # Sign-off of the whole flow from synthesis to GDS, with the own checks beside it
 # The own checks' output goes to a log of its own and is shown once both end.
-# ECO 1 is built on release 1.0's routed database once release 1.0 is signed
-# off, since its detailed route (26 GB) does not fit beside the sign-off
-# command in memory, and is signed off after it with its own configuration.
-# ECO 2 follows on ECO 1's final database, with a configuration of its own.
 signoff: $(PNR)/6_final.gds
 	@failed=0; \
 	( signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee $(PNR)/logs/signoff.log ) & \
@@ -180,14 +204,6 @@ signoff: $(PNR)/6_final.gds
 	$(MAKE) --no-print-directory own_checks > $(PNR)/logs/own_checks.log 2>&1 || failed=1; \
 	wait $$signoff_pid || failed=1; \
 	cat $(PNR)/logs/own_checks.log; \
-	mkdir -p $(ECO_PNR)/logs; \
-	$(MAKE) --no-print-directory eco_views > $(ECO_PNR)/logs/eco_build.log 2>&1 || failed=1; \
-	tail -n 20 $(ECO_PNR)/logs/eco_build.log; \
-	$(MAKE) --no-print-directory eco_signoff || failed=1; \
-	mkdir -p $(ECO2_PNR)/logs; \
-	$(MAKE) --no-print-directory eco2_views > $(ECO2_PNR)/logs/eco2_build.log 2>&1 || failed=1; \
-	tail -n 20 $(ECO2_PNR)/logs/eco2_build.log; \
-	$(MAKE) --no-print-directory eco2_signoff || failed=1; \
 	exit $$failed
 
 clean:
@@ -208,15 +224,13 @@ cases:
 ci:
 	THREADS=$(THREADS) bash scripts/ci_checks.sh
 
-include eco/eco.mk
-include eco/eco2.mk
 
 # Hand-off views
 # GDS, netlist and SPEF come from the finish stage. The abstract LEF and a
 # Liberty model per corner are written here, one corner a session, and name
 # RUN_NAME in their first line. The views in views/ carry the name of the run
 # they were taken from, so RUN_NAME changes whenever they are renewed.
-RUN_NAME ?= signoff-7
+RUN_NAME ?= signoff-12
 VIEWS := $(PNR)/views
 
 views: $(VIEWS)/mmse_precoder.lef $(VIEWS)/mmse_precoder_ss.lib $(VIEWS)/mmse_precoder_ff.lib

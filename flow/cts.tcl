@@ -135,6 +135,80 @@ foreach {iterm net} $memory_clocks {
 source flow/clock_leaves.tcl
 split_clock_leaves 45 BUFx12_ASAP7_75t_SL
 
+# Late clock gates
+# A gate with many registers gets a subtree of its own under a leaf of the
+# tree, and its registers come late. In release 1.0, fusion's sample gate
+# clocked its registers at up to 321 ps, against 271 ps at the product
+# registers that they feed, which set the block's worst setup path. Each gate
+# whose registers arrive more than 20 ps after the median, on average, is
+# moved up to the ungated tap that brings that mean back to the median.
+proc gate_registers {net depth} {
+    set pins {}
+    if {$net eq "NULL"} {
+        return $pins
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+            lappend pins [$inst getName]/[[$iterm getMTerm] getName]
+        } elseif {$depth < 8 && [regexp {^(BUF|INV)} [$master getName]]} {
+            lappend pins {*}[gate_registers [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
+        }
+    }
+    return $pins
+}
+
+set taps {}
+foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUFx12* [[[$driver getInst] getMaster] getName]]} continue
+    if {[ungated $net]} {
+        set buffer [$driver getInst]
+        lappend taps [list $net {*}[$buffer getLocation] [arrival [$buffer getName]/Y]]
+    }
+}
+source flow/clock_domain.tcl
+set late_margin 20.0
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set gate_net [[$gate findITerm CLK] getNet]
+    if {$gate_net eq "NULL" || [clock_port $gate_net] ne "core_clk"} continue
+    set pins [gate_registers [[$gate findITerm GCLK] getNet] 0]
+    if {[llength $pins] == 0} continue
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [arrival $pin]}]
+    }
+    set late [expr {$sum / [llength $pins] - $target}]
+    if {$late <= $late_margin} continue
+    set wanted [expr {[arrival [$gate getName]/CLK] - $late}]
+    lassign [$gate getLocation] x y
+    set best ""
+    foreach tap $taps {
+        lassign $tap tap_net tap_x tap_y tap_arrival
+        set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
+        set cost [expr {abs($tap_arrival + 0.2 * $distance - $wanted) + 0.5 * $distance}]
+        if {$best eq "" || $cost < $best_cost} {
+            set best $tap_net
+            set best_cost $cost
+            set best_distance $distance
+            set best_arrival $tap_arrival
+        }
+    }
+    if {$best_arrival >= [arrival [$gate getName]/CLK]} continue
+    set gate_clock [$gate findITerm CLK]
+    set old_net [$gate_clock getNet]
+    $gate_clock disconnect
+    $gate_clock connect $best
+    remove_dangling $old_net
+    utl::report [format "Clock tree: late gate [$gate getName] (%d registers %.1f ps after the median) on [$best getName] at %.1f ps, %.1f um away" \
+        [llength $pins] $late $best_arrival $best_distance]
+}
+estimate_parasitics -placement
+
 # Scan chains in the order of the built tree (flow/scan_order.tcl)
 source flow/scan_order.tcl
 estimate_parasitics -placement

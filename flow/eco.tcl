@@ -1,15 +1,29 @@
 # ECO stage: setup and hold repair on the routed layout, with extracted wires
 
 source flow/setup.tcl
-read_views
+use_flavours {R L SL}
 read_corners {SS FF}
-read_db $pnr_dir/5_route.odb
+read_layout $pnr_dir/5_flavour.odb
 set ::clock_tree_built 1
 read_flow_constraints 0
 set_input_delay {*}[at_mean_arrival core_clk] 0 [get_ports {scan_en scan_mode}]
 set_propagated_clock [all_clocks]
 set_wire_parasitics
 set_flow_dont_use
+
+# Spares are kept for metal-only fixes, so the spare flops, which
+# set_flow_dont_use leaves free for the buffering of their nets, are not
+# touched here either. This stage buffers only in front of hold endpoints, and
+# it skips those of the spares.
+set spares [get_cells -quiet spare_*]
+if {[llength $spares] > 0} {
+    set_dont_touch $spares
+}
+
+# Repair keeps to L and SL, as before the flavour stage. A new or resized cell
+# in R would be slower where repair needs speed, and the flavour stage alone
+# judges which cells can afford R.
+set_dont_use *_ASAP7_75t_R
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -39,7 +53,23 @@ report_checks -path_delay min -group_path_count 3 -format full_clock_expanded > 
 # just outside (signoff-6: csi_sample[3] 45.1 ps early). A flavour swap keeps
 # footprint, pins and wires, so both are mended without routing: a driver over
 # the slew limit goes to SLVT, and the leaf buffer of an early port register
-# to LVT, which is about 4 ps slower.
+# to LVT, which is about 4 ps slower. A cell that the flavour stage swapped
+# keeps its flavour: the stage held its nets to 300 ps, so a slew miss there
+# means that the two readings disagree, and it is left for sign-off to show.
+set stage_swaps [dict create]
+set channel [open $pnr_dir/reports/flavour_swaps.txt]
+foreach line [split [read $channel] \n] {
+    if {[regexp {^(\S+) \S+ \S+ \S+_ASAP7_75t_\S+ \S+_ASAP7_75t_\S+$} $line -> name]} {
+        dict set stage_swaps $name 1
+    } elseif {$line ne "" && ![string match #* $line]} {
+        utl::error FLW 123 "ECO: unread line in the flavour stage's swaps: $line"
+    }
+}
+close $channel
+if {[dict size $stage_swaps] == 0} {
+    utl::error FLW 124 "ECO: the flavour stage's record names no swapped cell"
+}
+
 proc flavour_twin {master_name from to} {
     if {![regsub "_ASAP7_75t_${from}\$" $master_name "_ASAP7_75t_${to}" twin]} {
         return ""
@@ -67,6 +97,10 @@ foreach line [split $slew_report \n] {
         continue
     }
     set inst [sta::sta_to_db_inst [$driver instance]]
+    if {[dict exists $stage_swaps [$inst getName]]} {
+        utl::warn FLW 125 "ECO: slew $slew ps at $pin_name is left, since the flavour stage swapped [$inst getName]"
+        continue
+    }
     set twin [flavour_twin [[$inst getMaster] getName] L SL]
     if {$twin eq ""} {
         if {![dict exists $swaps [$inst getName]]} {
@@ -106,7 +140,7 @@ foreach arrival $arrivals {
     set driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin_name]] -filter "direction == output"]
     set inst [sta::sta_to_db_inst [$driver instance]]
     set twin [flavour_twin [[$inst getMaster] getName] SL L]
-    if {$twin eq ""} {
+    if {$twin eq "" || [dict exists $stage_swaps [$inst getName]]} {
         utl::warn FLW 117 [format "ECO: port register %s at %.1f ps, %.1f ps before the mean, is left" $register $time [expr {$mean - $time}]]
         continue
     }
@@ -132,13 +166,13 @@ if {[dict size $swaps] > 0} {
 if {$setup >= $setup_margin && $hold >= $hold_margin} {
     if {[dict size $swaps] == 0} {
         utl::report "ECO: no repair needed, the routed database goes on unchanged"
-        file copy -force $pnr_dir/5_route.odb $pnr_dir/5_eco.odb
+        file copy -force $pnr_dir/5_flavour.odb $pnr_dir/5_eco.odb
         # The copy keeps the routed database's date, which make would take as stale.
         file mtime $pnr_dir/5_eco.odb [clock seconds]
         exit
     }
     set routed [odb::dbDatabase_create]
-    odb::read_db $routed $pnr_dir/5_route.odb
+    odb::read_db $routed $pnr_dir/5_flavour.odb
     set copy [[$routed getChip] getBlock]
     dict for {name twin} $swaps {
         if {![[$copy findInst $name] swapMaster [$routed findMaster $twin]]} {
@@ -205,6 +239,11 @@ for {set round 1} {$round <= 3} {incr round} {
             utl::warn FLW 110 [format "ECO: hold at %.1f ps on port %s is left, since it has no cell pin" $slack $name]
             continue
         }
+        # A buffer in front of a dont_touch pin fails (RSZ-3017).
+        if {[string match spare_* [get_full_name [$pin instance]]]} {
+            utl::warn FLW 126 [format "ECO: hold at %.1f ps on spare pin %s is left, since spares are not touched" $slack $name]
+            continue
+        }
         set setup [get_property $pin slack_max]
         if {$setup < $setup_spare} {
             utl::warn FLW 111 [format "ECO: hold at %.1f ps on %s is left, since its setup slack is %.1f ps" $slack $name $setup]
@@ -234,7 +273,7 @@ foreach inst [$block getInsts] {
         lappend changed $inst
     } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
         if {[[$inst getMaster] getWidth] == [[[ord::get_db] findMaster [lindex [dict get $before $name] 0]] getWidth]
-            && [regsub {_ASAP7_75t_S?L$} [lindex [dict get $before $name] 0] ""] eq [regsub {_ASAP7_75t_S?L$} [[$inst getMaster] getName] ""]} {
+            && [regsub {_ASAP7_75t_(R|L|SL)$} [lindex [dict get $before $name] 0] ""] eq [regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] ""]} {
             # A flavour swap keeps footprint, pins and wires.
             lappend kept $inst
             $inst setPlacementStatus LOCKED
@@ -292,7 +331,7 @@ foreach inst $changed {
 # copy is read apart from the session, so no tool is attached to it, and it
 # takes only the cells, connections, wires and guides below.
 set routed [odb::dbDatabase_create]
-odb::read_db $routed $pnr_dir/5_route.odb
+odb::read_db $routed $pnr_dir/5_flavour.odb
 set copy [[$routed getChip] getBlock]
 set tech [$routed getTech]
 set gcell [expr {[lindex [[$copy getGCellGrid] getGridX] 1] - [lindex [[$copy getGCellGrid] getGridX] 0]}]

@@ -1,9 +1,9 @@
 # ECO routing: the nets that the ECO stage touched, then timing as routed
 
 source flow/setup.tcl
-read_views
+use_flavours {R L SL}
 read_corners {SS FF}
-read_db $pnr_dir/5_eco_edit.odb
+read_layout $pnr_dir/5_eco_edit.odb
 set ::clock_tree_built 1
 read_flow_constraints 0
 set_input_delay {*}[at_mean_arrival core_clk] 0 [get_ports {scan_en scan_mode}]

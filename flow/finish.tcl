@@ -1,9 +1,9 @@
 # Finishing stage: fill, final database and DEF, netlist, GDS, then parasitics
 
 source flow/setup.tcl
-read_views
+use_flavours {R L SL}
 read_corners {SS FF}
-read_db $pnr_dir/5_eco.odb
+read_layout $pnr_dir/5_eco.odb
 
 # Fill
 # Plain fillers only, since decaps added after routing can break spacing to the
@@ -57,6 +57,14 @@ exec klayout -zz -rd design_name=mmse_precoder \
     -rd tech_file=$tech_file \
     -rd layer_map= \
     -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
+
+# GDS without dates
+# def2stream.py saves with KLayout's default options, which stamp the time
+# into BGNLIB and every BGNSTR, so two builds of one layout differed in those
+# alone. Saved again without dates, a rebuilt GDS equals the last byte for byte.
+exec klayout -zz -rd in_file=$pnr_dir/6_final.gds -rd out_file=$pnr_dir/6_final_undated.gds \
+    -r flow/gds_undated.py >@ stdout 2>@ stderr
+file rename -force $pnr_dir/6_final_undated.gds $pnr_dir/6_final.gds
 
 # Parasitics
 # The platform's rules give one extraction, used for both corners. The cuts get

@@ -178,6 +178,15 @@ place_pins -hor_layers M6 -ver_layers M5 -min_distance 0.384
 # Power grid
 source flow/pdn.tcl
 
+# Spare cells (flow/spares.tcl)
+source flow/spares.tcl
+set spare_area 0.0
+foreach inst $spare_insts {
+    set master [$inst getMaster]
+    set spare_area [expr {$spare_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+
 write_db $pnr_dir/2_floorplan.odb
-utl::report [format "Floorplan: starting utilization %.1f%%" \
-    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+utl::report [format "Floorplan: starting utilization %.1f%% without spares, %.1f%% with %.1f um2 of spares" \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] \
+    [expr {100.0 * ($cell_area + $spare_area + $macro_area) / ($core_width * $core_height)}] $spare_area]

@@ -9,6 +9,7 @@ colours = {
     "u_ring": 0x8e44ad,
     "u_sequencer": 0xc0392b,
     "other": 0x95a5a6,
+    "spare": 0xe84393,
     "memory": 0x34495e,
     "keepout": 0xf1c40f,
     "die": 0x000000,

@@ -22,6 +22,8 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     if {[[$inst getMaster] isBlock]} {
         set unit memory
+    } elseif {[string match spare_* [$inst getName]]} {
+        set unit spare
     } else {
         set unit [lindex [split [$inst getName] /] 0]
         if {![regexp {^u_(lanes|inversion|srs_ingest|csi_ingest|ring|sequencer)$} $unit]} {

@@ -220,6 +220,7 @@ proc scan_remove_dangling_buffers {block} {
         set found 0
         foreach inst [$block getInsts] {
             if {![string match BUF* [[$inst getMaster] getName]]} continue
+            if {[string match spare_* [$inst getName]]} continue
             set net [[$inst findITerm Y] getNet]
             if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} continue
             odb::dbInst_destroy $inst

@@ -13,29 +13,7 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set chains_per_domain {core_clk 7 ring_clk 1}
 
-# Clock domain of a flop
-# The clock pin's net is followed up through clock gates, buffers and inverters
-# to the clock port.
-proc clock_port {net} {
-    for {set depth 0} {$depth < 32} {incr depth} {
-        foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] eq "INPUT"} {
-                return [$bterm getName]
-            }
-        }
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            return ""
-        }
-        set inst [$driver getInst]
-        set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
-        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-            return ""
-        }
-        set net [$input getNet]
-    }
-    return ""
-}
+source flow/clock_domain.tcl
 
 proc centre {inst} {
     set box [$inst getBBox]

@@ -6,6 +6,41 @@ set pnr_dir $::env(PNR)
 set macro_masters {fakeram_256x64 fakeram7_64x256 fakeregfile_128x64}
 set flavours {L SL}
 
+# Flavour stage rule
+# Every path through a swapped cell keeps its region's band of setup slack in
+# func at SS, and a cell belongs to the first region whose pattern matches its
+# name. The 21 ps band is the 20 ps setup aim plus the step of about 1 ps
+# between the flow's timing and sign-off's. The control logic keeps 55 ps, one
+# spare gate at SS and its detour to the nearest cluster, since metal-only
+# fixes are likeliest there.
+set flavour_regions {
+    control {u_ring/* u_sequencer/* u_inversion/u_sequencer/* u_inversion/u_read_queue/*} 55
+    other   {*} 21
+}
+set flavour_slew_limit 300
+set flavour_hold_floor 2.15
+
+proc flavour_region {inst_name} {
+    global flavour_regions
+    foreach {region patterns band} $flavour_regions {
+        foreach pattern $patterns {
+            if {[string match $pattern $inst_name]} {
+                return [list $region $band]
+            }
+        }
+    }
+    utl::error FLW 150 "no flavour region matches $inst_name"
+}
+
+# Flavours of a session after the flavour stage
+# Stages up to detailed routing keep L and SL, so that no repair picks an RVT
+# cell. From the flavour stage on, a layout can hold RVT cells, and every
+# session that reads it calls this with {R L SL} before it reads any view.
+proc use_flavours {list} {
+    global flavours
+    set flavours $list
+}
+
 proc read_views {} {
     global platform_dir macro_masters flavours
     read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -17,7 +52,21 @@ proc read_views {} {
     }
 }
 
-# Liberty of one corner (SS or FF), both flavours and the memories
+# Database of a stage, with the LEF library of every flavour in use
+# read_db replaces the libraries that read_lef read before it, and a database
+# written before the flavour stage holds the L and SL libraries only, so each
+# flavour that the database lacks is added to it here.
+proc read_layout {odb} {
+    global platform_dir flavours
+    read_db $odb
+    foreach flavour $flavours {
+        if {[[ord::get_db] findMaster INVx1_ASAP7_75t_$flavour] eq "NULL"} {
+            read_lef -library $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+        }
+    }
+}
+
+# Liberty of one corner (SS or FF), every flavour in use and the memories
 proc corner_libraries {corner} {
     global lib_dir macro_masters flavours
     set files {}
@@ -122,7 +171,19 @@ proc set_flow_hold_pessimism {margin} {
     }
 }
 
-# Cells that repair may not pick
+# Cells that repair may not pick, and the spare gates, which it may not touch
+# The spare flops stay touchable: their pins sit on scan_en and the clock
+# nets, and a dont_touch load stops the buffering of the whole net (RSZ-3006).
 proc set_flow_dont_use {} {
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*}
+    set spares [get_cells -quiet spare_*]
+    set gates {}
+    foreach cell $spares {
+        if {![string match *_flop_* [get_name $cell]]} {
+            lappend gates $cell
+        }
+    }
+    if {[llength $gates] > 0} {
+        set_dont_touch $gates
+    }
 }

@@ -7,9 +7,9 @@ set run $::env(RUN_NAME)
 set views_dir $pnr_dir/views
 file mkdir $views_dir
 
-read_views
+use_flavours {R L SL}
 read_corner $corner
-read_db $pnr_dir/6_final.odb
+read_layout $pnr_dir/6_final.odb
 
 # Timing model
 # write_timing_model would count the clock port's driving cell into every arc,

@@ -329,7 +329,11 @@ on eco1-2: clock tree at SS and FF, SLVT share, the scan shift simulation
 loops at SS and FF, and the four-state reset check on the patched RTL.
 
 The picture runs/eco1_region.png is eco1-2's: the added cells framed in red
-and the removed gates in black, over M1 to M4.
+and the removed gates in black, over M1 to M4. It cannot be read, since the
+wiring hides the cells and it has no colour key, and it cannot be redrawn here
+without rebuilding release 1.1's ECO database, over two hours of machine time
+that we keep for revision B. The region is described in words and figures in
+this record instead, so the README no longer shows the picture.
 
 Checks of this record on bad inputs
 -----------------------------------

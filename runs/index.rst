@@ -1,7 +1,8 @@
 Runs
 ====
 
-Every run of the flow that decided something has a record in this folder. Slack is
+Every run of the flow that decided something has a record in this folder, and
+history.rst follows releases 1.0 to 1.2 with their figures and open items. Slack is
 at SS for setup and at FF for hold, in ps, from the placement report with ideal
 clocks unless the row names another source. Figures that rest on the typical-only SRAM models are estimates.
 

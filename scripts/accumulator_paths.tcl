@@ -3,6 +3,7 @@
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 
 source flow/setup.tcl
+use_flavours {R L SL}
 set report_dir [expr {[info exists ::env(REPORT_DIR)] ? $::env(REPORT_DIR) : "$pnr_dir/reports"}]
 foreach file [list $pnr_dir/6_final.odb $pnr_dir/6_final.spef] {
     if {![file exists $file]} {
@@ -10,9 +11,8 @@ foreach file [list $pnr_dir/6_final.odb $pnr_dir/6_final.spef] {
         exit 1
     }
 }
-read_views
 read_corners [list $corner]
-read_db $pnr_dir/6_final.odb
+read_layout $pnr_dir/6_final.odb
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
@@ -41,11 +41,11 @@ set table_file $report_dir/accumulator_table_[string tolower $corner].txt
 set table [open $table_file w]
 puts $table "# accumulator loops at $corner, $pnr_dir/6_final.odb of\
     [clock format [file mtime $pnr_dir/6_final.odb] -format {%Y-%m-%d %H:%M}]"
-puts $table "lane accumulator check slack_ps levels lvt slvt start_register end_register"
+puts $table "lane accumulator check slack_ps levels rvt lvt slvt start_register end_register"
 
 set failures 0
 set worst [dict create]
-puts "lane accumulator corner check slack_ps levels cells_LVT/SLVT startpoint endpoint"
+puts "lane accumulator corner check slack_ps levels cells_RVT/LVT/SLVT startpoint endpoint"
 foreach key [lsort -dictionary [dict keys $loops]] {
     lassign $key lane part
     set registers [get_cells [dict get $loops $key]]
@@ -63,14 +63,14 @@ foreach key [lsort -dictionary [dict keys $loops]] {
         set end_register [get_full_name [[get_property $end endpoint] instance]]
 
         # Cells of the path, both registers included
-        set mix [dict create L 0 SL 0]
+        set mix [dict create R 0 L 0 SL 0]
         set seen {}
         set levels 0
         foreach point [get_property $end points] {
             set inst [[get_property $point pin] instance]
             if {$inst in $seen} continue
             lappend seen $inst
-            if {[regexp {_ASAP7_75t_(SL|L)$} [get_full_name [$inst cell]] -> flavour]} {
+            if {[regexp {_ASAP7_75t_(R|L|SL)$} [get_full_name [$inst cell]] -> flavour]} {
                 dict incr mix $flavour
             }
             if {[get_full_name $inst] ni [list $start_register $end_register]} {
@@ -79,11 +79,11 @@ foreach key [lsort -dictionary [dict keys $loops]] {
         }
 
         set slack [get_property $end slack]
-        puts [format "%s %s %s %s %.1f %d %d/%d %s %s" $lane $part $corner $check $slack $levels \
-            [dict get $mix L] [dict get $mix SL] \
+        puts [format "%s %s %s %s %.1f %d %d/%d/%d %s %s" $lane $part $corner $check $slack $levels \
+            [dict get $mix R] [dict get $mix L] [dict get $mix SL] \
             [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
-        puts $table [format "%s %s %s %.1f %d %d %d %s %s" $lane $part $check $slack $levels \
-            [dict get $mix L] [dict get $mix SL] $start_register $end_register]
+        puts $table [format "%s %s %s %.1f %d %d %d %d %s %s" $lane $part $check $slack $levels \
+            [dict get $mix R] [dict get $mix L] [dict get $mix SL] $start_register $end_register]
         if {![dict exists $worst $check] || $slack < [lindex [dict get $worst $check] 0]} {
             dict set worst $check [list $slack $lane $part $start_register [get_full_name [get_property $end endpoint]]]
         }

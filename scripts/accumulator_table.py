@@ -14,6 +14,9 @@ def read_table(path):
     if not match or len(lines) < 2 or lines[1].split()[0] != "lane":
         sys.exit(f"{path}: not an accumulator loop table")
     columns = lines[1].split()
+    missing = [column for column in ("rvt", "lvt", "slvt") if column not in columns]
+    if missing:
+        sys.exit(f"{path}: no {' or '.join(missing)} column")
     rows = {}
     for line in lines[2:]:
         row = dict(zip(columns, line.split()))
@@ -61,7 +64,7 @@ def main():
         title += f", run {arguments.run}"
     lines = [f".. list-table:: {title}", "   :header-rows: 1", ""]
     header = ["Lane", "Accumulator", "Check", "Start register", "End register",
-              "Logic levels", "Slack (ps)", "LVT cells", "SLVT cells"]
+              "Logic levels", "Slack (ps)", "RVT cells", "LVT cells", "SLVT cells"]
     body = [header]
     for lane, part in loops:
         for corner, check in (("SS", "setup"), ("FF", "hold")):
@@ -70,7 +73,7 @@ def main():
                 sys.exit(f"no {check} row at {corner} for {lane} {part}")
             body.append([lane_number(lane), part, f"{check.capitalize()} at {corner}",
                          register(row["start_register"]), register(row["end_register"]),
-                         row["levels"], f"{float(row['slack_ps']):+.1f}", row["lvt"], row["slvt"]])
+                         row["levels"], f"{float(row['slack_ps']):+.1f}", row["rvt"], row["lvt"], row["slvt"]])
     for cells in body:
         lines.append(f"   * - {cells[0]}")
         lines.extend(f"     - {cell}" for cell in cells[1:])

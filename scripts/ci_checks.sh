@@ -69,16 +69,21 @@ check unit_lanes python3 tests/unit/lanes/run_lanes.py
 check unit_integration make -C tests/unit/integration
 check bench_invariants tests/unit/invariants/run.sh
 
-# ECO 1: the patched copy's bench in the ECO's own configuration
-check eco_bench make eco_bench THREADS="$THREADS"
-# The ECO route's marker count: a clean report passes, one marker fails
-check eco_markers tclsh eco/route_markers.tcl tests/cases/eco_markers/clean.rpt
-check eco_markers_bad_input fails_with 'left 1 markers' tclsh eco/route_markers.tcl tests/cases/eco_markers/one_marker.rpt
-# ECO 2: the LEF twins of swapped cells, and the leakage table on good and worse tables
-check lef_flavours python3 eco/lef_flavours.py --swaps tests/cases/lef_flavours/swaps.txt --lef R=tests/cases/lef_flavours/cells_R.lef --lef L=tests/cases/lef_flavours/cells_L.lef --lef SL=tests/cases/lef_flavours/cells_SL.lef
-check lef_flavours_bad_input fails_with 'NAND2xp5 pin B port 1 layer M1 shape 1: R has RECT 0.09 0.09 0.108 0.18, L has RECT 0.09 0.108 0.108 0.198' python3 eco/lef_flavours.py --swaps tests/cases/lef_flavours/swaps.txt --lef R=tests/cases/lef_flavours/cells_R.lef --lef L=tests/cases/lef_flavours/cells_L_pin_moved.lef --lef SL=tests/cases/lef_flavours/cells_SL.lef
-check eco2_leakage_table python3 eco/eco2_leakage_table.py tests/cases/eco2_leakage/good --min-cut 50
-check eco2_leakage_table_bad_input fails_with 'leaks more than release 1.1 at SS' python3 eco/eco2_leakage_table.py tests/cases/eco2_leakage/worse_at_ss --min-cut 50
+# The abstract's size and pins against release 1.1's: a good pair passes, each change fails
+check lef_pins python3 scripts/lef_pins_check.py tests/cases/lef_pins/reference.lef tests/cases/lef_pins/built_good.lef
+check lef_pins_moved_bad_input fails_with 'pin csi_data\[0\] port 1 M6 shape 1: reference has RECT 0 42.816 0.069 42.848, built has RECT 0 42.88 0.069 42.912' python3 scripts/lef_pins_check.py tests/cases/lef_pins/reference.lef tests/cases/lef_pins/built_pin_moved.lef
+check lef_pins_layer_bad_input fails_with 'pin core_clk port 1 layer: reference has M5, built has M7' python3 scripts/lef_pins_check.py tests/cases/lef_pins/reference.lef tests/cases/lef_pins/built_layer_changed.lef
+check lef_pins_size_bad_input fails_with 'SIZE: reference has 208.872 by 140.67, built has 208.872 by 140.94' python3 scripts/lef_pins_check.py tests/cases/lef_pins/reference.lef tests/cases/lef_pins/built_size_changed.lef
+check lef_pins_unparsed_bad_input fails_with "built_unparsed_line.lef:34: cannot parse 'RECT 208.803 26.304 208.872 ;' in PIN prec_data\[0\]" python3 scripts/lef_pins_check.py tests/cases/lef_pins/reference.lef tests/cases/lef_pins/built_unparsed_line.lef
+
+# GDS comparison: dates alone pass, every other change fails
+check gds_cases python3 tests/cases/gds_compare/make_cases.py build/ci/gds_cases
+check gds_compare_same python3 scripts/gds_compare.py build/ci/gds_cases/reference.gds build/ci/gds_cases/reference.gds
+check gds_compare_dates python3 scripts/gds_compare.py build/ci/gds_cases/reference.gds build/ci/gds_cases/rewritten.gds
+check gds_compare_structure_order_bad_input fails_with 'GDS DIFFERS: structure order' python3 scripts/gds_compare.py build/ci/gds_cases/reference.gds build/ci/gds_cases/structure_order.gds
+check gds_compare_shape_order_bad_input fails_with 'INVx1_TEST: same elements in another order' python3 scripts/gds_compare.py build/ci/gds_cases/reference.gds build/ci/gds_cases/shape_order.gds
+check gds_compare_shape_moved_bad_input fails_with 'INVx1_TEST: content differs' python3 scripts/gds_compare.py build/ci/gds_cases/reference.gds build/ci/gds_cases/shape_moved.gds
+check gds_compare_truncated_bad_input fails_with 'GDS FAIL: build/ci/gds_cases/truncated.gds: file ends at byte 1063' python3 scripts/gds_compare.py build/ci/gds_cases/reference.gds build/ci/gds_cases/truncated.gds
 
 # Flow through placement at full size, then early sign-off and floorplan targets
 check flow_place make place THREADS="$THREADS"

@@ -5,15 +5,15 @@ set max_insertion [expr {[info exists ::env(MAX_INSERTION_PS)] ? $::env(MAX_INSE
 set max_skew [expr {[info exists ::env(MAX_SKEW_PS)] ? $::env(MAX_SKEW_PS) : 80}]
 
 source flow/setup.tcl
+use_flavours {R L SL}
 foreach file [list $pnr_dir/6_final.odb $pnr_dir/6_final.spef] {
     if {![file exists $file]} {
         puts "FAIL no $file"
         exit 1
     }
 }
-read_views
 read_corner $corner
-read_db $pnr_dir/6_final.odb
+read_layout $pnr_dir/6_final.odb
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]

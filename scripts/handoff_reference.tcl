@@ -4,9 +4,9 @@ source flow/setup.tcl
 set corner $::env(CORNER)
 set source_sdc constraints/$::env(MODE).sdc
 
-read_views
+use_flavours {R L SL}
 read_corner $corner
-read_db $pnr_dir/6_final.odb
+read_layout $pnr_dir/6_final.odb
 read_spef $pnr_dir/6_final.spef
 set ::clock_tree_built 1
 read_sdc $source_sdc

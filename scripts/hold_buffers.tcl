@@ -44,9 +44,9 @@ set stage_buffers [dict create tree [added $after_scan $after_tree] route [added
 # Final layout with both corners and the flow's constraints
 # The flow times the test controls free, as repair saw them, so hold on the scan
 # inputs is counted here too.
-read_views
+use_flavours {R L SL}
 read_corners {SS FF}
-read_db $pnr_dir/6_final.odb
+read_layout $pnr_dir/6_final.odb
 set ::clock_tree_built 1
 read_flow_constraints 0
 set_input_delay {*}[at_mean_arrival core_clk] 0 [get_ports {scan_en scan_mode}]

@@ -20,9 +20,9 @@ proc ps {seconds} {
     format %.1f [expr {$seconds * 1e12}]
 }
 
-read_views
+use_flavours {R L SL}
 read_corner $corner
-read_db $pnr_dir/6_final.odb
+read_layout $pnr_dir/6_final.odb
 
 # As flow/views.tcl times the models
 # No OCV derate and no input driver, with an ideal edge at the clock pins.

@@ -15,8 +15,8 @@ proc fail {text} {
     incr ::failures
 }
 
-read_views
-read_db $pnr_dir/6_final.odb
+use_flavours {R L SL}
+read_layout $pnr_dir/6_final.odb
 set block [ord::get_db_block]
 set unit [expr {double([$block getDefUnits])}]
 

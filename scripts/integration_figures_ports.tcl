@@ -6,9 +6,9 @@
 # integration SDC.
 if {[info exists ::env(SDC)]} {
     source flow/setup.tcl
-    read_views
+    use_flavours {R L SL}
     read_corner $::env(CORNER)
-    read_db $pnr_dir/6_final.odb
+    read_layout $pnr_dir/6_final.odb
     read_spef $pnr_dir/6_final.spef
     read_sdc $::env(SDC)
 } else {

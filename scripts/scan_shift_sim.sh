@@ -6,11 +6,12 @@ netlist=${1:-$PNR/6_final.v}
 work=$PNR/scan_shift_sim
 mkdir -p $work
 
-# Cell models from the kit's Liberty
+# Cell models from the kit's Liberty, of every flavour that a layout can hold
+# Models written before the flavour stage lack the RVT cells, so they are made again.
 lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
-if [ ! -f $work/cells.v ]; then
-    rm -f $work/*.lib
-    for flavour in LVT SLVT; do
+if ! grep -q '^module INVx1_ASAP7_75t_R' $work/cells.v 2>/dev/null; then
+    rm -f $work/*.lib $work/cells.v
+    for flavour in RVT LVT SLVT; do
         for group in AO OA SIMPLE; do
             zcat $lib_dir/asap7sc7p5t_${group}_${flavour}_TT_nldm_211120.lib.gz > $work/${group}_${flavour}.lib
         done

@@ -150,7 +150,34 @@ patch = "tests/faults/idle_lane_column2.patch"
 command = "tests/unit/invariants/run.sh"
 says = "invariant coefficient_port1_never_reads_column2_in_precoder_pass"
 
-# hand-off views, taken from the layout of run signoff-7
+# SUBBANDS_HI read from the live snapshot again
+[[fault]]
+patch = "tests/faults/subbands_fold_undone.patch"
+command = "tests/unit/invariants/run.sh test=subbands"
+says = "SUBBANDS_HI after the next subband: 01ff, expected 00ff"
+
+# goals of revision B, set before its first run (specification, "Revision B", Goals)
+# the margin that a metal-only fix can spend
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.020
+
+# release 1.1's +2.15 ps
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.00215
+
+# release 1.2's 0.9996 mW plus the spares' 0.0009 mW
+[[goal]]
+figure = "leakage_power_mw"
+max = 1.0005
+
+# release 1.1's figure
+[[goal]]
+figure = "power_mw"
+max = 56.601
+
+# hand-off views, taken from the layout of run signoff-12
 [[rebuilt]]
 committed = "views/mmse_precoder.lef"
 built = "build/pnr/views/mmse_precoder.lef"

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Port arcs of two Liberty views of the block, side by side."""
+"""Port arcs of two Liberty views of the block that moved, side by side."""
 
 import argparse
 import re
@@ -46,22 +46,23 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("before")
     parser.add_argument("after")
-    parser.add_argument("--largest", type=int, default=5, help="how many of the largest changes to list")
+    parser.add_argument("--over", type=float, default=10.0, help="list every arc whose largest value moved by more than this, in ps")
     arguments = parser.parse_args()
     before = read_arcs(arguments.before)
     after = read_arcs(arguments.after)
     if set(before) != set(after):
-        sys.exit("the two views have different arcs")
+        missing = sorted(set(before) - set(after))[:5]
+        extra = sorted(set(after) - set(before))[:5]
+        sys.exit(f"the two views have different arcs: missing {missing}, new {extra}")
     changes = sorted(((after[key][1] - before[key][1], key) for key in before), key=lambda item: -abs(item[0]))
-    print(f"{len(before)} arcs; table values in ps, least to most over slew and load")
-    for change, key in changes[:arguments.largest]:
+    moved = [(change, key) for change, key in changes if abs(change) > arguments.over]
+    print(f"{len(before)} arcs, {len(moved)} moved by more than {arguments.over:g} ps; table values in ps, least to most over slew and load")
+    for change, key in moved:
         pin, related, kind_of, kind = key
         print(f"{pin} from {related} {kind_of} {kind}: {before[key][0]:.1f} to {before[key][1]:.1f}, "
               f"now {after[key][0]:.1f} to {after[key][1]:.1f} ({change:+.1f} at most)")
-    for pin in ("srs_valid", "csi_valid", "ring_in_frame", "prec_valid", "srs_ready", "ring_out_frame"):
-        for key in sorted(key for key in before if key[0] == pin and key[3] in ("rise_constraint", "cell_rise")):
-            print(f"{pin} from {key[1]} {key[2]} {key[3]}: {before[key][0]:.1f} to {before[key][1]:.1f}, "
-                  f"now {after[key][0]:.1f} to {after[key][1]:.1f}")
+    largest = changes[0]
+    print(f"largest move {largest[0]:+.1f} ps, {largest[1][0]} from {largest[1][1]} {largest[1][3]}")
 
 
 if __name__ == "__main__":

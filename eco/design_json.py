@@ -1,19 +1,0 @@
-#!/usr/bin/env python3
-"""Design file of the patched copy, with its sources named from the project's root."""
-
-import json
-import sys
-
-source, prefix = sys.argv[1], sys.argv[2].rstrip("/")
-design = json.load(open(source))
-
-
-def moved(path):
-    return f"{prefix}/{path}"
-
-
-design["files"] = [moved(path) for path in design["files"]]
-design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
-design["model"] = moved(design["model"])
-json.dump(design, sys.stdout, indent=2)
-print()

@@ -1,209 +1,0 @@
-# ECO 2 (threshold-voltage swaps for leakage) on release 1.1's routed layout
-include = "signoff/mmse_precoder.limits.toml"
-design = "build/eco/design.json"
-
-[files]
-synth = "build/eco/flow/results/asap7/mmse_precoder/base/1_2_yosys.v"
-odb = "build/eco2/pnr/6_final.odb"
-gds = "build/eco2/pnr/6_final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["tb/models/fakeram_256x64.sv"]
-
-[[macro]]
-name = "fakeram7_64x256"
-model = ["tb/models/fakeram7_64x256.sv"]
-
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["tb/models/fakeregfile_128x64.sv"]
-
-# clocks and resets, driven like every input
-[[timing.port]]
-name = "core_clk"
-driver = "BUFx4_ASAP7_75t_L"
-
-[[timing.port]]
-name = "ring_clk"
-driver = "BUFx4_ASAP7_75t_L"
-
-[[timing.port]]
-name = "core_rst_n"
-driver = "BUFx4_ASAP7_75t_L"
-
-[[timing.port]]
-name = "ring_rst_n"
-driver = "BUFx4_ASAP7_75t_L"
-
-# scan chain ends in functional mode, at the stream budget
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 0.355]
-output_ns = [0.0, 0.355]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 4.0
-
-# scan shift at 100 MHz: chain ends and functional ports get 2 ns of the tester
-[[timing.port]]
-name = "scan_*"
-modes = ["shift"]
-input_ns = [0.0, 2.0]
-output_ns = [0.0, 2.0]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 4.0
-
-[[timing.port]]
-name = "srs_*"
-modes = ["shift"]
-input_ns = [0.0, 2.0]
-output_ns = [0.0, 2.0]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 4.0
-
-[[timing.port]]
-name = "csi_*"
-modes = ["shift"]
-input_ns = [0.0, 2.0]
-output_ns = [0.0, 2.0]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 4.0
-
-[[timing.port]]
-name = "prec_*"
-modes = ["shift"]
-input_ns = [0.0, 2.0]
-output_ns = [0.0, 2.0]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 8.0
-
-[[timing.port]]
-name = "ring_in_*"
-modes = ["shift"]
-input_ns = [0.0, 4.5]
-driver = "BUFx4_ASAP7_75t_L"
-
-[[timing.port]]
-name = "ring_out_*"
-modes = ["shift"]
-output_ns = [0.0, 4.5]
-load_ff = 4.0
-
-# scan chains, stitched after placement
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the chains are stitched on the placed design, and the RTL ties scan_out low"
-
-# resets and clock-domain crossings
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n"]
-to = ["u_core_reset.stage1"]
-modes = ["func"]
-reason = "the core reset pin passes a two-stage synchronizer on core_clk"
-
-[[crossing]]
-scheme = "reset"
-from = ["ring_rst_n"]
-to = ["u_ring_reset.stage1"]
-modes = ["func"]
-reason = "the ring reset pin passes a two-stage synchronizer on ring_clk"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ring.u_config.ack", "u_ring.u_config.reload", "u_ring.u_config.request", "u_ring.u_status.ack", "u_ring.u_status.request"]
-reason = "four-phase request and acknowledge of the configuration and status handshakes"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring.u_config.hold_users", "u_ring.u_config.hold_scale", "u_ring.u_config.hold_marked"]
-reason = "configuration held on the ring side and loaded after the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring.u_status.latched"]
-reason = "status snapshot held on the core side and sampled after the synchronized acknowledge"
-
-# internal invariants behind the surviving mutants
-[[fault]]
-patch = "tests/faults/fusion_read_dropped.patch"
-command = "tests/unit/invariants/run.sh"
-says = "invariant fusion_samples_bank_word_two_cycles_after_its_read"
-
-[[fault]]
-patch = "tests/faults/chain_slot_kept.patch"
-command = "tests/unit/invariants/run.sh"
-says = "invariant chain_pass_begins_at_slot_zero"
-
-[[fault]]
-patch = "tests/faults/idle_lane_column2.patch"
-command = "tests/unit/invariants/run.sh"
-says = "invariant coefficient_port1_never_reads_column2_in_precoder_pass"
-
-# hand-off views of the ECO 2 layout
-[[rebuilt]]
-committed = "views/eco2/mmse_precoder.lef"
-built = "build/eco2/pnr/views/mmse_precoder.lef"
-
-[[rebuilt]]
-committed = "views/eco2/mmse_precoder_*.lib"
-built = "build/eco2/pnr/views/mmse_precoder_*.lib"
-
-# goals from the plan (specification, "ECO 2"): swaps of flavour alone, on
-# release 1.1's figures of run signoff-10
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 0
-
-# the candidates of the swap rule, 60,806; the dry run swapped 42,243
-[[goal]]
-figure = "cells_resized"
-max = 60806
-
-# 60% of release 1.1's 1.0438 mW
-[[goal]]
-figure = "leakage_power_mw"
-max = 0.6263
-
-# release 1.1's 56.601 mW
-[[goal]]
-figure = "power_mw"
-max = 56.601
-
-# release 1.1's +8.3 ps and +2.15 ps, less 1 ps
-[[goal]]
-figure = "setup_slack_ns"
-min = 0.0073
-
-[[goal]]
-figure = "hold_slack_ns"
-min = 0.00115
-
-[frozen]
-start = "build/eco/pnr/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
-layers = ["V0", "M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
-reason = "ECO 2 swaps the threshold-voltage flavour of cells in place, so only masters of like size and pins change"
