@@ -32,11 +32,17 @@ Stages
      - scan chains, split by clock domain
    * - ``make cts``
      - flow/cts.tcl
-     - clock tree, scan order of the tree, setup and hold repair
+     - clock tree, late clock gates moved up the tree, scan order of the
+       tree, setup and hold repair
    * - ``make route``
      - flow/route.tcl, flow/droute.tcl
      - global route with its repair, then detailed routing in a session of
        its own, so that a stop there resumes without global routing again
+   * - ``make flavour``
+     - flow/flavour.tcl, flow/flavour_readings.tcl
+     - threshold-voltage swaps on the routed database with extracted wires,
+       with readings of both modes at SS and FF before and after them; the
+       specification's "Revision B" section gives the rule
    * - ``make eco``
      - flow/eco.tcl, flow/eco_route.tcl
      - setup and hold repair on the routed database with extracted wires.
@@ -81,6 +87,14 @@ Checks and reports
    * - ``make hold_buffers``
      - hold buffers of the tree and global-route stages by the endpoint kind
        they serve
+   * - ``make lef_pins``
+     - SIZE and PIN sections of the built abstract against release 1.1's
+       (views/release_1_1)
+   * - ``make spare_dry_run``
+     - ECO 1's eight holding flops mapped to the nearest ring-area spare
+       flops, with each spare's clock leaf and chain
+   * - ``make leakage``
+     - leakage of the final layout at TT, SS and FF by flavour
    * - ``make reset_xcheck``
      - four-state simulation in Icarus, in which no control output may be
        unknown after reset

@@ -1417,7 +1417,13 @@ before the timing ECO stage, and every session after it reads the RVT views.
 Swaps go from SLVT to LVT or RVT and from LVT to RVT. Every candidate first
 takes its RVT twin, and cells are then given back along failing paths, the
 most delay per leakage saved first, each round judged by incremental timing
-in func at SS.
+in func at SS. The stage times scan_en and scan_mode free from the mean clock
+arrival, as the timing ECO stage does, so that the swaps keep the scan enable
+tree within the functional period. A path's shortfall is measured against the
+widest band of the swapped cells on it. The same session also times FF, because an RVT register
+at the capture end of a scan hop takes more hold time. Hold rounds then give
+back the capture register, the swapped loads on the path's nets, and the
+registers on the launch clock net, in that order.
 
 These cells keep the flavour that closure gave them: the clock tree (its
 buffers, gates and balancing loads), the spares, the memories, taps and fill,
@@ -1431,10 +1437,14 @@ the flow's timing and sign-off's, so every path through a swapped cell keeps
 21 ps of setup in func at SS. In the control logic, where a fix is likeliest
 (u_ring, u_sequencer, and the inversion unit's u_sequencer and u_read_queue),
 the band is 55 ps: one spare gate at SS (25 to 35 ps) and its detour to the
-nearest cluster, about 15 um away. Hold at FF in both modes must stay at
-least +2.15 ps, and no net of a swapped cell may exceed 300 ps of slew at SS.
-The stage fails if any of these breaks. ECO 2 took about 7 minutes and 3.8 GB
-for the same work.
+nearest cluster, about 15 um away. Hold at FF in each mode must not fall below
+its value before the stage, and no net of a swapped cell may exceed 300 ps of
+slew at SS. A routed layout that already stands below the hold goal of +2.15
+ps is left to the timing ECO stage, with a warning. Two reading sessions, one
+on the routed layout and one after the swaps, time func and shift at SS and
+FF, and the stage fails if any of these breaks, or if a cell changed in
+anything but its flavour. Only a layout that passes becomes 5_flavour.odb.
+The cells that the stage swapped keep their flavour in the timing ECO stage.
 
 The SLVT share and the accumulator-loop record are taken on the final
 layout, after the stage. The timing ECO stage, fill, GDS, SPEF, netlist and

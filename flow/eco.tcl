@@ -405,6 +405,16 @@ dict for {name net} $touched {
 }
 utl::report "ECO: [dict size $touched] nets to route again"
 
+# With no net to route again, the copy goes on as it is, and only its flavour
+# swaps differ from the routed database. A miss that the repair could not
+# mend is left for sign-off to show.
+if {[dict size $touched] == 0} {
+    odb::write_db $routed $pnr_dir/5_eco.odb
+    utl::warn FLW 127 [format "ECO: no net to route again, the routed database goes on with its flavour swaps, setup %.1f ps and hold %.1f ps as routed" \
+        $setup $hold]
+    exit
+}
+
 # Routing of the touched nets follows in a session of its own
 # (flow/eco_route.tcl).
 odb::write_db $routed $pnr_dir/5_eco_edit.odb

@@ -21,6 +21,16 @@ read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 suppress_message STA 1010
 
+# Free test controls
+# The flow times scan_en and scan_mode free from the mean clock arrival, as
+# the timing ECO stage does, so that the swaps keep the scan enable tree
+# within the functional period. Held at 0 instead, the first run swapped that
+# tree to RVT and the ECO stage then read -75.8 ps from scan_en to the ring's
+# registers.
+set test_controls [get_ports {scan_en scan_mode}]
+unset_case_analysis $test_controls
+set_input_delay {*}[at_mean_arrival core_clk] 0 $test_controls
+
 # Routed wires
 # A swap keeps every wire and pin shape, so one extraction serves the stage.
 set_via_resistance
