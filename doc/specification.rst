@@ -1373,7 +1373,10 @@ their cells, with the control logic (u_ring, u_sequencer, the inversion
 unit's u_sequencer and u_read_queue) counted four times and the lanes twice,
 at most three to a tile. A tile's clusters stand 6 um apart around the
 weighted centre of its cells. Four more clusters stand around the centre of
-the ring domain's 116 flops (123.7, 53.9 um in the first floorplan). No
+the densest group of the ring domain's 116 flops, the flops within 15 um of
+the one with the most such neighbours (87 flops at 125.1, 65.6 um in run
+signoff-12). The plain mean of all 116 lies between the ring node at the south
+pins and the registers near the core logic, where no ring flop stands. No
 cluster point lies within 4 um of a memory's halo, a pin channel or the core
 edge. The trial placement is then cleared, and each cluster is put on free
 sites in three rows and fixed (FIRM), so placement, repair and the clock tree
@@ -1407,6 +1410,13 @@ average, is moved to the ungated tap of the tree whose arrival brings that
 mean back to the median, with a cost of 0.5 ps per um of distance. The
 memories' gates are placed the same way, which is unchanged. Setup and hold
 repair follow as before.
+
+In run signoff-12 the rule moved two gates of the coefficient store (32
+registers each, 21 ps late) and not the sample gate, whose registers arrive
+within 20 ps of the median on average. Its leaf launches the worst paths 29.6
+ps after their capture leaf (330.7 against 301.1 ps at SS), against 49.9 ps in
+release 1.0, and setup in func at SS was +23.4 ps as routed, before the
+flavour stage.
 
 Flavour stage
 ~~~~~~~~~~~~~

@@ -8,10 +8,11 @@ weights W = H^H (H H^H + sigma2 I)^-1 in 16-bit block floating point. It is one
 flat hard macro in ASAP7 at 1.125 GHz with seven SRAM macros, and the SoC
 carries four of them.
 
-![Placed design of run place-3, cells coloured by unit](runs/layout.png)
+![Placed design of run signoff-12 (revision B), cells coloured by unit](runs/layout.png)
 
-Run place-3 placed the design with LANES = 2, before the clock tree, and
-flow/picture.py drew it. Spare cells come with revision B, so it shows none.
+The picture is the placed design of revision B (run signoff-12, before the
+clock tree), drawn by flow/picture.py. The pink marks are the 97 clusters of
+spare cells.
 
 | Colour | RGB | What it marks |
 |---|---|---|
@@ -29,33 +30,32 @@ flow/picture.py drew it. Spare cells come with revision B, so it shows none.
 
 ## Targets
 
-The latest signed-off release is 1.1 (commit cfa7f35), measured by run
-signoff-10 on the ECO layout eco1-2.
+Revision B (release 2.0) as measured by run signoff-12, whose layout the
+release run signoff-13 rebuilt (runs/release_2_0.rst). Figures that rest on
+the typical-only SRAM models are estimates.
 
-| Target | Specification | Release 1.1, run signoff-10 |
+| Target | Specification or goal | Revision B, run signoff-12 |
 |---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 889 ps, setup slack >= 0 | +8.3 ps in func |
-| Hold at SS and FF | slack >= 0 | +2.15 ps, worst at FF |
-| Accumulator loops | slack >= 0 at SS and FF | setup +256.4 ps at worst at SS, all LVT; hold +49.6 to +51.1 ps at FF |
+| Core clock at SS, 0.63 V, 100 C | 889 ps, setup slack >= 0; goal +20 ps | +21.0 ps in func, +651.7 ps in shift |
+| Hold at SS and FF | slack >= 0; goal +2.15 ps | +4.2 ps at FF, +4.9 ps at SS |
+| Accumulator loops | slack >= 0 at SS and FF | setup +32.4 ps at worst at SS (mostly RVT); hold +65.4 ps at worst at FF |
 | Throughput, eight users | <= 4,096 cycles per subband | 3,314 (bench workload run) |
-| Placed cells | about 50,000 | 63,091, of them 2,898 hold buffers |
-| SLVT share | <= 25% of cells | 1,821 cells, 2.89% |
-| Outline | about 3:2 at 52% starting utilization | core 204.552 x 136.35 um, die 29,382.0 um2 |
-| Clock insertion | <= 350 ps | core_clk 271.7 to 341.1 ps at SS, 180.3 to 236.8 ps at FF; ring_clk 127.5 to 145.0 ps at SS |
-| Core-domain skew | <= 80 ps | 69.4 ps at SS, 56.6 ps at FF (own check); 68.8 ps (sign-off) |
-| Port-register skew | 5% of the period (44.45 ps) | 39.1 ps at SS |
-| Clock-pin slew at TT | <= 60 ps (sign-off's ASAP7 bar) | 35.5 ps |
-| Signal slew | Liberty's 320 ps | worst 308.2 ps at SS |
-| Routing | M1 to M7, M8 and M9 for power | no overflow, no DRC marker |
-| Static IR drop | <= 3% per rail | 1.63% at 56.60 mW (estimate, typical-only SRAM models) |
+| Placed cells | about 50,000 | 64,607, of them 1,455 spares and 2,966 hold buffers |
+| SLVT share | <= 25% of cells | 1,618 cells, 2.50% (RVT 44,213, LVT 18,769) |
+| Outline | about 3:2 at 52% starting utilization | core 204.552 x 136.35 um, die 29,382.0 um2, 52.6% with spares |
+| Clock insertion | <= 350 ps | core_clk 290.1 to 348.2 ps at SS, 191.5 to 236.3 ps at FF; ring_clk 129.6 to 146.8 ps at SS |
+| Core-domain skew | <= 80 ps | 58.1 ps at SS, 44.8 ps at FF (own check) |
+| Port-register skew | 5% of the period (44.45 ps) | 27.2 ps at SS |
+| Clock-pin slew at TT | <= 60 ps (sign-off's ASAP7 bar) | 40.4 ps |
+| Signal slew | Liberty's 320 ps | worst 296.3 ps at SS |
+| Routing | M1 to M7, M8 and M9 for power | no marker, DRC and LVS passed |
+| Static IR drop | <= 3% per rail | 2.28% on VDD, 0.86% on VSS (estimate) |
+| Leakage at TT (workload) | goal <= 1.0005 mW | 0.9984 mW (estimate) |
+| Power on the workload | goal <= 56.601 mW (release 1.1) | 56.84 mW (estimate), missed |
 
 ## Releases
 
-Work at head is revision B, which will become release 2.0. It folds ECO 1 and
-ECO 2 into the source and adds spare cells for metal-only fixes. Head's `make
-signoff` builds revision B alone, and its status is in progress, not yet
-signed off. runs/history.rst has the runs and figures of every release, and
-doc/flow.rst lists the make targets.
+RELEASE_2_0_STATUS
 
 **Release 1.2** is commit 6a1b900 with run signoff-11 (runs/release_1_2.rst).
 ECO 2 gives 42,243 cells of release 1.1's routed layout their RVT twin and
@@ -67,21 +67,33 @@ SIGNOFF_FLAGS=--release THREADS=12` from an empty build folder.
 
 **Release 1.1** is commit cfa7f35 with run signoff-10 (runs/release_1_1.rst),
 SIGNOFF PASS for both the base configuration and ECO 1's. ECO 1 makes
-SUBBANDS read as one 16-bit value. It adds 326 cells and removes 261 dead gates
-on release 1.0's routed layout, then routes the locked placement again. Rebuild:
-a clone of cfa7f35 beside the project checkout, then `make signoff
+SUBBANDS read as one 16-bit value by an ECO on release 1.0's routed layout.
+Rebuild: a clone of cfa7f35 beside the project checkout, then `make signoff
 SIGNOFF_FLAGS=--release THREADS=12` from an empty build folder.
 
 **Release 1.0** is commit 31d4e23 with run signoff-8 (runs/release_1_0.rst),
-SIGNOFF PASS with 31 checks. It is the layout of the frozen RTL (LANES = 2),
-the same as run signoff-7's. Rebuild: a clone of 31d4e23 beside the project
-checkout, then `make signoff SIGNOFF_FLAGS=--release THREADS=12` from an empty
-build folder.
+SIGNOFF PASS with 31 checks, the layout of the frozen RTL (LANES = 2).
+Rebuild: a clone of 31d4e23 beside the project checkout, then `make signoff
+SIGNOFF_FLAGS=--release THREADS=12` from an empty build folder.
+
+runs/history.rst has the figures of releases 1.0 to 1.2, and doc/flow.rst
+lists the make targets.
 
 ## Open items
 
-- ECO 1's incremental route (the touched nets alone, every other wire kept)
-  is open. Its best layout, eco1-1, left 167 corner-spacing markers.
+- The power goal of revision B (at most release 1.1's 56.601 mW) is missed
+  at 56.84 mW. The 194 spare flops, clocked on ungated leaves as the plan
+  asks, draw 0.265 mW of the workload's power. One attempt has been made, and
+  the item stands in signoff/pending.
+- The ring-area spare flops stand 24 to 31 um from ECO 1's holding flops in
+  the dry run, against the plan's detour of about 15 um, because the trial
+  placement put the ring's flops about 20 um south of where timing-driven
+  placement puts them.
+- The late-gate rule of the clock tree moved two gates of the coefficient
+  store, not fusion's sample gate, whose leaf still launches the worst paths
+  29.6 ps after their capture leaf (49.9 ps in release 1.0).
+- The static IR drop on VDD rose from 1.63% to 2.28% (estimate), within the
+  3% limit, and the cause was not traced.
 - The abstract LEF has no antenna data.
 - Three mutants survive, each with a bench invariant, and one line and two
   branches are not covered (specification, "Verification").
