@@ -148,8 +148,8 @@ and run of every release.
 Run time
 --------
 
-A full run takes two and a half to three hours, and most of it is detailed
-routing, which needs 24 to 28 GB.
+A full run of revision B takes about 1 h 45 min on 12 threads, and most of
+it is detailed routing, which needs 24 to 28 GB.
 
 .. list-table::
    :header-rows: 1
@@ -185,8 +185,16 @@ routing, which needs 24 to 28 GB.
      - 12
      - 3 h 6 min
      - 27.4 GB
+   * - signoff-13
+     - revision B (release 2.0), with the flavour stage, views, sign-off
+       and own checks
+     - 12
+     - 1 h 44 min
+     - 26.4 GB
 
 signoff-10 and signoff-11 ran on a faster machine than the earlier runs.
+Head's ``make signoff`` builds revision B alone, and releases 1.0 to 1.2
+rebuild from their own commits.
 
 ECO targets of releases 1.1 and 1.2
 -----------------------------------

@@ -314,3 +314,27 @@ clocks unless the row names another source. Figures that rest on the typical-onl
      - 0
      - 8,739
      - release_1_2.rst
+   * - signoff-12
+     - revision B built stage by stage on 12 threads, spare cells and the
+       flavour stage in (44,397 swaps); sign-off with --record: SIGNOFF FAIL
+       on the power goal alone (56.837 mW against 56.601), 28 passed; every
+       own check passed; views committed at 219911f
+     - +21.0 (sign-off)
+     - 0
+     - +4.23 (sign-off)
+     - 0 (global route)
+     - 0
+     - 8,935
+     - release_2_0.rst
+   * - signoff-13
+     - release 2.0: make signoff SIGNOFF_FLAGS=--release THREADS=12 at
+       219911f from an empty build folder; SIGNOFF FAIL on the power goal
+       and the rebuilt views (three cells mirrored otherwise in placement),
+       29 passed, record passed; every own check passed
+     - +21.0 (sign-off)
+     - 0
+     - +4.38 (sign-off)
+     - 0 (global route)
+     - 0
+     - 8,935
+     - release_2_0.rst

@@ -30,9 +30,9 @@ spare cells.
 
 ## Targets
 
-Revision B (release 2.0) as measured by run signoff-12, whose layout the
-release run signoff-13 rebuilt (runs/release_2_0.rst). Figures that rest on
-the typical-only SRAM models are estimates.
+Revision B (release 2.0) as measured by run signoff-12 at the release
+candidate 219911f (runs/release_2_0.rst). Figures that rest on the
+typical-only SRAM models are estimates.
 
 | Target | Specification or goal | Revision B, run signoff-12 |
 |---|---|---|
@@ -55,7 +55,19 @@ the typical-only SRAM models are estimates.
 
 ## Releases
 
-RELEASE_2_0_STATUS
+**Release 2.0 is commit 219911f with run signoff-13 (runs/release_2_0.rst),
+and it is not signed off.** It is revision B: ECO 1's SUBBANDS read pair in
+the RTL, 97 clusters of spare cells for metal-only fixes, and ECO 2's swaps as
+a flow stage, on a new layout of the same outline, pins and memories. Head's
+`make signoff` builds it alone. A clean clone of 219911f ran `make signoff
+SIGNOFF_FLAGS=--release THREADS=12` from an empty build folder: 29 checks and
+every own check passed, and two failed. The power goal (56.834 mW against
+release 1.1's 56.601) is missed because the 194 clocked spare flops draw
+0.265 mW. The Liberty views did not rebuild, because the placement stage's
+mirroring gave three cells another orientation than in signoff-12, whose
+views are committed, and the layouts differ from there. Both stand in
+signoff/pending. The figures above are signoff-12's, and signoff-13's lie
+within 2% of them.
 
 **Release 1.2** is commit 6a1b900 with run signoff-11 (runs/release_1_2.rst).
 ECO 2 gives 42,243 cells of release 1.1's routed layout their RVT twin and
@@ -85,6 +97,11 @@ lists the make targets.
   at 56.84 mW. The 194 spare flops, clocked on ungated leaves as the plan
   asks, draw 0.265 mW of the workload's power. One attempt has been made, and
   the item stands in signoff/pending.
+- Two builds of one layout differ. The GDS carries no dates any more, but the
+  placement stage's optimize_mirroring gave three cells another orientation
+  in signoff-13 than in signoff-12 from an identical global placement, so
+  the views did not rebuild. Reruns of that step alone repeat, and the cause
+  inside the session is not found.
 - The ring-area spare flops stand 24 to 31 um from ECO 1's holding flops in
   the dry run, against the plan's detour of about 15 um, because the trial
   placement put the ring's flops about 20 um south of where timing-driven
