@@ -354,3 +354,20 @@ Open in release 1.2:
 - ECO 2 spent port margin. The input ports ask for up to 68 ps more setup at
   SS in the models, and the outputs take up to 141 ps more at the largest
   load (integration notes, "Release 1.2: the ECO 2 layout").
+
+Open since releases 1.0 to 1.2
+------------------------------
+
+These items were open at release 1.2 and still stand at head.
+
+- The abstract LEF has no antenna data.
+- Three mutants survive, each with a bench invariant, and one line and two
+  branches are not covered (specification, "Verification").
+- The flow reads input-port and scan_in hold about 25 ps better at SS than
+  sign-off does, because its sessions load SS and FF together.
+- The timing ECO stage reads slew and port-register skew only before its
+  swaps, and its arrivals are about 5 ps off sign-off's.
+- An ECO stage that adds cells needs close to a full detailed route, and none
+  has yet run to its end on this block (probe eco-5, runs/release_1_0.rst).
+- The assertion start_while_busy fires at time zero when registers start from
+  random values before reset. It is listed, not changed.

@@ -55,41 +55,30 @@ typical-only SRAM models are estimates.
 
 ## Releases
 
-**Release 2.0 is commit 219911f with run signoff-13 (runs/release_2_0.rst),
-and it is not signed off.** It is revision B: ECO 1's SUBBANDS read pair in
-the RTL, 97 clusters of spare cells for metal-only fixes, and ECO 2's swaps as
-a flow stage, on a new layout of the same outline, pins and memories. Head's
-`make signoff` builds it alone. A clean clone of 219911f ran `make signoff
-SIGNOFF_FLAGS=--release THREADS=12` from an empty build folder: 29 checks and
-every own check passed, and two failed. The power goal (56.834 mW against
-release 1.1's 56.601) is missed because the 194 clocked spare flops draw
-0.265 mW. The Liberty views did not rebuild, because the placement stage's
-mirroring gave three cells another orientation than in signoff-12, whose
-views are committed, and the layouts differ from there. Both stand in
-signoff/pending. The figures above are signoff-12's, and signoff-13's lie
-within 2% of them.
+**Release 2.0** is commit 219911f with run signoff-13 (runs/release_2_0.rst),
+**not signed off**. It is revision B: ECO 1 in the RTL, 97 clusters of spare
+cells, and ECO 2's swaps as a flow stage, on a new layout of the same
+outline, pins and memories. Head's `make signoff` builds it alone. The clean
+release run passed 29 checks, the record and every own check, and failed the
+power goal and the rebuilt views (open items below). The figures above are
+signoff-12's, and signoff-13's lie within 2% of them.
 
-**Release 1.2** is commit 6a1b900 with run signoff-11 (runs/release_1_2.rst).
-ECO 2 gives 42,243 cells of release 1.1's routed layout their RVT twin and
-moves no cell or wire. Release 1.2 is not signed off on ECO 2's leakage goal,
-because the goal was set at 60% of the whole block's leakage, of which the
-seven SRAM models hold 86%, so no swap could reach it. Rebuild: a clone of
-6a1b900 beside the project checkout, then `make signoff
-SIGNOFF_FLAGS=--release THREADS=12` from an empty build folder.
+**Release 1.2** is commit 6a1b900 with run signoff-11 (runs/release_1_2.rst),
+ECO 2's swaps on release 1.1's layout. It is not signed off on ECO 2's
+leakage goal, because the goal was set at 60% of the whole block's leakage,
+of which the seven SRAM models hold 86%, so no swap could reach it.
 
 **Release 1.1** is commit cfa7f35 with run signoff-10 (runs/release_1_1.rst),
-SIGNOFF PASS for both the base configuration and ECO 1's. ECO 1 makes
-SUBBANDS read as one 16-bit value by an ECO on release 1.0's routed layout.
-Rebuild: a clone of cfa7f35 beside the project checkout, then `make signoff
-SIGNOFF_FLAGS=--release THREADS=12` from an empty build folder.
+SIGNOFF PASS for the base and ECO 1's configurations. ECO 1 makes SUBBANDS
+read as one 16-bit value by an ECO on release 1.0's routed layout.
 
 **Release 1.0** is commit 31d4e23 with run signoff-8 (runs/release_1_0.rst),
 SIGNOFF PASS with 31 checks, the layout of the frozen RTL (LANES = 2).
-Rebuild: a clone of 31d4e23 beside the project checkout, then `make signoff
-SIGNOFF_FLAGS=--release THREADS=12` from an empty build folder.
 
-runs/history.rst has the figures of releases 1.0 to 1.2, and doc/flow.rst
-lists the make targets.
+Each release rebuilds from a clone of its commit beside the project checkout
+with `make signoff SIGNOFF_FLAGS=--release THREADS=12` from an empty build
+folder. runs/history.rst has the figures of releases 1.0 to 1.2, and
+doc/flow.rst lists the make targets.
 
 ## Open items
 
@@ -111,17 +100,11 @@ lists the make targets.
   29.6 ps after their capture leaf (49.9 ps in release 1.0).
 - The static IR drop on VDD rose from 1.63% to 2.28% (estimate), within the
   3% limit, and the cause was not traced.
-- The abstract LEF has no antenna data.
-- Three mutants survive, each with a bench invariant, and one line and two
-  branches are not covered (specification, "Verification").
-- The flow reads input-port and scan_in hold about 25 ps better at SS than
-  sign-off does, because its sessions load SS and FF together.
-- The timing ECO stage reads slew and port-register skew only before its
-  swaps, and its arrivals are about 5 ps off sign-off's.
-- An ECO stage that adds cells needs close to a full detailed route, and none
-  has yet run to its end on this block (probe eco-5, runs/release_1_0.rst).
-- The assertion start_while_busy fires at time zero when registers start from
-  random values before reset. It is listed, not changed.
+- Older items: no antenna data in the abstract LEF, three surviving mutants
+  with bench invariants, input-port hold read 25 ps better by the flow than
+  by sign-off, the timing ECO stage's single reading of slew and port skew,
+  the cost of an ECO that adds cells, and start_while_busy firing before
+  reset (runs/history.rst).
 
 ## Tools
 
@@ -139,8 +122,8 @@ make ci
 runs every check of a landing (scripts/ci_checks.sh): the model and its case
 files, the sign-off command's lock, design, bench, coverage, mutants and
 faults checks, the four-state reset check, the unit benches and invariants,
-the LEF pin and GDS comparison checks on their cases, the flow through placement at full size with `signoff run
---early` on it, and the floorplan check. Every check of our own also runs on a
+the LEF pin and GDS comparison checks on their cases, the flow through
+placement at full size with `signoff run --early` on it, and the floorplan check. Every check of our own also runs on a
 bad input, where it must fail. `.ci/run` installs what is missing and calls it.
 
 ## Folders
