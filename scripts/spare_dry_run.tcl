@@ -20,39 +20,16 @@ set dbu [$block getDbUnitsPerMicron]
 set spare_domain [expr {[info exists ::env(SPARE_DOMAIN)] ? $::env(SPARE_DOMAIN) : "ring_clk"}]
 set ring_chain 7
 
-# Chain of every scan flop, walked from its scan_in buffer
-proc next_flop {net depth} {
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[$inst getMaster] getName]]} {
-            return $inst
-        }
-    }
-    if {$depth >= 4} {
-        return ""
-    }
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-            set next [next_flop [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
-            if {$next ne ""} {
-                return $next
-            }
-        }
-    }
-    return ""
-}
-
+# Chain of every scan flop, walked from its scan_in buffer (flow/scan_order.tcl)
+source flow/scan_order.tcl
 set chain_of [dict create]
 for {set chain 0} {$chain < 8} {incr chain} {
-    set net [$block findNet scan_in_buffered_$chain]
-    if {$net eq "NULL"} {
+    if {[$block findNet scan_in_buffered_$chain] eq "NULL"} {
         puts "SPARE DRY RUN FAIL no net scan_in_buffered_$chain"
         exit 1
     }
-    while {[set flop [next_flop $net 0]] ne ""} {
+    foreach flop [scan_chain_flops $block $chain] {
         dict set chain_of [$flop getName] $chain
-        set net [[$flop findITerm QN] getNet]
     }
 }
 
