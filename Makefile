@@ -57,7 +57,7 @@ $(PNR)/2_floorplan.odb: $(NETLIST) $(STAMPS)/floorplan.stamp
 # Global and detailed placement
 place: $(PNR)/3_place.odb
 
-$(STAMPS)/place.stamp: flow/place.tcl constraints/func.sdc FORCE
+$(STAMPS)/place.stamp: flow/place.tcl flow/mirror.tcl constraints/func.sdc FORCE
 	@scripts/stamp.sh $@ $(filter-out FORCE,$^)
 
 $(PNR)/3_place.odb: $(PNR)/2_floorplan.odb $(STAMPS)/place.stamp
@@ -94,7 +94,7 @@ $(PNR)/3_scan.odb: $(PNR)/3_place.odb $(STAMPS)/scan.stamp
 # Clock tree and repair
 cts: $(PNR)/4_cts.odb
 
-$(STAMPS)/cts.stamp: flow/cts.tcl flow/clock_leaves.tcl flow/clock_domain.tcl flow/scan_order.tcl constraints/func.sdc FORCE
+$(STAMPS)/cts.stamp: flow/cts.tcl flow/mirror.tcl flow/clock_leaves.tcl flow/clock_domain.tcl flow/scan_order.tcl constraints/func.sdc FORCE
 	@scripts/stamp.sh $@ $(filter-out FORCE,$^)
 
 $(PNR)/4_cts.odb: $(PNR)/3_scan.odb $(STAMPS)/cts.stamp
@@ -230,7 +230,7 @@ ci:
 # Liberty model per corner are written here, one corner a session, and name
 # RUN_NAME in their first line. The views in views/ carry the name of the run
 # they were taken from, so RUN_NAME changes whenever they are renewed.
-RUN_NAME ?= signoff-12
+RUN_NAME ?= signoff-14
 VIEWS := $(PNR)/views
 
 views: $(VIEWS)/mmse_precoder.lef $(VIEWS)/mmse_precoder_ss.lib $(VIEWS)/mmse_precoder_ff.lib

@@ -1,6 +1,7 @@
 # Clock tree stage: trees, memory clocks, then setup and hold repair at SS and FF
 
 source flow/setup.tcl
+source flow/mirror.tcl
 read_views
 read_corners {SS FF}
 read_db $pnr_dir/3_scan.odb
@@ -243,7 +244,7 @@ set start [clock seconds]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30
 utl::report "Hold repair: [expr {[clock seconds] - $start}] s"
 detailed_placement
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max

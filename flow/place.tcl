@@ -1,6 +1,7 @@
 # Placement stage: port buffers, global placement, repair and legalization
 
 source flow/setup.tcl
+source flow/mirror.tcl
 read_views
 read_corner SS
 read_db $pnr_dir/2_floorplan.odb
@@ -79,7 +80,9 @@ utl::report "Electrical repair: [expr {[clock seconds] - $start}] s"
 # Legalization
 set start [clock seconds]
 detailed_placement
-optimize_mirroring
+# Mirroring in a fixed order (flow/mirror.tcl): the placer's own
+# optimize_mirroring did not repeat from one session to the next.
+mirror_cells
 check_placement -verbose
 utl::report "Detailed placement: [expr {[clock seconds] - $start}] s"
 estimate_parasitics -placement
