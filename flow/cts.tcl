@@ -34,8 +34,15 @@ utl::report "Clock tree: [expr {[llength $memory_clocks] / 2}] memory clock pins
 # Both clocks get a tree of SLVT BUFx12 from their pins, which cuts the insertion
 # delay by about a tenth for a few hundred cells. The wires are estimated as M5,
 # where the tree is routed.
+# The builder would also hang dummy-load inverters on its leaves to even out
+# their loads: 715 of them in run signoff-12, which drove nothing and drew
+# 0.245 mW of the workload's power, with their pins loading the leaves on top.
+# Without them, on signoff-12's scan database, the tree's own power fell by
+# 0.58 mW with every clock toggling, the core clock's skew went from 58.5 to
+# 52.0 ps at the same latest arrival, and hold repair added 2,863 buffers in
+# place of 2,944 (placement estimates at SS).
 clock_tree_synthesis -buf_list BUFx12_ASAP7_75t_SL -root_buf BUFx12_ASAP7_75t_SL \
-    -sink_clustering_enable -repair_clock_nets
+    -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
 # Memory clock pins back on their gates
 # Each memory's clock gate is then moved onto the ungated net of the core clock's
