@@ -167,6 +167,13 @@ accumulator_paths: $(PNR)/6_final.gds
 	python3 scripts/accumulator_table.py $(PNR)/reports --run $(RUN_NAME) > $(PNR)/reports/accumulator_table.rst
 
 # Leakage of the final layout at TT, SS and FF, by flavour
+# Clock network power of a stage's database, a readout before routing
+CLOCK_POWER_ODB ?= 4_cts.odb
+.PHONY: clock_power
+clock_power: $(PNR)/$(CLOCK_POWER_ODB)
+	@mkdir -p $(PNR)/reports
+	CLOCK_POWER_ODB=$(CLOCK_POWER_ODB) $(OPENROAD) scripts/clock_power.tcl 2>&1 | tee $(PNR)/reports/clock_power.txt
+
 leakage: $(PNR)/6_final.gds
 	for corner in TT SS FF; do \
 		CORNER=$$corner openroad -no_init -no_splash -exit scripts/leakage.tcl 2>&1 | tee $(PNR)/reports/leakage_$$corner.txt || exit 1; \

@@ -25,15 +25,16 @@ Stages
      - outline, memories, keep-outs, taps, pins, power grid, spare cells
        (revision B) and scan flops
    * - ``make place``
-     - flow/place.tcl
-     - global and detailed placement
+     - flow/place.tcl, flow/mirror.tcl
+     - global and detailed placement, then cell mirroring in an order that
+       depends only on the layout
    * - ``make scan``
      - flow/scan_stitch.tcl
      - scan chains, split by clock domain
    * - ``make cts``
-     - flow/cts.tcl
-     - clock tree, late clock gates moved up the tree, scan order of the
-       tree, setup and hold repair
+     - flow/cts.tcl, flow/mirror.tcl
+     - clock tree without dummy loads, late clock gates moved up the tree,
+       scan order of the tree, setup and hold repair
    * - ``make route``
      - flow/route.tcl, flow/droute.tcl
      - global route with its repair, then detailed routing in a session of
@@ -95,6 +96,10 @@ Checks and reports
        flops, with each spare's clock leaf and chain
    * - ``make leakage``
      - leakage of the final layout at TT, SS and FF by flavour
+   * - ``make clock_power``
+     - clock network power of a stage's database (CLOCK_POWER_ODB, 4_cts.odb
+       by default) at TT with placement estimates and every clock toggling:
+       a readout for comparing two trees before routing, not sign-off's power
    * - ``make reset_xcheck``
      - four-state simulation in Icarus, in which no control output may be
        unknown after reset

@@ -33,8 +33,13 @@ source flow/eco_timing.tcl
 # Timing and skew as routed
 # With the cuts' resistance, this extraction gave the first full pass's setup
 # slack to within 0.1 ps of sign-off's (+13.5 ps at SS).
-set setup_margin 1
-set hold_margin 1
+# The margins are revision B's goals plus that step of about 1 ps: +20 ps of
+# setup in func at SS, the margin that a metal-only fix can spend, and hold
+# no lower than release 1.1's +2.15 ps (specification, "Revision B", Goals).
+# With 1 ps each, run signoff-14 would have gone on as routed at +14.9 ps of
+# setup and +0.6 ps of hold at FF.
+set setup_margin 21
+set hold_margin 3.15
 file delete $pnr_dir/eco/readings.txt $pnr_dir/5_eco_edit.odb
 extract routed
 set arrivals [core_clock_arrivals]
@@ -161,7 +166,7 @@ if {[dict size $swaps] > 0} {
 
 # Repair
 # Without a miss the routed database goes on with only its flavour swaps, which
-# need no routing. The margin of 1 ps covers the flow's reading against
+# need no routing. Each margin holds 1 ps for the flow's reading against
 # sign-off's, which differed by up to 1 ps.
 if {$setup >= $setup_margin && $hold >= $hold_margin} {
     if {[dict size $swaps] == 0} {

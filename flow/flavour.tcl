@@ -509,6 +509,72 @@ for {set round 1} {$round <= 20} {incr round} {
     if {[dict size $restored] == 0} break
 }
 
+# Hold at FF in shift mode
+# The rounds above time func with the test controls free, and a shift path
+# there has func's budgets, not shift's. In run signoff-14 the readings after
+# the stage then found shift hold at FF 0.03 ps below its value before (8.04
+# against 8.07 ps), which the stage must not allow. So the shift constraints
+# are read as the readings read them, after func's, and every path at FF
+# below shift's worst hold before the stage gives back cells by the same
+# rule. A give-back makes a cell faster, which can take hold from a func path,
+# so func's rounds run again, until neither mode gives anything back.
+proc hold_rounds {target label} {
+    set count 0
+    for {set round 1} {$round <= 20} {incr round} {
+        set restored [dict create]
+        set hold_left 0
+        foreach path [find_timing_paths -path_delay min -corner ff -slack_max $target \
+                -group_path_count 100000 -endpoint_path_count 1] {
+            if {[get_property $path slack] >= $target} continue
+            set names [hold_give_backs $path]
+            if {[llength $names] == 0} {
+                incr hold_left
+            }
+            foreach name $names {
+                if {![dict exists $restored $name]} {
+                    restore $name
+                    dict set restored $name 1
+                }
+            }
+        }
+        readings [format "%s hold round %d, %d cells given back against %.2f ps, %d paths with none to give" \
+            $label $round [dict size $restored] $target $hold_left]
+        incr count [dict size $restored]
+        if {[dict size $restored] == 0} break
+    }
+    return $count
+}
+
+proc func_constraints {} {
+    global test_controls
+    read_sdc constraints/func.sdc
+    set_propagated_clock [all_clocks]
+    unset_case_analysis $test_controls
+    set_input_delay {*}[at_mean_arrival core_clk] 0 $test_controls
+}
+
+set before_readings $report_dir/flavour_readings_before.txt
+if {![file exists $before_readings]} {
+    utl::error FLW 154 "Flavour: no $before_readings"
+}
+set channel [open $before_readings]
+set base_shift_hold ""
+foreach line [split [read $channel] \n] {
+    regexp {^shift FF setup \S+ hold (\S+) } $line -> base_shift_hold
+}
+close $channel
+if {$base_shift_hold eq ""} {
+    utl::error FLW 155 "Flavour: no shift FF reading in $before_readings"
+}
+for {set pass 1} {$pass <= 4} {incr pass} {
+    read_sdc constraints/shift.sdc
+    set_propagated_clock [all_clocks]
+    set shift_given [hold_rounds $base_shift_hold "shift pass $pass,"]
+    func_constraints
+    if {$shift_given == 0} break
+    if {[hold_rounds $hold_target "func pass $pass,"] == 0} break
+}
+
 # Judgement of every swapped cell
 set swapped [swapped_cells]
 set failures 0
