@@ -255,7 +255,7 @@ serious faults were found, and the plan was fixed before the first run.
      - The placement stage stops on an unconstrained endpoint, so the first
        placement shows no untimed spare pin. Sign-off's hold at FF in shift
        mode with the spares on the chains: +4.2 ps in signoff-12, +4.4 ps in
-       signoff-13.
+       signoff-13 and +6.8 ps in signoff-14.
    * - B2
      - ECO 1 made metal-only needs eight ring_clk flops in the ring area. A
        spare on a core leaf and a core chain would leave a ring flop inside a
@@ -269,8 +269,8 @@ serious faults were found, and the plan was fixed before the first run.
        hang on ungated core_clk leaves. Both are stitched in tree order.
      - The shift simulation through every chain with the spares in, and the
        dry run of ECO 1's eight holding flops on ring-area spares, which
-       reports each spare's leaf and chain. Both passed in signoff-12 and
-       signoff-13 (7,980 flops on 8 chains; every spare on a ring_clk leaf
+       reports each spare's leaf and chain. Both passed in signoff-12 to
+       signoff-14 (7,980 flops on 8 chains; every spare on a ring_clk leaf
        and chain 7, 24 to 31 um away).
    * - B3
      - ECO 2 gave cells back only until every path through a swapped cell
@@ -284,8 +284,9 @@ serious faults were found, and the plan was fixed before the first run.
        u_read_queue).
      - The flavour stage's own report of the worst path through a swapped
        cell, by region, against its band, and sign-off's setup goal of +20 ps
-       in func at SS: 55.1 and 21.0 ps in the stage, +21.0 ps at sign-off in
-       signoff-12 and signoff-13.
+       in func at SS: 55.1 and 21.0 ps in the stage in signoff-12, 55.3 and
+       21.0 ps in signoff-14, and +21.0 ps at sign-off in signoff-12 to
+       signoff-14.
 
 The reader also checked and found to hold: 97 clusters of 13 cells and 194
 tie cells take about 190 um2 of rows and move starting utilization from

@@ -196,6 +196,16 @@ it is detailed routing, which needs 24 to 28 GB.
      - 12
      - 1 h 44 min
      - 26.4 GB
+   * - signoff-14
+     - revision B candidate, stage by stage with other runs beside it
+     - 12
+     - about 2 h 40 min, of it 1 h 0 min in detailed routing
+     - 26.3 GB
+   * - signoff-15
+     - release 2.0, with the flavour stage, views, sign-off and own checks
+     - 12
+     - 2 h 6 min
+     - 26.6 GB
 
 signoff-10 and signoff-11 ran on a faster machine than the earlier runs.
 Head's ``make signoff`` builds revision B alone, and releases 1.0 to 1.2

@@ -33,84 +33,88 @@ Release 2.0 hands off revision B, a new base layout of the same outline, pins,
 supply and memories (specification, "Revision B"). It carries ECO 1's
 SUBBANDS read pair in its RTL, 97 clusters of spare cells (1,455 cells named
 spare_*, all LVT), and the threshold-voltage swaps of ECO 2 as a flow stage:
-44,397 cells took RVT or LVT, and the clock tree, the spares, the memories
+44,624 cells took RVT or LVT, and the clock tree, the spares, the memories
 and every cell on a port path kept the flavour that closure gave them. The
-abstract LEF keeps release 1.1's size, pin names, pin shapes and pin layers
-(own check scripts/lef_pins_check.py, 313 pins). As in release 1.2, the SoC
-must read the kit's RVT Liberty and LEF beside the L and SL ones when it reads
-the block's netlist. The spare cells are not in the RTL. Their gates' outputs
-are open, and the spare flops sit on the scan chains, so a chain holds 1,122
-to 1,124 flops (124 on chain 7) and the count per chain in the scan section
-below is release 1.0's.
+clock tree has no dummy loads. The abstract LEF keeps release 1.1's size, pin
+names, pin shapes and pin layers (own check scripts/lef_pins_check.py, 313
+pins). As in release 1.2, the SoC must read the kit's RVT Liberty and LEF
+beside the L and SL ones when it reads the block's netlist. The spare cells
+are not in the RTL. Their gates' outputs are open, and the spare flops sit on
+the scan chains, so a chain holds 1,122 to 1,124 flops (124 on chain 7) and
+the count per chain in the scan section below is release 1.0's.
 
-The figures below come from run signoff-12, whose layout the release run
-rebuilt (runs/release_2_0.rst), and its models are in views/. The port arcs
-of the models are set against release 1.1's by scripts/view_arcs.py, and
-runs/signoff-12_arcs_ss.txt and runs/signoff-12_arcs_ff.txt list every arc
-that moved by more than 10 ps: 331 of 922 at SS and 176 at FF.
+The figures below come from run signoff-14, whose views are in views/ and
+whose layout the release run signoff-15 rebuilt (runs/release_2_0.rst). The
+port arcs of the models are set against release 1.1's by
+scripts/view_arcs.py, and runs/signoff-14_arcs_ss.txt and
+runs/signoff-14_arcs_ff.txt list every arc that moved by more than 10 ps:
+264 of 922 at SS and 146 at FF.
 
 .. list-table:: Figures of release 2.0 that differ from release 1.1
    :header-rows: 1
 
    * - Figure
      - Release 1.1 (eco1-2)
-     - Release 2.0 (signoff-12)
+     - Release 2.0 (signoff-14)
    * - Leakage at TT on the workload (sign-off)
      - 1.0438 mW
-     - 0.9984 mW
+     - 0.9926 mW
    * - Power on the workload (estimate)
      - 56.60 mW
-     - 56.84 mW
+     - 56.28 mW
    * - IR drop on VDD, VSS (estimate)
      - 1.63%, 0.74%
-     - 2.28%, 0.86%
+     - 2.21%, 0.75%
    * - Worst setup at SS, worst hold at FF (sign-off)
      - +8.3 ps, +2.15 ps
-     - +21.0 ps, +4.2 ps
+     - +21.0 ps, +6.8 ps
    * - core_clk insertion at SS and FF, clock tree check
      - 271.7 to 341.1 ps, 180.3 to 236.8 ps
-     - 290.1 to 348.2 ps, 191.5 to 236.3 ps
+     - 289.0 to 345.5 ps, 187.5 to 232.7 ps
    * - ring_clk insertion at SS, clock tree check
      - 127.5 to 145.0 ps
-     - 129.6 to 146.8 ps
+     - 130.7 to 148.1 ps
    * - Port-register skew at SS (sign-off)
      - 39.1 ps
-     - 27.2 ps
+     - 24.4 ps
    * - srs_valid setup and hold to core_clk (rise) in the model, SS
      - 33.5 ps, 88.0 ps
-     - -62.7 ps, 185.4 ps
+     - -64.8 ps, 183.9 ps
    * - srs_valid setup and hold to core_clk (rise) in the model, FF
      - -17.9 ps, 105.8 ps
-     - -70.8 ps, 134.4 ps
+     - -73.0 ps, 134.0 ps
    * - ring_in_frame setup and hold to ring_clk (rise) in the model, SS
      - 13.6 ps, 7.7 ps
-     - -4.4 ps, 24.9 ps
+     - -6.8 ps, 27.4 ps
    * - prec_valid clock-to-output (rise) over the model's loads, SS
      - 585.6 to 781.7 ps
-     - 583.0 to 814.8 ps
+     - 585.4 to 817.1 ps
    * - prec_valid clock-to-output (rise) over the model's loads, FF
      - 396.0 to 491.4 ps
-     - 384.6 to 489.9 ps
+     - 385.6 to 490.9 ps
 
 The arcs moved because revision B is placed, clocked and routed anew, not
 because of the swaps, which left the port paths alone. By group at SS, the
-input constraints of srs_data and csi_data moved by up to 27 ps (192 arcs),
-the control inputs srs_valid, csi_valid, csi_last and srs_last by up to 126
-ps, scan_in by up to 72 ps and ring_in by up to 22 ps, and the clock-to-output
-arcs of prec_data by up to 54 ps, scan_out by up to 82 ps (the chains were
-stitched again with the spare flops in) and ring_out by up to 24 ps. The
-setup arc of srs_valid at SS now ends at the enable of the sounding ingest's
-beat clock gate (u_srs_ingest/u_beat_gate/u_icg/ENA), whose clock arrives at
-229.4 ps against a mean of 298.9 ps at the registers, with 116.5 ps of data
-path. The SoC must therefore hold srs_valid up to 185 ps after the clock edge
-at the pin, against 88 ps before, and may set it up 63 ps later.
-scripts/integration_figures.sh, which now reads every flavour of the layout,
-gave the models' insertion at SS as 262.3 to 331.2 ps on core_clk and 103.2
-to 124.3 ps on ring_clk, equal to the layout's, and the models' arcs of
-srs_valid and prec_valid within 0.5 ps of the layout's. Sign-off's slack check passes at the
-specification's port budgets in both modes at SS, TT and FF. The larger IR
-drop on VDD is still within the specification's 3%, and it leaves the SoC
-0.72% of drop on VDD at each instance.
+input constraints of srs_data and csi_data moved by up to 36 ps (165 arcs),
+the control inputs srs_valid, csi_valid, csi_last and srs_last by up to 125
+ps, scan_in by up to 80 ps and ring_in by up to 23 ps, and the clock-to-output
+arcs of prec_data, prec_valid, prec_last and prec_exponent by up to 35 ps,
+srs_ready and csi_ready by up to 81 ps, scan_out by up to 90 ps (the chains
+were stitched again with the spare flops in) and ring_out by up to 22 ps; two
+arcs of core_clk itself moved by up to 20 ps. At FF every group moved less,
+srs_valid by up to 55 ps and scan_out by up to 55 ps. The setup arc of
+srs_valid at SS ends at the enable of the sounding ingest's beat clock gate
+(u_srs_ingest/u_beat_gate/u_icg/ENA), whose clock arrives at 227.1 ps against
+a mean of 295.4 ps at the registers, with 112.0 ps of data path. The SoC must
+therefore hold srs_valid up to 184 ps after the clock edge at the pin, against
+88 ps before, and may set it up 65 ps later. scripts/integration_figures.sh,
+which reads every flavour of the layout, gave the models' insertion at SS as
+264.7 to 328.8 ps on core_clk and 104.6 to 125.5 ps on ring_clk, equal to the
+layout's, and the models' arcs of srs_valid and prec_valid within 0.5 ps of
+the layout's. Sign-off's slack check passes at the specification's port
+budgets in both modes at SS, TT and FF. The larger IR drop on VDD is still
+within the specification's 3%, and it leaves the SoC 0.79% of drop on VDD at
+each instance.
 
 Release 1.2: the ECO 2 layout
 -----------------------------

@@ -1416,7 +1416,21 @@ registers each, 21 ps late) and not the sample gate, whose registers arrive
 within 20 ps of the median on average. Its leaf launches the worst paths 29.6
 ps after their capture leaf (330.7 against 301.1 ps at SS), against 49.9 ps in
 release 1.0, and setup in func at SS was +23.4 ps as routed, before the
-flavour stage.
+flavour stage. In run signoff-14 it moved four gates of the coefficient store
+(22 to 23 ps late), and the sample gate's leaf launches the worst path 30.8
+ps after its capture leaf (321.9 against 291.1 ps).
+
+The tree builder hangs no dummy-load inverters on the leaves
+(-dont_use_dummy_load). Release 1.0's tree and signoff-12's had them (715 in
+signoff-12): they drove nothing and drew 0.245 mW of the workload's power,
+and their pins loaded the leaf buffers. Without them, run signoff-14's tree
+drew 6.150 mW on the workload against signoff-12's 6.702 mW, at a core skew
+of 56.4 ps against 58.1 ps.
+
+The placement and tree stages mirror cells in an order that depends only on
+the layout (flow/mirror.tcl), since the placer's own optimize_mirroring did
+not repeat from one session to the next, and two builds of one revision
+must give the same layout.
 
 Flavour stage
 ~~~~~~~~~~~~~
@@ -1436,7 +1450,7 @@ back the capture register, the swapped loads on the path's nets, and the
 registers on the launch clock net, in that order.
 
 These cells keep the flavour that closure gave them: the clock tree (its
-buffers, gates and balancing loads), the spares, the memories, taps and fill,
+buffers and gates), the spares, the memories, taps and fill,
 and every cell on a port path, from an input port to its first registers and
 from the last registers to an output port, the port registers included. The
 SoC is timed against those arcs, and in release 1.2 the swaps made the input
@@ -1455,6 +1469,12 @@ on the routed layout and one after the swaps, time func and shift at SS and
 FF, and the stage fails if any of these breaks, or if a cell changed in
 anything but its flavour. Only a layout that passes becomes 5_flavour.odb.
 The cells that the stage swapped keep their flavour in the timing ECO stage.
+The stage's hold rounds time func with the test controls free and then the
+shift constraints, as the readings do, so that a give-back on one mode's
+paths is judged in the other before the stage ends.
+
+The timing ECO stage repairs to the goals plus the step between the flow's
+reading and sign-off's: +21 ps of setup in func at SS and +3.15 ps of hold.
 
 The SLVT share and the accumulator-loop record are taken on the final
 layout, after the stage. The timing ECO stage, fill, GDS, SPEF, netlist and

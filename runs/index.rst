@@ -338,3 +338,28 @@ clocks unless the row names another source. Figures that rest on the typical-onl
      - 0
      - 8,935
      - release_2_0.rst
+   * - signoff-14
+     - revision B with mirroring in a fixed order, no dummy loads in the
+       tree, timing ECO margins at the goals and shift hold in the flavour
+       stage (44,624 swaps), make signoff SIGNOFF_FLAGS=--record THREADS=12
+       at b67c50d; SIGNOFF FAIL only on the two pending rows, which no longer
+       failed (power 56.278 mW); every own check passed; views committed at
+       0fc7a6c
+     - +21.0 (sign-off)
+     - 0
+     - +6.78 (sign-off)
+     - 0 (global route)
+     - 0
+     - 8,863
+     - release_2_0.rst
+   * - signoff-15
+     - release 2.0: make signoff SIGNOFF_FLAGS=--release THREADS=12 at
+       0fc7a6c from an empty build folder; SIGNOFF PASS, 31 passed; every
+       own check passed; views, GDS and record equal to signoff-14's
+     - +21.0 (sign-off)
+     - 0
+     - +6.78 (sign-off)
+     - 0 (global route)
+     - 0
+     - 8,863
+     - release_2_0.rst

@@ -8,11 +8,11 @@ weights W = H^H (H H^H + sigma2 I)^-1 in 16-bit block floating point. It is one
 flat hard macro in ASAP7 at 1.125 GHz with seven SRAM macros, and the SoC
 carries four of them.
 
-![Placed design of run signoff-12 (revision B), cells coloured by unit](runs/layout.png)
+![Placed design of revision B (runs signoff-12 and signoff-14), cells coloured by unit](runs/layout.png)
 
-The picture is the placed design of revision B (run signoff-12, before the
-clock tree), drawn by flow/picture.py. The pink marks are the 97 clusters of
-spare cells.
+The picture is the placed design of revision B before the clock tree, drawn
+by flow/picture.py; runs signoff-12 and signoff-14 placed it alike. The pink
+marks are the 97 clusters of spare cells.
 
 | Colour | RGB | What it marks |
 |---|---|---|
@@ -30,38 +30,38 @@ spare cells.
 
 ## Targets
 
-Revision B (release 2.0) as measured by run signoff-12 at the release
-candidate 219911f (runs/release_2_0.rst). Figures that rest on the
-typical-only SRAM models are estimates.
+Revision B (release 2.0) as measured by run signoff-14 at commit b67c50d,
+whose views and record the release commit carries (runs/release_2_0.rst).
+Figures that rest on the typical-only SRAM models are estimates.
 
-| Target | Specification or goal | Revision B, run signoff-12 |
+| Target | Specification or goal | Revision B, run signoff-14 |
 |---|---|---|
 | Core clock at SS, 0.63 V, 100 C | 889 ps, setup slack >= 0; goal +20 ps | +21.0 ps in func, +651.7 ps in shift |
-| Hold at SS and FF | slack >= 0; goal +2.15 ps | +4.2 ps at FF, +4.9 ps at SS |
-| Accumulator loops | slack >= 0 at SS and FF | setup +32.4 ps at worst at SS (mostly RVT); hold +65.4 ps at worst at FF |
+| Hold at SS and FF | slack >= 0; goal +2.15 ps | +6.8 ps at FF, +23.3 ps at SS |
+| Accumulator loops | slack >= 0 at SS and FF | setup +38.8 ps at worst at SS (RVT); hold +66.0 ps at worst at FF |
 | Throughput, eight users | <= 4,096 cycles per subband | 3,314 (bench workload run) |
-| Placed cells | about 50,000 | 64,607, of them 1,455 spares and 2,966 hold buffers |
-| SLVT share | <= 25% of cells | 1,618 cells, 2.50% (RVT 44,213, LVT 18,769) |
+| Placed cells | about 50,000 | 63,820, of them 1,455 spares and 2,905 hold buffers |
+| SLVT share | <= 25% of cells | 1,216 cells, 1.91% (RVT 44,485, LVT 18,119) |
 | Outline | about 3:2 at 52% starting utilization | core 204.552 x 136.35 um, die 29,382.0 um2, 52.6% with spares |
-| Clock insertion | <= 350 ps | core_clk 290.1 to 348.2 ps at SS, 191.5 to 236.3 ps at FF; ring_clk 129.6 to 146.8 ps at SS |
-| Core-domain skew | <= 80 ps | 58.1 ps at SS, 44.8 ps at FF (own check) |
-| Port-register skew | 5% of the period (44.45 ps) | 27.2 ps at SS |
-| Clock-pin slew at TT | <= 60 ps (sign-off's ASAP7 bar) | 40.4 ps |
-| Signal slew | Liberty's 320 ps | worst 296.3 ps at SS |
+| Clock insertion | <= 350 ps | core_clk 289.0 to 345.5 ps at SS, 187.5 to 232.7 ps at FF; ring_clk 130.7 to 148.1 ps at SS |
+| Core-domain skew | <= 80 ps | 56.4 ps at SS, 45.3 ps at FF (own check) |
+| Port-register skew | 5% of the period (44.45 ps) | 24.4 ps at SS |
+| Clock-pin slew at TT | <= 60 ps (sign-off's ASAP7 bar) | 41.3 ps |
+| Signal slew | Liberty's 320 ps | worst 299.3 ps at SS |
 | Routing | M1 to M7, M8 and M9 for power | no marker, DRC and LVS passed |
-| Static IR drop | <= 3% per rail | 2.28% on VDD, 0.86% on VSS (estimate) |
-| Leakage at TT (workload) | goal <= 1.0005 mW | 0.9984 mW (estimate) |
-| Power on the workload | goal <= 56.601 mW (release 1.1) | 56.84 mW (estimate), missed |
+| Static IR drop | <= 3% per rail | 2.21% on VDD, 0.75% on VSS (estimate) |
+| Leakage at TT (workload) | goal <= 1.0005 mW | 0.9926 mW (estimate) |
+| Power on the workload | goal <= 56.601 mW (release 1.1) | 56.28 mW (estimate) |
 
 ## Releases
 
-**Release 2.0** is commit 219911f with run signoff-13 (runs/release_2_0.rst),
-**not signed off**. It is revision B: ECO 1 in the RTL, 97 clusters of spare
-cells, and ECO 2's swaps as a flow stage, on a new layout of the same
-outline, pins and memories. Head's `make signoff` builds it alone. The clean
-release run passed 29 checks, the record and every own check, and failed the
-power goal and the rebuilt views (open items below). The figures above are
-signoff-12's, and signoff-13's lie within 2% of them.
+**Release 2.0** is commit 0fc7a6c with run signoff-15 (runs/release_2_0.rst),
+SIGNOFF PASS with every own check. It is revision B: ECO 1 in the RTL, 97
+clusters of spare cells, and ECO 2's swaps as a flow stage, on a new layout of
+the same outline, pins and memories, with a clock tree that has no dummy
+loads and cell mirroring that repeats. Head's `make signoff` builds it alone.
+The first release run, signoff-13 at 219911f, failed the power goal and the
+rebuilt views; both are mended.
 
 **Release 1.2** is commit 6a1b900 with run signoff-11 (runs/release_1_2.rst),
 ECO 2's swaps on release 1.1's layout. It is not signed off on ECO 2's
@@ -82,24 +82,19 @@ doc/flow.rst lists the make targets.
 
 ## Open items
 
-- The power goal of revision B (at most release 1.1's 56.601 mW) is missed
-  at 56.84 mW. The 194 spare flops, clocked on ungated leaves as the plan
-  asks, draw 0.265 mW of the workload's power. One attempt has been made, and
-  the item stands in signoff/pending.
-- Two builds of one layout differ. The GDS carries no dates any more, but the
-  placement stage's optimize_mirroring gave three cells another orientation
-  in signoff-13 than in signoff-12 from an identical global placement, so
-  the views did not rebuild. Reruns of that step alone repeat, and the cause
-  inside the session is not found.
 - The ring-area spare flops stand 24 to 31 um from ECO 1's holding flops in
   the dry run, against the plan's detour of about 15 um, because the trial
   placement put the ring's flops about 20 um south of where timing-driven
   placement puts them.
-- The late-gate rule of the clock tree moved two gates of the coefficient
-  store, not fusion's sample gate, whose leaf still launches the worst paths
-  29.6 ps after their capture leaf (49.9 ps in release 1.0).
-- The static IR drop on VDD rose from 1.63% to 2.28% (estimate), within the
-  3% limit, and the cause was not traced.
+- The late-gate rule of the clock tree did not move fusion's sample gate,
+  whose leaf still launches the worst path 30.8 ps after its capture leaf
+  (49.9 ps in release 1.0).
+- Static IR drop on VDD is 2.21% (1.63% in release 1.0), within the 3%
+  limit. Its worst point is the core clock's root buffer wire4041, a BUFx12f
+  at the east end of a row that a memory cuts short, at (58.0, 46.2) um.
+- Every detailed_placement sets movable cells back to their row's
+  orientation, so the mirroring of the placement and tree stages steers only
+  the global route after the tree; the final layout has no mirrored cell.
 - Older items: no antenna data in the abstract LEF, three surviving mutants
   with bench invariants, input-port hold read 25 ps better by the flow than
   by sign-off, the timing ECO stage's single reading of slew and port skew,
