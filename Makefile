@@ -204,13 +204,17 @@ own_checks: $(PNR)/6_final.gds
 
 # Sign-off of the whole flow from synthesis to GDS, with the own checks beside it
 # The own checks' output goes to a log of its own and is shown once both end.
+# ECO 3 is built on release 2.0's layout and signed off while release 2.0's
+# sign-off runs.
 signoff: $(PNR)/6_final.gds
+	@mkdir -p $(ECO3_PNR)/logs
 	@failed=0; \
 	( signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee $(PNR)/logs/signoff.log ) & \
 	signoff_pid=$$!; \
 	$(MAKE) --no-print-directory own_checks > $(PNR)/logs/own_checks.log 2>&1 || failed=1; \
+	$(MAKE) --no-print-directory eco3_signoff > $(ECO3_PNR)/logs/eco3.log 2>&1 || failed=1; \
 	wait $$signoff_pid || failed=1; \
-	cat $(PNR)/logs/own_checks.log; \
+	cat $(PNR)/logs/own_checks.log $(ECO3_PNR)/logs/eco3.log; \
 	exit $$failed
 
 clean:
@@ -309,3 +313,6 @@ $(HANDOFF)/mmse_precoder_power.txt: $(SIGNOFF_OUT)/report.json scripts/handoff_p
 	python3 scripts/handoff_power.py --report $< --limits signoff/mmse_precoder.limits.toml \
 		--odb $(PNR)/6_final.odb --netlist $(PNR)/6_final.v --run $(RUN_NAME) > $@.partial
 	mv $@.partial $@
+
+# ECO 3 on release 2.0's routed layout
+include eco/eco3.mk

@@ -294,3 +294,91 @@ tie cells take about 190 um2 of rows and move starting utilization from
 ceiling. The five worst setup paths of signoff-8 all launch from the sample
 gate's leaf at 321.3 ps and capture at 271.4 ps, so the clock tree fix aims
 at the right paths.
+
+ECO 3
+-----
+
+The ECO 3 plan (specification, "ECO 3") was reviewed by a reader with no part
+in it, who had the requirements, the plan and the ring's RTL. Four serious
+faults were found, and the plan was fixed before the first ECO run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The plan ORed the new bits into the node's output register with no
+       qualifier. That register takes every byte the node forwards, so after
+       one framing error a frame for a node further on, arriving with hop
+       count 2, leaves as 0x03 and reaches the wrong node. command_addr is
+       loaded from every frame, so a gate on the address alone still spoils
+       the byte after a STATUS read meant for another node, and clears
+       REJECTED before software has read it.
+     - serious
+     - Bits 1 and 2 are driven, and REJECTED is cleared, only while the node
+       carries out a read (access_read) of address 0x02. REJECTED is set only
+       by a write (access_write) of address 0x00. The decode of 0x02 is new
+       logic.
+     - test=status: frames for nodes further on, reads of STATUS among them,
+       with both bits set, checked byte for byte at ring_out, and a read of
+       STATUS for another node followed by this node's read, which must
+       return REJECTED set. Every idle byte of every run is checked too.
+   * - C2
+     - The counters clear only at a core reset and saturate, so after one
+       framing error STATUS reads 0x03 until the next core reset, and a later
+       pivot error changes nothing in it. The plan said that software could
+       poll STATUS alone.
+     - serious
+     - The interface gives bit 1 as a level that stays set from the first
+       error after a core reset until the next, says that a clear bit means
+       there is nothing to read, and tells software that must see each new
+       error to compare the four counters with their last values.
+     - test=status: a range error after a pivot error, with bit 1 and both
+       counters read; the model's test_status_errors_stay_set.
+   * - C3
+     - The four ring-area clusters give 28 gates that can act as two-input
+       gates, while the 32-input OR needs 31 and the read qualifier about 7
+       more, about 52 in all. So about 24 come from core clusters that the
+       plan did not name, each with its own tie nets, and the ring clusters
+       stand 24 to 31 um from the ring's registers. The count of nets to
+       reroute, and its goal, rested on a spread nobody had measured.
+     - serious
+     - A dry run on release 2.0's routed layout (eco/eco3_map.tcl) names
+       every spare used, with its kind, cluster and distance, before any
+       edit. The count of nets to reroute and its goal come from that table.
+     - The dry run's table in the specification ("ECO 3", Dry run) and in
+       runs/release_2_1.rst, and sign-off's nets_rerouted against twice its
+       count.
+   * - C4
+     - In ECO 1, a detailed route of the unchanged routed database in a
+       fresh session stopped with DRT-1231 on a pin that nobody had touched,
+       the held-wire rounds stalled at one to three corner-spacing markers,
+       and only routing every signal net again passed. The plan asked for an
+       incremental route and ruled out that fallback, so it had no method
+       known to pass and no rule for a miss.
+     - serious
+     - The null ECO comes first: release 2.0's database, unchanged, routed in
+       a fresh session, which must end with no marker and no net changed. Its
+       failure is traced and fixed at its cause. Up to three different
+       attempts then route the ECO's nets alone. If all three miss, the miss
+       is listed with its best figure, and the release is routed with every
+       signal net again and recorded as such.
+     - The null ECO's marker count and its list of changed nets
+       (make eco3_null), and sign-off's frozen check and nets_rerouted on
+       the ECO layout.
+
+The reader also checked and found to hold: ring_status[31:0] is the ring's
+own copy of the four counters, so no crossing is needed, and it clears in a
+ring reset and reloads in the first cycle after it. A read of STATUS returns
+REJECTED from before its clear, since the output register and the flop take
+their values at one edge, and a rejected write and a read cannot meet, since
+a frame makes one access. A ring reset reaches the QN-only SDFH through the
+gate in front of its D pin, because ring_clk runs through the reset. All
+eight ring-area spare flops are free, on ring_clk leaves and on chain 7.
+Every new path lies in the ring domain, where the worst setup slack is +5,042.5
+ps, and no core_clk path is touched.

@@ -259,7 +259,8 @@ Registers
      - STATUS
      - read
      - 0
-     - bit 0: the core holds the ring's configuration; bits 7:1 read 0
+     - bit 0: the core holds the ring's configuration; bit 1: ERRORS; bit 2:
+       REJECTED; bits 7:3 read 0 (see STATUS)
    * - 0x03
      - SUBBANDS_LO
      - read
@@ -304,6 +305,48 @@ register, so both bytes come from one snapshot. If the count is 0x00FF when
 SUBBANDS_LO is read and 0x0100 by the time SUBBANDS_HI is read, the pair reads
 0x00FF, and the next pair reads 0x0100. The holding register is cleared by a
 ring reset and kept through a core reset (see Resets).
+
+STATUS
+~~~~~~
+
+STATUS bits 1 and 2 were added by ECO 3 and are present from release 2.1 on.
+Release 2.0 reads them as 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Meaning
+   * - 0
+     - LOADED
+     - the core holds the ring's configuration
+   * - 1
+     - ERRORS
+     - any of FRAME_ERRORS, HEADER_ERRORS, PIVOT_ERRORS and RANGE_ERRORS is nonzero
+   * - 2
+     - REJECTED
+     - a write of USERS was ignored since this node last carried out a read of STATUS
+
+ERRORS is taken from the same snapshot as the four counters, so it agrees
+with the counts that a read in the same snapshot returns. It is a level, not
+an event. The counters clear only at a core reset, so ERRORS stays set from
+the first error after a core reset until the next core reset, and a second
+error of another kind does not change it. ERRORS clear therefore tells
+software that there is nothing to read. Software that must see each new
+error keeps the last values of the four counters and compares them.
+
+REJECTED is sticky. A write of 0 or of 9 to 255 to USERS sets it, and writes
+of 1 to 8 leave it alone. It is cleared by a ring reset and by a read of
+STATUS that this node carries out, which returns the value from before the
+clear. A core reset leaves it. For example, software that writes 0 to USERS
+and then reads STATUS twice sees bit 2 set in the first read and clear in the
+second.
+
+Both bits belong to this node's own read of STATUS, that is a frame with hop
+count 0 that reads address 0x02. A frame for another node passes unchanged
+whatever the two bits hold, and a read of STATUS meant for another node leaves
+REJECTED set.
 
 Configuration and status crossing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -380,6 +423,8 @@ current ones.
 
 A ring reset clears the SUBBANDS_HI holding register, so SUBBANDS_HI reads 0
 after a ring reset, power-up included, until SUBBANDS_LO is first read.
+From release 2.1 on, a ring reset also clears STATUS bit 2 (REJECTED), and
+STATUS bit 1 (ERRORS) follows the counters as they are read after the reset.
 
 Errors
 ------
@@ -462,3 +507,24 @@ Requests that meet
    * - SUBBANDS_LO and SUBBANDS_HI
      - SUBBANDS_HI read before SUBBANDS_LO
      - the order is not free, and SUBBANDS_HI returns the byte held by the previous read of SUBBANDS_LO
+   * - STATUS bit 1
+     - an error of a second kind while bit 1 is set
+     - bit 1 stays set, and only the counters show the second error
+   * - STATUS bit 1
+     - a core reset while bit 1 is set
+     - bit 1 clears once the next snapshot has reached the ring, about ten ring cycles after the counters clear
+   * - STATUS bit 2
+     - an ignored USERS write followed by a read of STATUS
+     - the read returns bit 2 set and clears it; the next read returns it clear
+   * - STATUS bit 2
+     - an ignored USERS write and a read of STATUS in one frame
+     - never happens: a frame carries out one access
+   * - STATUS bit 2
+     - a read of STATUS for another node
+     - the frame passes unchanged and bit 2 stays set
+   * - STATUS bit 2
+     - a core reset, or a ring reset, while bit 2 is set
+     - a core reset leaves it set; a ring reset clears it
+   * - STATUS bits 1 and 2
+     - any frame for another node while either bit is set
+     - the frame passes with only its hop count lowered, as at any other time

@@ -1528,3 +1528,234 @@ Where the logic or equivalence checks flag the spares (constant outputs,
 flops that the RTL lacks), signoff/mmse_precoder.toml lists them by the
 command's own entries ([[allow]], [[inserted]]) with that reason, and
 equivalence must pass with them in.
+
+ECO 3: STATUS bits 1 and 2 by spare cells
+-----------------------------------------
+
+ECO 3 adds two bits to STATUS (0x02) late, as a metal-only change of release
+2.0's routed layout. Bit 1 (ERRORS) reads 1 while any of the four error
+counters is nonzero, and bit 2 (REJECTED) reports a USERS write that was
+ignored (interface document, "STATUS"). It is the first use of revision B's
+spares: 45 spare gates and one ring-clocked spare flop are rewired by metal
+alone, every cell and master stays where release 2.0 put it, and only the
+nets that gain or lose a pin are routed again. The result becomes release 2.1.
+
+RTL and tests
+~~~~~~~~~~~~~
+
+rtl/ stays revision B. eco/status_bits_rtl.patch changes the register block
+alone, and make applies it to a copy of the tree in build/eco3/src. ERRORS is
+the OR of the 32 bits of the ring's copy of the counters (ring_status[31:0]),
+so it comes from the same snapshot as the counters that a read returns and
+needs no crossing. REJECTED is a flop in the ring domain. A USERS write of 0
+or of 9 to 255 sets it, a read of STATUS clears it, and a ring reset clears
+it. Both bits enter the read data at address 0x02 only. The node forwards
+read data only while it carries out a read (access_read), so a frame for
+another node never sees them (design review, C1).
+
+eco/status_bits_bench.patch changes the testbench, the reference model and
+its tests, the cases, the ring's unit bench and design.json:
+
+- The bench keeps its own copy of both bits as the interface gives them, and
+  every read of STATUS in every run checks all three bits. The registers run,
+  which writes 0, 9, 24 and 255 to USERS, now expects REJECTED in its next
+  read of STATUS.
+- A new run, test=status, plays the new case status (one error kind a
+  subband: none, header, pivot, range, framing, range, none). It reads STATUS
+  before and after each error kind, after a range error that follows a pivot
+  error (C2), after each core reset and after a ring reset. It writes USERS
+  with 1 to 8 and then with 0, 9, 255 and 128, reading STATUS twice after
+  each, keeps REJECTED through a core reset and clears it by a ring reset.
+  With both bits set it sends reads and writes for nodes further on, STATUS
+  among them, and checks that they pass unchanged and leave REJECTED set
+  (C1).
+- The patched bench reads its cases from the copy's folder (plusarg
+  cases), since the status case exists only there.
+- The model gains StatusRegister and two tests of it. The ring's unit bench
+  models both bits byte by byte through its random traffic.
+
+Each bit has a [[fault]] in signoff/mmse_precoder_eco3.toml, a patch of the
+patched RTL that makes it read 0 again, and the bench must catch it. The ECO
+configuration runs bench, coverage and mutants on the patched RTL, and CI runs
+its bench (make eco3_bench).
+
+Logic
+~~~~~
+
+The change is written gate by gate in eco/eco3_change.tcl, in the forms that
+the spares can take. Every input of the change is the net on a named pin of
+release 2.0's netlist, mostly a driver's output, so a buffer that repair put
+after the driver does not matter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Spares that carry it
+     - Gates
+   * - 2-input NAND
+     - NAND2x1, or AOI22x1 with B1 and B2 left on the low tie
+     - 19
+   * - 2-input NOR
+     - NOR2x1, or OAI22x1 with B1 and B2 left on the high tie
+     - 18
+   * - OAI22
+     - OAI22x1
+     - 3
+   * - 2-input AND
+     - MAJx2 with C left on the low tie
+     - 1
+   * - inverter
+     - INVx2
+     - 4
+   * - REJECTED
+     - SDFHx1 on a ring_clk leaf and chain 7
+     - 1 flop
+
+ERRORS is a tree of NOR and NAND levels. Bits 15:0 start from the true
+outputs of the copy's flops (the inverters that follow their QN) and bits
+31:16 from the QN pins themselves, so the two halves end in opposite senses
+and one inverter joins them. That keeps the NAND and NOR counts near equal,
+which is what each cluster offers. The read of STATUS by this node is the
+node's own read term (access_read with the reset low, u_ring/u_node/_083_)
+with the register block's decode of address bits 6:2 and bits 1 and 0. Each
+new bit joins its output register's data by an OAI22 with an inverter in
+front: data' = NOT(NOT data AND (NOT read OR NOT bit)). The flop holds REJECTED
+itself, so its QN is low while it is set, as the synthesised register's is.
+Its data is (rejected write OR REJECTED) AND NOT (ring reset OR read of
+STATUS), where the rejected write is access_write, address 0x00 and the
+register block's own term for a USERS write that does not load
+(u_ring/u_registers/_128_). The output register's reset needs no gate: the
+read term already holds the reset low, so both new terms are 0 in reset.
+
+That is 45 gates and one flop, against the plan's estimate of about 52. The
+tree needs 32 gates, the read term 4, each bit 2 and the flop 5.
+
+Dry run
+~~~~~~~
+
+eco/eco3_map.tcl runs on release 2.0's final database before any edit. It
+finds the free spares by query (inputs on their cluster's ties, output open)
+and maps the flop first, to the free ring_clk spare nearest to the output
+register of bit 2, and then every gate, each once all its loads have a place,
+to the free spare of a fitting kind nearest to the mean of its loads. It
+fails if a pin of the change is missing, a gate finds no spare, or the flop's
+spare is not on a ring_clk leaf and chain 7. Its table is committed as
+eco/eco3_mapping.txt, and the layout must give the same one
+(make eco3_mapping_table).
+
+The dry run on release 2.0's layout (the same database that run signoff-15
+built) gave this table::
+
+   gate           function spare              kind       cluster  distance to its loads
+   a1_0           nor2   spare_42_nor2_1    NOR2x1          42  6.3 um
+   a1_1           nor2   spare_42_nor2_0    NOR2x1          42  6.4 um
+   a1_2           nor2   spare_42_oai22_0   OAI22x1         42  6.3 um
+   a1_3           nor2   spare_26_oai22_0   OAI22x1         26  10.5 um
+   a1_4           nor2   spare_26_nor2_0    NOR2x1          26  0.4 um
+   a1_5           nor2   spare_27_oai22_0   OAI22x1         27  5.5 um
+   a1_6           nor2   spare_27_nor2_0    NOR2x1          27  6.3 um
+   a1_7           nor2   spare_27_nor2_1    NOR2x1          27  6.4 um
+   a2_0           nand2  spare_43_nand2_0   NAND2x1         43  0.3 um
+   a2_1           nand2  spare_43_aoi22_0   AOI22x1         43  1.0 um
+   a2_2           nand2  spare_26_nand2_0   NAND2x1         26  0.3 um
+   a2_3           nand2  spare_26_nand2_1   NAND2x1         26  0.7 um
+   a3_0           nor2   spare_43_nor2_1    NOR2x1          43  0.7 um
+   a3_1           nor2   spare_26_nor2_1    NOR2x1          26  10.0 um
+   a4             nand2  spare_43_nand2_1   NAND2x1         43  0.3 um
+   b1_0           nand2  spare_73_nand2_0   NAND2x1         73  0.3 um
+   b1_1           nand2  spare_73_aoi22_0   AOI22x1         73  1.0 um
+   b1_2           nand2  spare_72_nand2_0   NAND2x1         72  5.5 um
+   b1_3           nand2  spare_72_nand2_1   NAND2x1         72  5.6 um
+   b1_4           nand2  spare_84_nand2_0   NAND2x1         84  10.5 um
+   b1_5           nand2  spare_84_nand2_1   NAND2x1         84  10.6 um
+   b1_6           nand2  spare_84_aoi22_0   AOI22x1         84  11.9 um
+   b1_7           nand2  spare_42_nand2_0   NAND2x1         42  15.5 um
+   b2_0           nor2   spare_73_nor2_1    NOR2x1          73  0.7 um
+   b2_1           nor2   spare_73_oai22_0   OAI22x1         73  0.9 um
+   b2_2           nor2   spare_72_oai22_0   OAI22x1         72  0.3 um
+   b2_3           nor2   spare_72_nor2_0    NOR2x1          72  0.9 um
+   b3_0           nand2  spare_73_nand2_1   NAND2x1         73  0.3 um
+   b3_1           nand2  spare_72_aoi22_0   AOI22x1         72  6.9 um
+   b4             nor2   spare_73_nor2_0    NOR2x1          73  15.3 um
+   b4_n           inv    spare_43_inv_1     INVx2           43  0.3 um
+   no_errors      nor2   spare_43_nor2_0    NOR2x1          43  0.6 um
+   read_high      nand2  spare_67_nand2_1   NAND2x1         67  0.3 um
+   read_low       nand2  spare_67_nand2_0   NAND2x1         67  0.4 um
+   status_read    nor2   spare_67_nor2_0    NOR2x1          67  13.2 um
+   status_read_n  inv    spare_26_inv_1     INVx2           26  3.3 um
+   data1_n        inv    spare_43_inv_0     INVx2           43  0.6 um
+   data1          oai22  spare_43_oai22_0   OAI22x1         43  12.4 um
+   data2_n        inv    spare_5_inv_1      INVx2            5  0.4 um
+   data2          oai22  spare_5_oai22_0    OAI22x1          5  22.9 um
+   write_low      nand2  spare_96_aoi22_0   AOI22x1         96  0.3 um
+   write_high     nand2  spare_96_nand2_1   NAND2x1         96  0.9 um
+   rejected_kept  oai22  spare_96_oai22_0   OAI22x1         96  0.8 um
+   clear_n        nor2   spare_96_nor2_0    NOR2x1          96  1.4 um
+   rejected_next  and2   spare_96_maj_0     MAJx2           96  0.7 um
+   REJECTED       flop   spare_96_flop_0    SDFHx1          96  67.7 um
+   REJECTED flop: clock leaf clknet_3_3__leaf_ring_clk_regs (ring_clk), chain 7
+   45 gates and one flop in 10 clusters: 5, 26, 27, 42, 43, 67, 72, 73, 84, 96
+   nets to reroute: 106, of them 45 new and 61 existing
+
+The flop is the free ring_clk spare nearest to the output register of bit
+2, 67.7 um away, since the four ring clusters stand by the register block
+and the status crossing, while the node's output register sits at the ring
+pins on the south edge. Nine core clusters carry the other 40 gates, each
+within 23 um of its loads. The 106 nets are the 61 existing nets that gain or
+lose a pin (the 32 copy bits, the 8 other signals that the change reads, the
+two output registers' data nets, the flop's output and 18 tie nets of the 10
+clusters) and the 45 new nets, one for each gate.
+
+Goals
+~~~~~
+
+signoff/mmse_precoder_eco3.toml has revision B's limits, a [frozen] table and
+these goals, set from the dry run before the first ECO run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - Derivation
+   * - cells_added, cells_removed, cells_resized, cells_moved
+     - 0 each
+     - a metal-only change
+   * - nets_rerouted
+     - at most 212
+     - twice the dry run's 106 nets that gain or lose a pin
+   * - setup_slack_ns
+     - at least 0.015 (func at SS)
+     - release 2.0's 21.0 ps less the 6 ps that the ECO may spend near the ring
+   * - hold_slack_ns
+     - at least 0.00215
+     - release 1.1's +2.15 ps, as for revision B
+   * - leakage_power_mw, power_mw
+     - at most 1.0005 and 56.601
+     - revision B's goals
+
+[frozen] starts from release 2.0's 6_final.odb and keeps ports, pins,
+outline, placement, base_layers and the clock tree. Equivalence compares the
+ECO netlist with the patched RTL synthesised with release 2.0's settings, so
+the spare flop must stand as the REJECTED register.
+
+Null ECO and routing
+~~~~~~~~~~~~~~~~~~~~
+
+eco/eco3_route.tcl runs in a fresh session on release 2.0's final database.
+With ECO3_EDIT=0 it only routes the database as it is (the null ECO), and
+make eco3_null compares every net of its DEF with release 2.0's. It must end
+with no marker and no net changed (design review, C4). With ECO3_EDIT=1 it
+rewires the mapped spares, removes the wires of the nets that gained or lost a
+pin, gives each a guide over its pins, and routes them. Every net that the
+router changed is then listed against the dry run's nets. Up to three
+different attempts may be made, each judged on its markers and changed nets
+before the next. If all three miss, the miss is listed with its best figure,
+and the release is routed with every signal net again.
+
+The finishing stage (eco/eco3_finish.tcl) writes the final database, DEF,
+netlist, GDS and parasitics as release 2.0's did, with release 2.0's fill
+left in place. The views, the shift simulation through every chain and the
+other own checks run on the ECO layout with the release's scripts, and the
+abstract LEF is compared with release 2.0's.
