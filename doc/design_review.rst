@@ -328,6 +328,8 @@ faults were found, and the plan was fixed before the first ECO run.
        with both bits set, checked byte for byte at ring_out, and a read of
        STATUS for another node followed by this node's read, which must
        return REJECTED set. Every idle byte of every run is checked too.
+       Passed on the RTL and on both netlists of run eco3-2 (bench and
+       gatesim), and a fault that undoes each bit fails the bench.
    * - C2
      - The counters clear only at a core reset and saturate, so after one
        framing error STATUS reads 0x03 until the next core reset, and a later
@@ -339,7 +341,8 @@ faults were found, and the plan was fixed before the first ECO run.
        there is nothing to read, and tells software that must see each new
        error to compare the four counters with their last values.
      - test=status: a range error after a pivot error, with bit 1 and both
-       counters read; the model's test_status_errors_stay_set.
+       counters read; the model's test_status_errors_stay_set. Passed in
+       run eco3-2.
    * - C3
      - The four ring-area clusters give 28 gates that can act as two-input
        gates, while the 32-input OR needs 31 and the read qualifier about 7
@@ -352,8 +355,9 @@ faults were found, and the plan was fixed before the first ECO run.
        every spare used, with its kind, cluster and distance, before any
        edit. The count of nets to reroute and its goal come from that table.
      - The dry run's table in the specification ("ECO 3", Dry run) and in
-       runs/release_2_1.rst, and sign-off's nets_rerouted against twice its
-       count.
+       eco/eco3_mapping.txt, and sign-off's nets_rerouted against twice its
+       count: 106 nets in the dry run, 107 rerouted by attempt 3 (eco3-2),
+       every net by the fallback.
    * - C4
      - In ECO 1, a detailed route of the unchanged routed database in a
        fresh session stopped with DRT-1231 on a pin that nobody had touched,
@@ -369,8 +373,12 @@ faults were found, and the plan was fixed before the first ECO run.
        is listed with its best figure, and the release is routed with every
        signal net again and recorded as such.
      - The null ECO's marker count and its list of changed nets
-       (make eco3_null), and sign-off's frozen check and nets_rerouted on
-       the ECO layout.
+       (make eco3_null): no net changed, and 672 markers, which the router's
+       checker reads on release 2.0's own wiring straight after its route
+       too, listed in signoff/pending as a fault of the tool. Attempt 3
+       ended with no router marker, 107 nets and frozen passed, but failed
+       sign-off's corner-spacing checks against held wires, so the release
+       takes the fallback, as the fix allows.
 
 The reader also checked and found to hold: ring_status[31:0] is the ring's
 own copy of the four counters, so no crossing is needed, and it clears in a

@@ -26,6 +26,28 @@ on the same layout. The ports, beat formats and registers are given in the
 interface document, and the floorplan, grid and clock tree are derived in the
 specification.
 
+Release 2.1: ECO 3
+------------------
+
+Release 2.1 is release 2.0's layout with ECO 3, two new STATUS bits made from
+spare cells (interface document, "STATUS"). Bit 1 (ERRORS) reads 1 while any
+of the four error counters is nonzero, and stays set until the next core
+reset. Bit 2 (REJECTED) reports a USERS write of 0 or of 9 to 255, and the
+read of STATUS that returns it clears it. Software that polls STATUS can
+therefore skip reading the counters while bit 1 is clear, and must compare
+the counters with their last values to see a second error. Both bits only
+appear in this node's own read of STATUS, so the ring's frames for other
+nodes pass as before.
+
+The cells, their masters and places, the fill, the pins and the clock tree
+are release 2.0's: 45 spare gates and one spare flop (spare_96_flop_0, on a
+ring_clk leaf and chain 7) are connected, and no cell is added. The abstract
+LEF equals release 2.0's apart from its header line (own check
+scripts/lef_pins_check.py against views/mmse_precoder.lef). The chains keep
+their lengths, since the REJECTED flop was already on chain 7.
+
+INTEGRATION_ECO3_FIGURES
+
 Release 2.0: revision B
 -----------------------
 

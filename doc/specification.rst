@@ -1637,74 +1637,85 @@ Dry run
 eco/eco3_map.tcl runs on release 2.0's final database before any edit. It
 finds the free spares by query (inputs on their cluster's ties, output open)
 and maps the flop first, to the free ring_clk spare nearest to the output
-register of bit 2, and then every gate, each once all its loads have a place,
-to the free spare of a fitting kind nearest to the mean of its loads. It
-fails if a pin of the change is missing, a gate finds no spare, or the flop's
-spare is not on a ring_clk leaf and chain 7. Its table is committed as
+register of bit 2, which is what it feeds. It then maps each gate once all
+its inputs have a place (the driver of an existing net, the flop, or a spare
+already chosen), to the free spare of a fitting kind nearest to the mean of
+those places and of the flop pin that the gate takes over, if any. It fails
+if a pin of the change is missing, a gate finds no spare, or the flop's spare
+is not on a ring_clk leaf and chain 7. Its table is committed as
 eco/eco3_mapping.txt, and the layout must give the same one
 (make eco3_mapping_table).
+
+The first dry run mapped from the sinks back, each gate nearest to the mean
+of its loads. That put the whole OR tree by the node's output register at the
+south pins, about 80 um from the ring's copy of the counters, so the copy
+bits' own inverters (INVx1, RVT) drove about 100 um each. Sign-off of that
+layout read 327.8 and 324.6 ps of slew at SS on two spare inputs, against
+Liberty's 320 ps, and the DRC deck found five M3 corner-to-corner and two M4
+spacing faults among the new wires. The rule now maps from the sources
+forward, so the tree stands by the copy and the long wires are few. Both dry
+runs gave 106 nets to reroute, so the goal stayed at 212.
 
 The dry run on release 2.0's layout (the same database that run signoff-15
 built) gave this table::
 
-   gate           function spare              kind       cluster  distance to its loads
-   a1_0           nor2   spare_42_nor2_1    NOR2x1          42  6.3 um
-   a1_1           nor2   spare_42_nor2_0    NOR2x1          42  6.4 um
-   a1_2           nor2   spare_42_oai22_0   OAI22x1         42  6.3 um
-   a1_3           nor2   spare_26_oai22_0   OAI22x1         26  10.5 um
-   a1_4           nor2   spare_26_nor2_0    NOR2x1          26  0.4 um
-   a1_5           nor2   spare_27_oai22_0   OAI22x1         27  5.5 um
-   a1_6           nor2   spare_27_nor2_0    NOR2x1          27  6.3 um
-   a1_7           nor2   spare_27_nor2_1    NOR2x1          27  6.4 um
-   a2_0           nand2  spare_43_nand2_0   NAND2x1         43  0.3 um
-   a2_1           nand2  spare_43_aoi22_0   AOI22x1         43  1.0 um
-   a2_2           nand2  spare_26_nand2_0   NAND2x1         26  0.3 um
-   a2_3           nand2  spare_26_nand2_1   NAND2x1         26  0.7 um
-   a3_0           nor2   spare_43_nor2_1    NOR2x1          43  0.7 um
-   a3_1           nor2   spare_26_nor2_1    NOR2x1          26  10.0 um
-   a4             nand2  spare_43_nand2_1   NAND2x1         43  0.3 um
-   b1_0           nand2  spare_73_nand2_0   NAND2x1         73  0.3 um
-   b1_1           nand2  spare_73_aoi22_0   AOI22x1         73  1.0 um
-   b1_2           nand2  spare_72_nand2_0   NAND2x1         72  5.5 um
-   b1_3           nand2  spare_72_nand2_1   NAND2x1         72  5.6 um
-   b1_4           nand2  spare_84_nand2_0   NAND2x1         84  10.5 um
-   b1_5           nand2  spare_84_nand2_1   NAND2x1         84  10.6 um
-   b1_6           nand2  spare_84_aoi22_0   AOI22x1         84  11.9 um
-   b1_7           nand2  spare_42_nand2_0   NAND2x1         42  15.5 um
-   b2_0           nor2   spare_73_nor2_1    NOR2x1          73  0.7 um
-   b2_1           nor2   spare_73_oai22_0   OAI22x1         73  0.9 um
-   b2_2           nor2   spare_72_oai22_0   OAI22x1         72  0.3 um
-   b2_3           nor2   spare_72_nor2_0    NOR2x1          72  0.9 um
-   b3_0           nand2  spare_73_nand2_1   NAND2x1         73  0.3 um
-   b3_1           nand2  spare_72_aoi22_0   AOI22x1         72  6.9 um
-   b4             nor2   spare_73_nor2_0    NOR2x1          73  15.3 um
-   b4_n           inv    spare_43_inv_1     INVx2           43  0.3 um
-   no_errors      nor2   spare_43_nor2_0    NOR2x1          43  0.6 um
-   read_high      nand2  spare_67_nand2_1   NAND2x1         67  0.3 um
-   read_low       nand2  spare_67_nand2_0   NAND2x1         67  0.4 um
-   status_read    nor2   spare_67_nor2_0    NOR2x1          67  13.2 um
-   status_read_n  inv    spare_26_inv_1     INVx2           26  3.3 um
-   data1_n        inv    spare_43_inv_0     INVx2           43  0.6 um
-   data1          oai22  spare_43_oai22_0   OAI22x1         43  12.4 um
-   data2_n        inv    spare_5_inv_1      INVx2            5  0.4 um
-   data2          oai22  spare_5_oai22_0    OAI22x1          5  22.9 um
-   write_low      nand2  spare_96_aoi22_0   AOI22x1         96  0.3 um
-   write_high     nand2  spare_96_nand2_1   NAND2x1         96  0.9 um
-   rejected_kept  oai22  spare_96_oai22_0   OAI22x1         96  0.8 um
-   clear_n        nor2   spare_96_nor2_0    NOR2x1          96  1.4 um
-   rejected_next  and2   spare_96_maj_0     MAJx2           96  0.7 um
+   gate           function spare              kind       cluster  distance to its inputs and sink
+   a1_0           nor2   spare_55_nor2_0    NOR2x1          55  5.9 um
+   a1_1           nor2   spare_55_nor2_1    NOR2x1          55  8.1 um
+   a1_2           nor2   spare_55_oai22_0   OAI22x1         55  5.0 um
+   a1_3           nor2   spare_78_nor2_1    NOR2x1          78  11.7 um
+   a1_4           nor2   spare_78_nor2_0    NOR2x1          78  14.3 um
+   a1_5           nor2   spare_78_oai22_0   OAI22x1         78  12.3 um
+   a1_6           nor2   spare_79_oai22_0   OAI22x1         79  15.9 um
+   a1_7           nor2   spare_79_nor2_1    NOR2x1          79  17.1 um
+   a2_0           nand2  spare_55_nand2_0   NAND2x1         55  0.4 um
+   a2_1           nand2  spare_55_nand2_1   NAND2x1         55  7.3 um
+   a2_2           nand2  spare_78_aoi22_0   AOI22x1         78  0.6 um
+   a2_3           nand2  spare_79_aoi22_0   AOI22x1         79  0.6 um
+   a3_0           nor2   spare_24_oai22_0   OAI22x1         24  17.5 um
+   a3_1           nor2   spare_79_nor2_0    NOR2x1          79  3.9 um
+   a4             nand2  spare_46_aoi22_0   AOI22x1         46  12.6 um
+   b1_0           nand2  spare_55_aoi22_0   AOI22x1         55  4.3 um
+   b1_1           nand2  spare_24_aoi22_0   AOI22x1         24  12.1 um
+   b1_2           nand2  spare_24_nand2_1   NAND2x1         24  12.9 um
+   b1_3           nand2  spare_78_nand2_0   NAND2x1         78  15.8 um
+   b1_4           nand2  spare_24_nand2_0   NAND2x1         24  12.3 um
+   b1_5           nand2  spare_25_aoi22_0   AOI22x1         25  13.9 um
+   b1_6           nand2  spare_25_nand2_1   NAND2x1         25  17.7 um
+   b1_7           nand2  spare_25_nand2_0   NAND2x1         25  18.3 um
+   b2_0           nor2   spare_24_nor2_0    NOR2x1          24  10.0 um
+   b2_1           nor2   spare_46_oai22_0   OAI22x1         46  14.9 um
+   b2_2           nor2   spare_25_oai22_0   OAI22x1         25  1.1 um
+   b2_3           nor2   spare_25_nor2_0    NOR2x1          25  0.1 um
+   b3_0           nand2  spare_46_nand2_0   NAND2x1         46  9.0 um
+   b3_1           nand2  spare_65_aoi22_0   AOI22x1         65  14.5 um
+   b4             nor2   spare_24_nor2_1    NOR2x1          24  3.2 um
+   b4_n           inv    spare_24_inv_1     INVx2           24  0.4 um
+   no_errors      nor2   spare_46_nor2_1    NOR2x1          46  8.6 um
+   read_high      nand2  spare_79_nand2_0   NAND2x1         79  6.6 um
+   read_low       nand2  spare_79_nand2_1   NAND2x1         79  8.2 um
+   status_read    nor2   spare_46_nor2_0    NOR2x1          46  8.7 um
+   status_read_n  inv    spare_46_inv_1     INVx2           46  0.3 um
+   data1_n        inv    spare_79_inv_1     INVx2           79  2.6 um
+   data1          oai22  spare_94_oai22_0   OAI22x1         94  2.6 um
+   data2_n        inv    spare_79_inv_0     INVx2           79  4.6 um
+   data2          oai22  spare_58_oai22_0   OAI22x1         58  5.9 um
+   write_low      nand2  spare_78_nand2_1   NAND2x1         78  13.0 um
+   write_high     nand2  spare_46_nand2_1   NAND2x1         46  18.6 um
+   rejected_kept  oai22  spare_93_oai22_0   OAI22x1         93  5.4 um
+   clear_n        nor2   spare_68_oai22_0   OAI22x1         68  4.1 um
+   rejected_next  and2   spare_96_maj_0     MAJx2           96  6.6 um
    REJECTED       flop   spare_96_flop_0    SDFHx1          96  67.7 um
    REJECTED flop: clock leaf clknet_3_3__leaf_ring_clk_regs (ring_clk), chain 7
-   45 gates and one flop in 10 clusters: 5, 26, 27, 42, 43, 67, 72, 73, 84, 96
+   45 gates and one flop in 12 clusters: 24, 25, 46, 55, 58, 65, 68, 78, 79, 93, 94, 96
    nets to reroute: 106, of them 45 new and 61 existing
 
 The flop is the free ring_clk spare nearest to the output register of bit
 2, 67.7 um away, since the four ring clusters stand by the register block
 and the status crossing, while the node's output register sits at the ring
-pins on the south edge. Nine core clusters carry the other 40 gates, each
-within 23 um of its loads. The 106 nets are the 61 existing nets that gain or
+pins on the south edge. The 106 nets are the 61 existing nets that gain or
 lose a pin (the 32 copy bits, the 8 other signals that the change reads, the
-two output registers' data nets, the flop's output and 18 tie nets of the 10
+two output registers' data nets, the flop's output and 18 tie nets of the 12
 clusters) and the 45 new nets, one for each gate.
 
 Goals
@@ -1745,17 +1756,122 @@ Null ECO and routing
 
 eco/eco3_route.tcl runs in a fresh session on release 2.0's final database.
 With ECO3_EDIT=0 it only routes the database as it is (the null ECO), and
-make eco3_null compares every net of its DEF with release 2.0's. It must end
-with no marker and no net changed (design review, C4). With ECO3_EDIT=1 it
-rewires the mapped spares, removes the wires of the nets that gained or lost a
-pin, gives each a guide over its pins, and routes them. Every net that the
-router changed is then listed against the dry run's nets. Up to three
-different attempts may be made, each judged on its markers and changed nets
-before the next. If all three miss, the miss is listed with its best figure,
-and the release is routed with every signal net again.
+make eco3_null compares every net of its DEF with release 2.0's. With
+ECO3_EDIT=1 it rewires the mapped spares first, removes the wires of the nets
+that gained or lost a pin and gives each a guide over its pins on M1 to M5,
+one global cell wider all round. The finishing stage (eco/eco3_finish.tcl)
+then writes the final database, DEF, netlist, GDS and parasitics as release
+2.0's did, with release 2.0's fill left in place.
 
-The finishing stage (eco/eco3_finish.tcl) writes the final database, DEF,
-netlist, GDS and parasitics as release 2.0's did, with release 2.0's fill
-left in place. The views, the shift simulation through every chain and the
-other own checks run on the ECO layout with the release's scripts, and the
-abstract LEF is compared with release 2.0's.
+The router's source is not on this machine, so the null ECO was traced with
+the router's own log, its checker (drt::check_drc) and probes on release
+2.0's databases. This is what was found.
+
+- global_route writes a guide for every net into the database, and the
+  guides stay through detailed routing, the flavour and timing ECO stages,
+  fill and the final database. In a fresh session detailed_route takes every
+  net that has a guide as a net to route. On 5_route.odb, unchanged, it
+  assigned tracks to all 278,520 vertical and 196,825 horizontal guide wires,
+  the same counts as the release's own route, walked every tile over the
+  existing wires, and read 943 violations at 80% of its first pass (stopped
+  after 15 minutes). That is ECO 1's "walk of every tile". The session's fix
+  is to remove the guides of every net that keeps its wires, so the router
+  sees only the nets that the edit touched. With no guide at all the router
+  refuses to start (DRT-0626), so the null ECO, which touches no net, reads
+  the layout with the router's checker instead.
+- The checker then reads 672 markers on release 2.0's final database, and
+  the same 672 at the same places on 5_route.odb, straight after the
+  detailed route that ended with none. 603 of them name one net only, and
+  535 of those lie inside a wire segment that the database and its DEF hold,
+  mostly a jog of 30 to 59 nm between two vias (for example
+  u_lanes/u_fusion/_1005_ on M3 at x = 8.001 um, between y = 87.435 and
+  87.468 um, where the checker reports a 2 nm gap between the two vias'
+  enclosures). Sign-off's DRC of the same layout's GDS passes. The markers
+  therefore come from the router's reading of its own stored wiring in a
+  fresh session, not from the layout, and no session setting found here
+  removes them. The null ECO changes no net, but it does not end with no
+  marker, and signoff/pending lists that as a fault of the tool.
+- DRT-1231 did not occur in any of these sessions. ECO 1 met it when every
+  net had a guide, so that the router had to reach every pin again among
+  wires already in place.
+- With the guides removed, a detailed route of the edited database (attempt
+  1 below) still read the existing wires as routable and ended its first pass
+  with 2,107 violations (288 metal-spacing markers on M1, which carries no
+  routing, and 619 on M2, the same pattern as ECO 1's probe eco-5), so the
+  nets that keep their wires must also be held. With ECO3_HOLD=1 each of
+  them is held: its wire is detached and kept, and the net becomes special,
+  with every segment and via of that wire as a special shape, which the
+  router cannot move. After the route the shapes go and each held net gets
+  its own wire back, so its DEF text is unchanged.
+
+Three attempts routed the edit, each judged on its markers and changed
+nets before the next:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Method
+     - Result
+   * - 1
+     - guides removed from every untouched net, a plain detailed route
+     - 2,107 violations after the first pass of 11 minutes, with the
+       existing wires read as routable; stopped
+   * - 2
+     - every untouched net held as special shapes
+     - 585, 19, 14, 12, 12, 11, 11 and 11 violations over eight passes of
+       about 3 minutes, at three places on M2 where a new net meets a held
+       one at a pin; stopped. The route would also have ended on DRT-0300 (a
+       pin of a held net with no preferred access point), as the first run
+       of attempt 3 did.
+   * - 3
+     - the edit and the access points of every pin in a session of their
+       own, with every net regular; a first round of four passes with the
+       untouched nets held (-no_pin_access); a repair round that routes
+       again only the nets that the first round's markers name, with every
+       other net held
+     - with the first mapping: 585, 14, 14 and 12 violations in the first
+       round, then 9, 1 and 0 in a repair round of eight nets, and 110 nets
+       changed. With the mapping from the sources: 256, 7, 4 and 1 in the
+       first round (157 s), then 9 and 0 in a repair round of two nets
+       (51 s): no marker, and 107 nets changed against the dry run's 106,
+       the one more being a held neighbour, the enable of one of fusion's
+       clock gates (u_lanes/u_fusion/g_stage[5].u_even_gate/open_gate)
+
+Attempt 3 is the stage of make (eco3_route). It took five runs, the first
+three stopped on faults of the method's scripts, each mended before the
+next:
+
+- rounds in one session, with the access points found by the router while
+  the untouched nets were special: 11 markers after the first round, then
+  DRT-0300 when the router wrote its result back, for a pin of a special net
+  with no preferred access point;
+- pin_access run in the routing session before the nets were held: the
+  router kept the design that pin_access had loaded, never saw the held
+  nets, and read 1,664 violations at 80% of its first pass, as in attempt 1;
+- the access points in a session of their own, and the rounds in the
+  routing session: the second round released only one of the three held
+  neighbours, because the marker parser read the report's escaped names
+  (such as u_lanes/g_lane\[1\].u_lane/_0532_) as Tcl lists and lost their
+  backslashes, and it stalled at 22 violations;
+- each round in a session of its own, with the parser mended: the results
+  above, once on each mapping.
+
+The null ECO is a target of its own (eco3_null) and not part of make
+signoff, since the checker needs about 41 GB to read the whole layout.
+
+Attempt 3 is not the release's route. Its layout (run eco3-2) passed
+sign-off's frozen check with 107 nets rerouted, no cell added, removed,
+resized or moved, setup +20.5 ps and hold +6.7 ps, and every own check, but
+sign-off's routing check found 19 corner-spacing faults on M2 to M4 and three
+end-of-line keep-out faults on M4, and its DRC deck seven corner-to-corner
+faults on M2 and M3, all between a new wire and a held one. The router does
+not check corner spacing against special wiring, so holding the untouched
+nets hides those neighbours from that rule, as it did in ECO 1's held-wire
+rounds. With all three attempts missing, the release takes ECO 1's fallback
+(eco/eco3_reroute.tcl, make eco3_route): the edited layout, every cell locked
+and the fill in place, is routed again from pin access and a new global route
+with every signal and clock wire destroyed, with the release's settings and
+no repair. That changes every signal net, so nets_rerouted misses its goal
+of 212 and stands in signoff/pending with attempt 3's figure of 107. The
+incremental route stays as make eco3_route_incremental.

@@ -149,14 +149,43 @@ set place(flop) [centre $flop]
 set mapped(flop) $flop
 set distance_of(flop) $best_distance
 
-# Gates, nearest first to what they feed
-# A gate is mapped once every load of it has a place: an existing pin, the
-# flop, or a spare already chosen. Its target is the mean of those places.
-proc load_places {name} {
-    global loads change_sinks place block
+# Gates, from the existing signals towards the sinks
+# A gate is mapped once each of its inputs has a place: the driver of an
+# existing net, the flop, or a spare already chosen. Its target is the mean
+# of those places and of the existing flop pin that it takes over, if any.
+# The first dry run mapped from the sinks back instead and put the whole OR
+# tree by the node's output register at the south pins, so that the copy
+# bits' own inverters (INVx1, RVT) drove about 100 um each and two spare
+# inputs read 328 ps of slew at SS against Liberty's 320 ps.
+proc driver_place {iterm} {
+    set net [$iterm getNet]
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+            return [centre [$other getInst]]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+    }
+    fail "net [$net getName] has no driver"
+}
+
+proc input_places {name} {
+    global gate_inputs change_sinks place
     set points {}
-    foreach load [dict get $loads $name] {
-        lappend points $place($load)
+    foreach input [dict get $gate_inputs $name] {
+        if {[string match pin:* $input]} {
+            lappend points [driver_place [find_pin [string range $input 4 end]]]
+        } elseif {$input eq "flop"} {
+            lappend points $place(flop)
+        } else {
+            set source [string range $input 5 end]
+            if {![info exists place($source)]} {
+                return ""
+            }
+            lappend points $place($source)
+        }
     }
     if {[dict exists $change_sinks $name]} {
         set sink [dict get $change_sinks $name]
@@ -174,17 +203,8 @@ set pending [lmap entry $change_gates {lindex $entry 0}]
 while {[llength $pending] > 0} {
     set progress 0
     foreach name $pending {
-        set ready 1
-        foreach load [dict get $loads $name] {
-            if {![info exists place($load)]} {
-                set ready 0
-            }
-        }
-        if {!$ready} continue
-        set points [load_places $name]
-        if {[llength $points] == 0} {
-            fail "gate $name feeds nothing"
-        }
+        set points [input_places $name]
+        if {[llength $points] == 0} continue
         set tx 0.0
         set ty 0.0
         foreach point $points {
@@ -218,7 +238,7 @@ while {[llength $pending] > 0} {
         break
     }
     if {!$progress} {
-        fail "gates without a place for their loads: $pending"
+        fail "gates without a place for their inputs: $pending"
     }
 }
 
@@ -270,7 +290,7 @@ proc cluster_of {inst} {
     return $cluster
 }
 set lines {}
-lappend lines [format "%-14s %-6s %-18s %-10s %7s  %s" gate function spare kind cluster "distance to its loads"]
+lappend lines [format "%-14s %-6s %-18s %-10s %7s  %s" gate function spare kind cluster "distance to its inputs and sink"]
 foreach entry $change_gates {
     lassign $entry name function inputs
     set spare $mapped($name)

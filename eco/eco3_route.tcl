@@ -137,6 +137,54 @@ if {$edit} {
     utl::report "ECO 3 edit: [llength $change_gates] gates and one flop rewired, [llength $touched] nets touched"
 }
 
+# Touched nets of an edit made in an earlier session
+if {[info exists ::env(ECO3_TOUCHED)]} {
+    set channel [open $::env(ECO3_TOUCHED)]
+    foreach name [split [string trim [read $channel]] \n] {
+        if {[$block findNet $name] eq "NULL"} {
+            utl::error FLW 305 "ECO 3: touched net $name is not in the database"
+        }
+        lappend touched $name
+    }
+    close $channel
+    set tech [ord::get_db_tech]
+    set grid [[$block getGCellGrid] getGridX]
+    set gcell [expr {[lindex $grid 1] - [lindex $grid 0]}]
+    set die [$block getDieArea]
+
+    # A repair round (ECO3_REPAIR=1) takes the nets that the last round's
+    # markers named: their wires go and each gets a guide over its pins,
+    # while every other net, the ECO's routed nets included, is held.
+    if {[info exists ::env(ECO3_REPAIR)] && $::env(ECO3_REPAIR)} {
+        foreach name $touched {
+            set net [$block findNet $name]
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            $net clearGuides
+            set pins [$net getTermBBox]
+            set box [odb::Rect]
+            $box init [expr {max([$die xMin], ([$pins xMin] / $gcell - 1) * $gcell)}] \
+                [expr {max([$die yMin], ([$pins yMin] / $gcell - 1) * $gcell)}] \
+                [expr {min([$die xMax], ([$pins xMax] / $gcell + 2) * $gcell)}] \
+                [expr {min([$die yMax], ([$pins yMax] / $gcell + 2) * $gcell)}]
+            foreach {layer via_layer} {M1 M2 M2 M3 M3 M4 M4 M5 M5 M5} {
+                odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via_layer] $box 0
+            }
+        }
+        utl::report "ECO 3 repair round: [llength $touched] nets named by markers routed again"
+    }
+}
+
+# Access points alone, for the routing session
+if {[info exists ::env(ECO3_ACCESS_ONLY)] && $::env(ECO3_ACCESS_ONLY)} {
+    set start [clock seconds]
+    pin_access
+    write_db $pnr_dir/${out}_access.odb
+    utl::report "ECO 3: access points of every pin stored in ${out}_access.odb in [expr {[clock seconds] - $start}] s"
+    exit
+}
+
 # Guides
 # Global routing left a guide for every net in the database, and in a fresh
 # session the detailed router routes every net that has one, over the wires
@@ -162,6 +210,66 @@ foreach net [$block getNets] {
 }
 utl::report "ECO 3: guides cleared on $cleared nets that keep their wires, $to_route nets to route"
 
+# Held wires
+# With ECO3_HOLD=1 every net that keeps its wires is held: its wire is
+# detached from it and kept, and the net becomes special, with each segment
+# and via of that wire as a special shape. The router then sees those shapes
+# as fixed and cannot move them. After the route the special shapes go, and
+# each held net gets its own wire back, unchanged.
+#
+# The router writes a preferred access point back for the pins of every
+# regular net, and a net that is special while it finds them has none, so it
+# stopped with DRT-0300 at the end of the first try. The access points are
+# therefore found in a session of their own (ECO3_ACCESS_ONLY=1), with every
+# net regular, and stored in the database, which the routing session reads
+# with the touched nets' list (ECO3_TOUCHED) and routes with those points.
+# Within one session the router keeps the design that pin_access loaded, and
+# would not see the held nets.
+set hold [expr {[info exists ::env(ECO3_HOLD)] && $::env(ECO3_HOLD)}]
+set held {}
+set access [expr {[info exists ::env(ECO3_TOUCHED)] ? "-no_pin_access" : ""}]
+if {$hold} {
+    set start [clock seconds]
+    set shapes 0
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getName] in $touched} continue
+        set wire [$net getWire]
+        set items {}
+        set walker [odb::dbWirePathItr]
+        $walker begin $wire
+        while {[$walker getNextPath $path]} {
+            while {[$walker getNextShape $path_shape]} {
+                set shape [$path_shape cget -shape]
+                if {[$shape isVia]} {
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$shape getVia]
+                    }
+                    lappend items [list via $via {*}[$shape getViaXY]]
+                } else {
+                    lappend items [list rect [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                }
+            }
+        }
+        $wire detach
+        $net setSpecial
+        set swire [odb::dbSWire_create $net ROUTED]
+        foreach item $items {
+            if {[lindex $item 0] eq "via"} {
+                odb::dbSBox_create $swire [lindex $item 1] [lindex $item 2] [lindex $item 3] NONE
+            } else {
+                lassign $item kind layer x1 y1 x2 y2
+                odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 NONE
+            }
+            incr shapes
+        }
+        lappend held [list $net $wire]
+    }
+    utl::report "ECO 3: [llength $held] nets held with $shapes special shapes in [expr {[clock seconds] - $start}] s"
+}
+
 # Fill
 # With ECO3_FILL=lift the fill cells leave the rows for the route and are put
 # back by the placer afterwards, into the same gaps.
@@ -184,14 +292,106 @@ if {$fill_mode eq "lift"} {
 # Detailed route
 # With nothing to route (the null ECO) the router has no guide to start from,
 # so its own checker reads the whole layout instead.
+#
+# With ECO3_ROUNDS above 1, a route that ends with markers is followed by
+# another round in the same session, in which every held net that a marker
+# names is released: it gets its own wire back and a guide, so the router may
+# mend it. ECO3_END_ITER bounds the router's passes in each round.
+proc marker_nets {report} {
+    set nets {}
+    if {![file exists $report]} {
+        return $nets
+    }
+    set channel [open $report]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+            foreach source [regexp -all -inline {\S+} $sources] {
+                if {[string match net:* $source]} {
+                    lappend nets [string range $source 4 end]
+                }
+            }
+        }
+    }
+    close $channel
+    return [lsort -unique $nets]
+}
+
+proc add_guides {net} {
+    global block tech gcell die
+    set pins [$net getTermBBox]
+    set box [odb::Rect]
+    $box init [expr {max([$die xMin], ([$pins xMin] / $gcell - 1) * $gcell)}] \
+        [expr {max([$die yMin], ([$pins yMin] / $gcell - 1) * $gcell)}] \
+        [expr {min([$die xMax], ([$pins xMax] / $gcell + 2) * $gcell)}] \
+        [expr {min([$die yMax], ([$pins yMax] / $gcell + 2) * $gcell)}]
+    foreach {layer via_layer} {M1 M2 M2 M3 M3 M4 M4 M5 M5 M5} {
+        odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via_layer] $box 0
+    }
+}
+
+proc release_held {net} {
+    global held
+    set index [lsearch -exact -index 0 $held $net]
+    if {$index < 0} {
+        return 0
+    }
+    set wire [lindex $held $index 1]
+    foreach swire [$net getSWires] {
+        odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    $wire attach $net
+    set held [lreplace $held $index $index]
+    return 1
+}
+
+set rounds [expr {[info exists ::env(ECO3_ROUNDS)] ? $::env(ECO3_ROUNDS) : 1}]
+set end_iter [expr {[info exists ::env(ECO3_END_ITER)] ? [list -droute_end_iter $::env(ECO3_END_ITER)] : {}}]
+set released {}
 set start [clock seconds]
 file delete $pnr_dir/reports/${out}_drc.rpt
 if {$to_route > 0} {
-    detailed_route -output_drc $pnr_dir/reports/${out}_drc.rpt -verbose 1
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set report $pnr_dir/reports/${out}_drc_round$round.rpt
+        detailed_route -output_drc $report -verbose 1 {*}$end_iter {*}$access
+        file copy -force $report $pnr_dir/reports/${out}_drc.rpt
+        set named [marker_nets $report]
+        utl::report "ECO 3 route round $round: [llength $named] nets named by markers"
+        if {[llength $named] == 0 || $round == $rounds} break
+        set count 0
+        foreach name $named {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && [release_held $net]} {
+                add_guides $net
+                lappend released $name
+                incr count
+            }
+        }
+        utl::report "ECO 3 route round $round: $count held nets beside a marker released"
+        if {$count == 0} break
+    }
 } else {
     drt::check_drc -output_file $pnr_dir/reports/${out}_drc.rpt
 }
-utl::report "ECO 3 detailed route: [expr {[clock seconds] - $start}] s"
+set channel [open $pnr_dir/eco/${out}_released.txt w]
+foreach name [lsort -unique $released] {
+    puts $channel $name
+}
+close $channel
+utl::report "ECO 3 detailed route: [expr {[clock seconds] - $start}] s, [llength [lsort -unique $released]] held nets released"
+
+# Held nets get their own wires back
+foreach entry $held {
+    lassign $entry net wire
+    foreach swire [$net getSWires] {
+        odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    $wire attach $net
+}
+if {$hold} {
+    utl::report "ECO 3: [llength $held] held nets have their wires back"
+}
 
 if {$fill_mode eq "lift"} {
     filler_placement $fillers
@@ -220,8 +420,16 @@ foreach net [$block getNets] {
 }
 utl::report "ECO 3 route $out: $markers markers, $unrouted nets without wires"
 
+set channel [open $pnr_dir/eco/${out}_named.txt w]
+foreach name [marker_nets $pnr_dir/reports/${out}_drc.rpt] {
+    puts $channel $name
+}
+close $channel
+
 write_db $pnr_dir/$out.odb
 write_def $pnr_dir/$out.def
-if {$markers > 0 || $unrouted > 0} {
+if {[info exists ::env(ECO3_ALLOW_MARKERS)] && $::env(ECO3_ALLOW_MARKERS) && $unrouted == 0} {
+    utl::report "ECO 3 route $out: $markers markers left for a repair round"
+} elseif {$markers > 0 || $unrouted > 0} {
     utl::error FLW 303 "ECO 3 route $out left $markers markers and $unrouted nets without wires"
 }

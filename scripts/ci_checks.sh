@@ -78,6 +78,9 @@ check eco3_unit_ring make -C build/eco3/src/tests/unit/integration ring
 check def_nets_same python3 eco/def_nets_diff.py tests/cases/def_nets/before.def tests/cases/def_nets/after_same.def
 check def_nets_listed python3 eco/def_nets_diff.py tests/cases/def_nets/before.def tests/cases/def_nets/after_rerouted.def --expect tests/cases/def_nets/expected.txt
 check def_nets_rerouted_bad_input fails_with 'n_out.*differs.*NOT LISTED' python3 eco/def_nets_diff.py tests/cases/def_nets/before.def tests/cases/def_nets/after_rerouted.def
+check drc_markers_same python3 eco/drc_markers_diff.py tests/cases/drc_markers/baseline.rpt tests/cases/drc_markers/after_same.rpt
+check drc_markers_new_bad_input fails_with 'Metal Spacing on M2 at (120010, 40449, 120028, 40451).*: new' python3 eco/drc_markers_diff.py tests/cases/drc_markers/baseline.rpt tests/cases/drc_markers/after_new.rpt
+check drc_markers_unparsed_bad_input fails_with "after_unparsed.rpt:9: cannot parse 'bbox = (120.01, 40.449) to" python3 eco/drc_markers_diff.py tests/cases/drc_markers/baseline.rpt tests/cases/drc_markers/after_unparsed.rpt
 check def_nets_unclosed_bad_input fails_with "after_unclosed.def:19: net n_ab has no closing ';'" python3 eco/def_nets_diff.py tests/cases/def_nets/before.def tests/cases/def_nets/after_unclosed.def
 
 # The abstract's size and pins against release 1.1's: a good pair passes, each change fails
