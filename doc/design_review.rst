@@ -357,7 +357,7 @@ faults were found, and the plan was fixed before the first ECO run.
      - The dry run's table in the specification ("ECO 3", Dry run) and in
        eco/eco3_mapping.txt, and sign-off's nets_rerouted against twice its
        count: 106 nets in the dry run, 107 rerouted by attempt 3 (eco3-2),
-       every net by the fallback.
+       37,302 by ECO 1's fallback (eco3-3).
    * - C4
      - In ECO 1, a detailed route of the unchanged routed database in a
        fresh session stopped with DRT-1231 on a pin that nobody had touched,
@@ -377,8 +377,9 @@ faults were found, and the plan was fixed before the first ECO run.
        checker reads on release 2.0's own wiring straight after its route
        too, listed in signoff/pending as a fault of the tool. Attempt 3
        ended with no router marker, 107 nets and frozen passed, but failed
-       sign-off's corner-spacing checks against held wires, so the release
-       takes the fallback, as the fix allows.
+       sign-off's corner-spacing checks against held wires. The fallback
+       (eco3-3) missed setup by 27.9 ps and slew, with no repair allowed,
+       so eco3-2 is the best routed database and its faults are listed.
 
 The reader also checked and found to hold: ring_status[31:0] is the ring's
 own copy of the four counters, so no crossing is needed, and it clears in a

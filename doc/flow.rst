@@ -316,11 +316,11 @@ layout, while release 2.0's sign-off runs.
        edit, its markers and every net compared with release 2.0's (about 41
        GB; not part of ``make signoff``)
    * - ``make eco3_route``
-     - the edit and its access points in one session, then the release's
-       route, every signal wire destroyed and routed again
-       (eco/eco3_reroute.tcl)
-   * - ``make eco3_route_incremental``
-     - attempt 3, the incremental route with held wires and a repair round
+     - the edit and its access points in one session, then attempt 3: the
+       touched nets routed with every other net held, and a repair round
+   * - ``make eco3_route_full``
+     - ECO 1's fallback, every signal wire destroyed and routed again
+       (eco/eco3_reroute.tcl); not part of the release
    * - ``make eco3_finish``, ``make eco3_views``
      - final database, DEF, netlist, GDS and SPEF with release 2.0's fill,
        then the abstract LEF and the Liberty models

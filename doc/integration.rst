@@ -46,7 +46,12 @@ LEF equals release 2.0's apart from its header line (own check
 scripts/lef_pins_check.py against views/mmse_precoder.lef). The chains keep
 their lengths, since the REJECTED flop was already on chain 7.
 
-INTEGRATION_ECO3_FIGURES
+The models of run eco3-2 (views/eco3) move no port arc by more than 10 ps
+against release 2.0's, at SS or FF (scripts/view_arcs.py, 922 arcs, largest
+move +1.1 ps at SS, on ring_clk and prec_valid), since the ECO touches no port
+path. That layout is not signed off: sign-off's routing check and DRC read 22
+and 7 spacing faults between its new wires and held ones (runs/eco3_layout.rst),
+so release 2.1 is not handed off yet, and ``make eco3_handoff`` was not run.
 
 Release 2.0: revision B
 -----------------------

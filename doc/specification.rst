@@ -1860,18 +1860,20 @@ next:
 The null ECO is a target of its own (eco3_null) and not part of make
 signoff, since the checker needs about 41 GB to read the whole layout.
 
-Attempt 3 is not the release's route. Its layout (run eco3-2) passed
-sign-off's frozen check with 107 nets rerouted, no cell added, removed,
-resized or moved, setup +20.5 ps and hold +6.7 ps, and every own check, but
-sign-off's routing check found 19 corner-spacing faults on M2 to M4 and three
-end-of-line keep-out faults on M4, and its DRC deck seven corner-to-corner
-faults on M2 and M3, all between a new wire and a held one. The router does
-not check corner spacing against special wiring, so holding the untouched
-nets hides those neighbours from that rule, as it did in ECO 1's held-wire
-rounds. With all three attempts missing, the release takes ECO 1's fallback
-(eco/eco3_reroute.tcl, make eco3_route): the edited layout, every cell locked
-and the fill in place, is routed again from pin access and a new global route
-with every signal and clock wire destroyed, with the release's settings and
-no repair. That changes every signal net, so nets_rerouted misses its goal
-of 212 and stands in signoff/pending with attempt 3's figure of 107. The
-incremental route stays as make eco3_route_incremental.
+Attempt 3's layout (run eco3-2) passed sign-off's frozen check with 107
+nets rerouted, no cell added, removed, resized or moved, setup +20.5 ps and
+hold +6.7 ps, and every own check, but sign-off's routing check found 19
+corner-spacing faults on M2 to M4 and three end-of-line keep-out faults on
+M4, and its DRC deck seven corner-to-corner faults on M2 and M3, all between
+a new wire and a held one. The router does not check corner spacing against
+special wiring, so holding the untouched nets hides those neighbours from
+that rule, as it did in ECO 1's held-wire rounds. With all three attempts
+missing, ECO 1's fallback was built (eco/eco3_reroute.tcl, make
+eco3_route_full): the edited layout, every cell locked and the fill in place,
+routed again from pin access and a new global route with every signal and
+clock wire destroyed, with the release's settings. No repair may run there,
+since it would add cells, and run eco3-3 missed setup in func at SS by 27.9
+ps (31 endpoints in fusion), slew on five pins (328.7 ps at SS against 320)
+and the own check's insertion limit (353.3 ps against 350), with 39,015 nets
+changed. eco3-2 is therefore the best routed database, make eco3_route builds
+it, and its routing and DRC faults stand in signoff/pending.

@@ -14,7 +14,7 @@ ECO3_SIGNOFF_OUT := $(CURDIR)/build/signoff/mmse_precoder_eco3
 ECO3_STAGE = @mkdir -p $(ECO3_PNR)/logs $(ECO3_PNR)/reports && /usr/bin/time -f '$@: %e s, %M kB' -a -o $(ECO3_PNR)/logs/times.txt
 ECO3_TREE = $(shell find rtl tb tests model -name __pycache__ -prune -o -type f -print | LC_ALL=C sort) design.json
 
-.PHONY: eco3_source eco3_synth eco3_bench eco3_dry_run eco3_mapping_table eco3_null eco3_route_incremental eco3_route eco3_finish \
+.PHONY: eco3_source eco3_synth eco3_bench eco3_dry_run eco3_mapping_table eco3_null eco3_route_full eco3_route eco3_finish \
 	eco3_views eco3_own_checks eco3_signoff eco3_record eco3_handoff eco3_picture
 
 # Patched copy of the tree
@@ -95,40 +95,44 @@ $(ECO3_PNR)/6_1_route_access.odb: $(ECO3_PNR)/dry_run/mapping.tcl $(ECO3_STAMPS)
 	$(ECO3_STAGE) env PNR=$(ECO3_PNR) ECO3_START=$(PNR)/6_final.odb ECO3_EDIT=1 ECO3_ACCESS_ONLY=1 ECO3_OUT=6_1_route \
 		ECO3_MAPPING=$(ECO3_PNR)/dry_run/mapping.tcl $(OPENROAD) eco/eco3_route.tcl 2>&1 | tee $(ECO3_PNR)/logs/6_1_access.log
 
-# Attempt 3, the incremental route (not part of the release): a first round of
-# four passes with every untouched net held as special shapes and, if markers
-# are left, a repair round that routes again only the nets that they name. It
-# ends with no marker of the router's, but sign-off's deck and routing check
-# find corner-spacing faults between new and held wires, so the release takes
-# the fallback below.
+# Attempt 3, the incremental route and the release's: a first round of four
+# passes with every untouched net held as special shapes and, if markers are
+# left, a repair round that routes again only the nets that they name. It
+# ends with no marker of the router's, but sign-off's routing check and deck
+# find corner-spacing faults between new and held wires (signoff/pending).
+# ECO 1's fallback below missed setup and slew, so this is the best routed
+# database and the one that the release takes.
 ECO3_HOLD_ROUTE := ECO3_HOLD=1 ECO3_ROUNDS=1 ECO3_EDIT=0
 
-eco3_route_incremental: $(ECO3_PNR)/6_1_route_access.odb
+$(ECO3_PNR)/6_1_route.odb: $(ECO3_PNR)/6_1_route_access.odb
 	$(ECO3_STAGE) env PNR=$(ECO3_PNR) $(ECO3_HOLD_ROUTE) ECO3_END_ITER=3 ECO3_ALLOW_MARKERS=1 \
-		ECO3_START=$(ECO3_PNR)/6_1_route_access.odb ECO3_TOUCHED=$(ECO3_PNR)/eco/6_1_route_touched.txt ECO3_OUT=6_1_incremental_r1 \
-		$(OPENROAD) eco/eco3_route.tcl 2>&1 | tee $(ECO3_PNR)/logs/6_1_incremental_r1.log
-	if [ -s $(ECO3_PNR)/eco/6_1_incremental_r1_named.txt ]; then \
-		env PNR=$(ECO3_PNR) $(ECO3_HOLD_ROUTE) ECO3_END_ITER=6 ECO3_REPAIR=1 ECO3_START=$(ECO3_PNR)/6_1_incremental_r1.odb \
-			ECO3_TOUCHED=$(ECO3_PNR)/eco/6_1_incremental_r1_named.txt ECO3_OUT=6_1_incremental \
-			$(OPENROAD) eco/eco3_route.tcl 2>&1 | tee $(ECO3_PNR)/logs/6_1_incremental.log; \
+		ECO3_START=$(ECO3_PNR)/6_1_route_access.odb ECO3_TOUCHED=$(ECO3_PNR)/eco/6_1_route_touched.txt ECO3_OUT=6_1_route_r1 \
+		$(OPENROAD) eco/eco3_route.tcl 2>&1 | tee $(ECO3_PNR)/logs/6_1_route_r1.log
+	if [ -s $(ECO3_PNR)/eco/6_1_route_r1_named.txt ]; then \
+		/usr/bin/time -f '$@ (repair): %e s, %M kB' -a -o $(ECO3_PNR)/logs/times.txt \
+		env PNR=$(ECO3_PNR) $(ECO3_HOLD_ROUTE) ECO3_END_ITER=6 ECO3_REPAIR=1 ECO3_START=$(ECO3_PNR)/6_1_route_r1.odb \
+			ECO3_TOUCHED=$(ECO3_PNR)/eco/6_1_route_r1_named.txt ECO3_OUT=6_1_route \
+			$(OPENROAD) eco/eco3_route.tcl 2>&1 | tee $(ECO3_PNR)/logs/6_1_route.log; \
 	else \
-		cp $(ECO3_PNR)/6_1_incremental_r1.odb $(ECO3_PNR)/6_1_incremental.odb && \
-		cp $(ECO3_PNR)/6_1_incremental_r1.def $(ECO3_PNR)/6_1_incremental.def; \
+		cp $(ECO3_PNR)/6_1_route_r1.odb $(ECO3_PNR)/6_1_route.odb && cp $(ECO3_PNR)/6_1_route_r1.def $(ECO3_PNR)/6_1_route.def; \
 	fi
-	python3 eco/def_nets_diff.py $(PNR)/6_final.def $(ECO3_PNR)/6_1_incremental.def --expect $(ECO3_PNR)/dry_run/nets.txt \
-		--list $(ECO3_PNR)/reports/incremental_nets.txt | tee $(ECO3_PNR)/reports/incremental_nets_summary.txt || true
-
-# The release's route, ECO 1's fallback: the edited layout routed again with
-# every signal wire destroyed (eco/eco3_reroute.tcl), which changes every net.
-$(ECO3_STAMPS)/reroute.stamp: eco/eco3_reroute.tcl flow/setup.tcl constraints/func.sdc FORCE
-	@scripts/stamp.sh $@ $(filter-out FORCE,$^)
-
-$(ECO3_PNR)/6_1_route.odb: $(ECO3_PNR)/6_1_route_access.odb $(ECO3_STAMPS)/reroute.stamp
-	$(ECO3_STAGE) env PNR=$(ECO3_PNR) ECO3_START=$(ECO3_PNR)/6_1_route_access.odb ECO3_OUT=6_1_route \
-		$(OPENROAD) eco/eco3_reroute.tcl 2>&1 | tee $(ECO3_PNR)/logs/6_1_route.log
 	python3 eco/def_nets_diff.py $(PNR)/6_final.def $(ECO3_PNR)/6_1_route.def --expect $(ECO3_PNR)/dry_run/nets.txt \
 		--list $(ECO3_PNR)/reports/route_nets.txt > $(ECO3_PNR)/reports/route_nets_summary.txt || true
 	tail -2 $(ECO3_PNR)/reports/route_nets_summary.txt
+
+# ECO 1's fallback (not part of the release): the edited layout routed again
+# with every signal wire destroyed (eco/eco3_reroute.tcl), which changes most
+# nets. Without repair, which would add cells, run eco3-3 missed setup by
+# 27.9 ps in func at SS and slew on five pins.
+$(ECO3_STAMPS)/reroute.stamp: eco/eco3_reroute.tcl flow/setup.tcl constraints/func.sdc FORCE
+	@scripts/stamp.sh $@ $(filter-out FORCE,$^)
+
+eco3_route_full: $(ECO3_PNR)/6_1_route_access.odb $(ECO3_STAMPS)/reroute.stamp
+	$(ECO3_STAGE) env PNR=$(ECO3_PNR) ECO3_START=$(ECO3_PNR)/6_1_route_access.odb ECO3_OUT=6_1_route_full \
+		$(OPENROAD) eco/eco3_reroute.tcl 2>&1 | tee $(ECO3_PNR)/logs/6_1_route_full.log
+	python3 eco/def_nets_diff.py $(PNR)/6_final.def $(ECO3_PNR)/6_1_route_full.def --expect $(ECO3_PNR)/dry_run/nets.txt \
+		--list $(ECO3_PNR)/reports/route_full_nets.txt > $(ECO3_PNR)/reports/route_full_nets_summary.txt || true
+	tail -2 $(ECO3_PNR)/reports/route_full_nets_summary.txt
 
 # Final database, DEF, netlist, GDS and parasitics, with release 2.0's fill
 eco3_finish: $(ECO3_PNR)/6_final.gds

@@ -17,10 +17,10 @@ colours = {
 }
 labels = {
     "used": "spare used by ECO 3",
-    "free": "free spare of the same clusters",
-    "existing": "existing cell that drives the change or takes its output",
-    "wire": "new net, as routed (M1 to M7)",
-    "rerouted": "existing net that gained or lost a pin, as routed",
+    "free": "free spare, same clusters",
+    "existing": "existing cell on the change",
+    "wire": "new net, as routed",
+    "rerouted": "existing net with a pin more or less",
 }
 
 boxes = {kind: [] for kind in ("used", "free", "existing")}
@@ -120,7 +120,7 @@ region = region.enlarged(margin, margin)
 # Key, in a band left of the region
 step = max(region.height() // 24, 1500)
 swatch = step * 2 // 3
-band = region.width() * 5 // 4
+band = region.width() * 2
 region = pya.Box(region.left - band, region.bottom, region.right, region.top)
 left = region.left + margin // 2
 top_y = region.top - margin // 2

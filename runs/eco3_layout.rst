@@ -1,6 +1,10 @@
 ECO 3 layout: runs eco3-1 to eco3-3
 ===================================
 
+**The best layout, eco3-2, is not signed off.** It fails sign-off's routing
+check and DRC on spacing faults between new and held wires, and release 2.1
+is not made.
+
 ECO 3 adds STATUS bits 1 (ERRORS) and 2 (REJECTED) to release 2.0's routed
 layout with 45 spare gates and one ring-clocked spare flop (specification,
 "ECO 3"). All runs below are on one rebuild of release 2.0 at 12 threads
@@ -144,19 +148,40 @@ registers with spare_96_flop_0 as the REJECTED register.
 
 Every fault lies between a new wire and a held one: the router checks no
 corner spacing against special wiring. The three attempts therefore miss,
-and the release takes ECO 1's fallback, the edited layout routed again with
-every signal wire destroyed (eco3-3).
+and ECO 1's fallback was tried next (eco3-3).
 
 Fallback (eco3-3)
 -----------------
 
-FALLBACK_RESULT
+The edited layout from the access session, every cell locked and the fill
+in place, with every signal and clock wire destroyed: pin access, global
+route (124 s) and detailed route with the release's settings (2,975 s, 29.2
+GB at 12 threads, beside a local CI run), with 23,264, 3,754, 2,914, 119, 2,
+1, 1 and 0 violations by pass. 39,015 nets of 63,788 changed against release
+2.0's DEF. No repair may run there, since it would add cells, and the
+layout's timing moved with its wires. Sign-off (``make eco3_signoff
+SIGNOFF_FLAGS=--record``)::
+
+   FAIL  electrical   11 of 13 items passed
+         fail slew/func/SS: 5 pins over; worst u_lanes/u_fusion/_3412_/A 0.3287 ns (at most 0.32)
+   FAIL  slack        35 of 36 items passed
+         fail setup/func/SS: -0.027921 ns (at least 0), u_lanes/u_fusion/csi_sample[18]$_DFF_P_/QN to u_lanes/u_fusion/partial_carry[42]$_DFF_P_/D; 31 of 16782 endpoints miss
+   FAIL  goals        10 of 12 items passed
+         fail setup_slack_ns: -0.027921 (at least 0.015)
+         fail nets_rerouted: 37302 (at most 212)
+   SIGNOFF FAIL mmse_precoder_eco3 (not signed off): 28 passed; failed: slack, electrical, goals
+
+Routing and DRC passed there, and the own clock-tree check failed on an
+insertion delay of 353.3 ps on core_clk against 350 ps. eco3-2 is therefore
+the best routed database: make eco3_route builds it, make eco3_route_full
+keeps the fallback, and views/eco3 and the record rows of runs/signoff.csv
+are eco3-2's (the record run of eco3-3 was not kept).
 
 Picture
 -------
 
 runs/eco3_region.png (``make eco3_picture``) shows the region of the change
-on the final layout: the used spares filled in pink, the free spares of the
-same clusters outlined, the existing cells that drive the change or take its
-outputs in purple, the new nets as routed in dark slate and the existing
-nets that gained or lost a pin in grey.
+on eco3-2's final layout: the used spares filled in pink, the free spares of
+the same clusters outlined, the existing cells on the change (the drivers of
+its inputs and the flops that take its outputs) in purple, the new nets as
+routed in dark slate and the existing nets that gained or lost a pin in grey.

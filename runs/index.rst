@@ -363,3 +363,47 @@ clocks unless the row names another source. Figures that rest on the typical-onl
      - 0
      - 8,863
      - release_2_0.rst
+   * - signoff-16
+     - release 2.0's layout rebuilt at head (12 threads), views equal to
+       release 2.0's; signoff run of the base configuration: SIGNOFF PASS,
+       31 passed
+     - +21.0 (sign-off)
+     - 0
+     - +6.78 (sign-off)
+     - 0 (global route)
+     - 0
+     - 8,863
+     - eco3_layout.rst
+   * - eco3-1
+     - ECO 3, first mapping (from the sinks), attempt 3's route: 0 router
+       markers, 110 nets changed; sign-off stopped after slew (327.8 ps)
+       and DRC failures
+     - not read
+     - not read
+     - not read
+     - 0 (release 2.0's)
+     - 7 (deck)
+     - 8,863
+     - eco3_layout.rst
+   * - eco3-2
+     - ECO 3, mapping from the sources, attempt 3's route: 0 router
+       markers, 107 nets rerouted; SIGNOFF FAIL on routing (22 faults) and
+       drc (7), 29 passed, every own check passed; record written
+     - +20.5 (sign-off)
+     - 0
+     - +6.71 (sign-off)
+     - 0 (release 2.0's)
+     - 7 (deck)
+     - 8,863
+     - eco3_layout.rst
+   * - eco3-3
+     - ECO 3, ECO 1's fallback on the edited layout: every signal net routed
+       again, 0 router markers, 39,015 nets changed; SIGNOFF FAIL on slack,
+       electrical (slew) and goals (setup, nets_rerouted 37,302), 28 passed
+     - -27.9 (sign-off)
+     - -207.4 over 31 endpoints
+     - +6.18 (sign-off)
+     - 0 (new global route)
+     - 0
+     - 8,863
+     - eco3_layout.rst

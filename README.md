@@ -55,11 +55,25 @@ Figures that rest on the typical-only SRAM models are estimates.
 
 ## Releases
 
+**Release 2.1** (ECO 3) is not made yet. ECO 3 adds STATUS bits 1 (ERRORS)
+and 2 (REJECTED) by rewiring 45 spare gates and one spare flop of release
+2.0's routed layout, with no cell added, removed, resized or moved. Its
+best layout, run eco3-2 at commit ec8c10b's flow, passes equivalence
+(the spare flop as the REJECTED register), frozen with 107 nets rerouted
+against a goal of 212, setup +20.5 ps and hold +6.7 ps, power 56.280 mW and
+every own check, but it is **not signed off**: sign-off's routing check and
+DRC read 22 and 7 spacing faults between its new wires and held ones
+(signoff/pending). The clean release run at one commit, `make handoff` for
+both configurations and runs/release_2_1.rst are still to do.
+runs/eco3_layout.rst has the null ECO, the routing attempts and the runs.
+
 **Release 2.0** is commit 0fc7a6c with run signoff-15 (runs/release_2_0.rst),
 SIGNOFF PASS with every own check. It is revision B: ECO 1 in the RTL, 97
 clusters of spare cells, and ECO 2's swaps as a flow stage, on a new layout of
 the same outline, pins and memories, with a clock tree that has no dummy
-loads and cell mirroring that repeats. Head's `make signoff` builds it alone.
+loads and cell mirroring that repeats. Head's `make signoff` builds it and
+then ECO 3 on it; run signoff-16 at head rebuilt its layout and signed it off
+again with the same figures (SIGNOFF PASS, views equal).
 The first release run, signoff-13 at 219911f, failed the power goal and the
 rebuilt views; both are mended.
 
@@ -82,16 +96,30 @@ doc/flow.rst lists the make targets.
 
 ## Open items
 
+- ECO 3's route: the best of three attempts (eco3-2) holds the untouched
+  nets as special wiring, against which the router checks no corner spacing,
+  so sign-off finds such faults between new and held wires. ECO 1's fallback,
+  every signal net routed again (eco3-3), missed setup by 27.9 ps, slew on
+  five pins and the insertion limit, since no repair may add cells there.
+- The null ECO changes no net, but the router's checker reads 672 markers on
+  release 2.0's own wiring in a fresh session, 535 of the 603 single-net ones
+  inside wire segments that the DEF holds; sign-off's DRC passes. It stands in
+  signoff/pending as a fault of the tool.
+- The core clock's root is wire4041, a BUFx12f that the tree builder's
+  -repair_clock_nets put on the long wire from the core_clk pin at the
+  southwest corner to the tree's root buffer (RSZ-0047 and RSZ-0048 in the
+  tree stage's log). It adds about 22 ps of insertion and is the worst point
+  of IR drop (2.21% on VDD, within 3%), at the east end of a row that a
+  memory cuts short, at (58.0, 46.2) um. The tree is frozen in ECO 3, so this
+  waits for the next base revision.
+- The fusion sample gate's branch, behind the balancing buffer
+  delaybuf_22_core_clk, still launches the worst path 30.8 ps after its
+  capture leaf (49.9 ps in release 1.0): the late-gate rule did not move the
+  gate. This also waits for the next base revision.
 - The ring-area spare flops stand 24 to 31 um from ECO 1's holding flops in
   the dry run, against the plan's detour of about 15 um, because the trial
   placement put the ring's flops about 20 um south of where timing-driven
   placement puts them.
-- The late-gate rule of the clock tree did not move fusion's sample gate,
-  whose leaf still launches the worst path 30.8 ps after its capture leaf
-  (49.9 ps in release 1.0).
-- Static IR drop on VDD is 2.21% (1.63% in release 1.0), within the 3%
-  limit. Its worst point is the core clock's root buffer wire4041, a BUFx12f
-  at the east end of a row that a memory cuts short, at (58.0, 46.2) um.
 - Every detailed_placement sets movable cells back to their row's
   orientation, so the mirroring of the placement and tree stages steers only
   the global route after the tree; the final layout has no mirrored cell.
@@ -117,8 +145,11 @@ make ci
 runs every check of a landing (scripts/ci_checks.sh): the model and its case
 files, the sign-off command's lock, design, bench, coverage, mutants and
 faults checks, the four-state reset check, the unit benches and invariants,
-the LEF pin and GDS comparison checks on their cases, the flow through
-placement at full size with `signoff run --early` on it, and the floorplan check. Every check of our own also runs on a
+the LEF pin and GDS comparison checks on their cases, ECO 3's bench, model
+tests and ring bench on the patched copy, the DEF net and router-marker
+comparisons on their cases, the flow through
+placement at full size with `signoff run --early` on it, the floorplan check
+and ECO 3's dry run on a bad change. Every check of our own also runs on a
 bad input, where it must fail. `.ci/run` installs what is missing and calls it.
 
 ## Folders
@@ -135,4 +166,5 @@ bad input, where it must fail. `.ci/run` installs what is missing and calls it.
 | scripts/ | own checks, hand-off and CI scripts |
 | signoff/ | sign-off configurations, locked limits, pending items |
 | runs/ | run table, run records, release history, report excerpts and pictures |
-| views/ | abstract LEF and Liberty models at SS and FF of the latest layout, and release 1.1's in release_1_1/ as the reference of the hand-off checks |
+| views/ | abstract LEF and Liberty models at SS and FF of release 2.0's layout, ECO 3's in eco3/, and release 1.1's in release_1_1/ as the reference of the hand-off checks |
+| eco/ | ECO 3: RTL and bench patches, faults, the change gate by gate, its mapping, and the dry-run, route, finish and picture scripts |
