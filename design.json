@@ -80,7 +80,8 @@
       "+test=framing",
       "+test=numeric",
       "+test=registers",
-      "+test=subbands"
+      "+test=subbands",
+      "+test=status"
     ]
   },
   "spec": "doc/specification.rst",

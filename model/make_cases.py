@@ -325,6 +325,42 @@ def case_numeric():
     return sources
 
 
+def case_status():
+    """One error kind a subband, so that STATUS bit 1 can be read before and after each."""
+    rng = random.Random(109)
+    sources = [realistic_subband(rng, 2, 16) for _ in range(3)]
+    sources[0].expected_flags = 0
+
+    sigma2 = model.float_value(sources[1].header[0] & 0xFFFFFFFF)
+    set_sigma2(sources[1], model.float_bits(-sigma2))
+    sources[1].claim = "sigma2 negative normal, every pivot positive"
+    sources[1].expected_flags = model.FLAG_HEADER
+
+    sources[2] = set_sigma2(realistic_subband(rng, 2, 16, silent=(1,)), model.POSITIVE_ZERO)
+    sources[2].claim = "user 1 silent, sigma2 = +0"
+    sources[2].kind = "silent_pivot"
+    sources[2].silent_user = 1
+    sources[2].expected_flags = model.FLAG_PIVOT
+
+    for _ in range(2):
+        source = tiny_channel_subband(rng)
+        source.claim = "sigma2 = -0 and a tiny channel, exponent above 31 saturates"
+        source.kind = "range"
+        source.expected_flags = model.FLAG_RANGE
+        sources.append(source)
+
+    source = realistic_subband(rng, 2, 16)
+    source.srs_extra = -3
+    source.claim = "srs_last 3 beats early"
+    source.expected_flags = model.FLAG_FRAMING
+    sources.insert(4, source)
+
+    source = realistic_subband(rng, 2, 16)
+    source.expected_flags = 0
+    sources.append(source)
+    return sources
+
+
 CASE_BUILDERS = {
     "workload": case_workload,
     "users": case_users,
@@ -334,6 +370,7 @@ CASE_BUILDERS = {
     "ring_reset": case_ring_reset,
     "framing": case_framing,
     "numeric": case_numeric,
+    "status": case_status,
 }
 
 

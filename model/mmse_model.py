@@ -617,6 +617,41 @@ class SubbandsRegisters:
         return self.read_high() << 8 | low
 
 
+class StatusRegister:
+    """STATUS as the ring reads it: bit 0 from the snapshot, bit 1 while any
+    error counter of the ring's copy is nonzero, and bit 2 from an ignored
+    USERS write until this node carries out a read of STATUS."""
+
+    def __init__(self):
+        self.loaded = False
+        self.counters = {"frame": 0, "header": 0, "pivot": 0, "range": 0}
+        self.snapshot = dict(self.counters)
+        self.rejected = False
+
+    def count_error(self, kind):
+        self.counters[kind] = min(255, self.counters[kind] + 1)
+
+    def renew_snapshot(self):
+        self.snapshot = dict(self.counters)
+
+    def write_users(self, value):
+        if not 1 <= value <= 8:
+            self.rejected = True
+
+    # The read returns the flag from before its clear.
+    def read(self):
+        value = int(self.loaded) | int(any(self.snapshot.values())) << 1 | int(self.rejected) << 2
+        self.rejected = False
+        return value
+
+    def ring_reset(self):
+        self.rejected = False
+
+    def core_reset(self):
+        self.counters = {kind: 0 for kind in self.counters}
+        self.loaded = False
+
+
 # Case files
 
 def read_hex(path):

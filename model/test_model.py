@@ -324,6 +324,44 @@ def test_subbands_high_after_resets():
     assert registers.read_pair() == 0
 
 
+
+def test_status_errors_stay_set():
+    status = model.StatusRegister()
+    status.loaded = True
+    assert status.read() == 0x01
+    status.count_error("frame")
+    assert status.read() == 0x01
+    status.renew_snapshot()
+    assert status.read() == 0x03
+    status.count_error("pivot")
+    status.renew_snapshot()
+    assert status.read() == 0x03
+    assert status.snapshot["frame"] == 1 and status.snapshot["pivot"] == 1
+
+    # The ring's copy keeps the old counts until the next snapshot.
+    status.core_reset()
+    status.loaded = True
+    assert status.read() == 0x03
+    status.renew_snapshot()
+    assert status.read() == 0x01
+
+
+def test_status_rejected_writes():
+    status = model.StatusRegister()
+    for value in range(1, 9):
+        status.write_users(value)
+        assert status.read() == 0
+    for value in (0, 9, 255):
+        status.write_users(value)
+        assert status.read() == 0x04
+        assert status.read() == 0
+    status.write_users(0)
+    status.core_reset()
+    assert status.read() == 0x04
+    status.write_users(9)
+    status.ring_reset()
+    assert status.read() == 0
+
 def main():
     tests = [(name, value) for name, value in globals().items() if name.startswith("test_") and callable(value)]
     failures = 0

@@ -4,6 +4,9 @@
 // the values that stand at the end go next. After its reset the core raises
 // reload, and only a transfer that the ring started while it saw reload sets
 // loaded, because one started earlier may carry values written over since.
+// The core side stays idle while the core's synchronizer reads the ring's
+// reset pin low, so no request or value left from the ring's power-up state
+// reaches the shadow.
 module mmse_config_crossing (
   input  logic       ring_clk,
   input  logic       ring_rst,
@@ -13,6 +16,7 @@ module mmse_config_crossing (
 
   input  logic       clk,
   input  logic       rst,
+  input  logic       ring_released,
   output logic [3:0] users,
   output logic [4:0] scale,
   output logic       loaded
@@ -27,6 +31,7 @@ module mmse_config_crossing (
   logic       ack_seen;
   logic       reload_seen;
 
+  logic       idle;
   logic       request_seen;
   logic       accept;
   logic       ack;
@@ -77,9 +82,11 @@ module mmse_config_crossing (
   end
 
   // Core side
+  assign idle = rst | ~ring_released;
+
   mmse_sync u_request_sync (
     .clk      (clk),
-    .rst      (rst),
+    .rst      (idle),
     .async_in (request),
     .sync_out (request_seen)
   );
@@ -87,7 +94,7 @@ module mmse_config_crossing (
   assign accept = request_seen & ~ack;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (idle) begin
       ack <= 1'b0;
     end else begin
       ack <= request_seen;

@@ -41,6 +41,7 @@ module mmse_precoder #(
   // Resets
   logic core_rst;
   logic ring_rst;
+  logic ring_released;
 
   mmse_reset_sync u_core_reset (
     .clk       (core_clk),
@@ -52,6 +53,16 @@ module mmse_precoder #(
     .clk       (ring_clk),
     .rst_n_pin (ring_rst_n),
     .rst       (ring_rst)
+  );
+
+  // The ring's reset pin as the core sees it. The core trusts nothing from the
+  // ring while this reads low, because the ring's flops keep their power-up
+  // values until its own synchronizer has acted.
+  mmse_sync u_ring_reset_seen (
+    .clk      (core_clk),
+    .rst      (1'b0),
+    .async_in (ring_rst_n),
+    .sync_out (ring_released)
   );
 
   // Scan chains are stitched after synthesis.
@@ -141,6 +152,7 @@ module mmse_precoder #(
     .ring_out_frame (ring_out_frame),
     .clk            (core_clk),
     .rst            (core_rst),
+    .ring_released  (ring_released),
     .scan_mode      (scan_mode),
     .config_users   (config_users),
     .config_scale   (config_scale),

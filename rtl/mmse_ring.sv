@@ -10,6 +10,7 @@ module mmse_ring (
 
   input  logic        clk,
   input  logic        rst,
+  input  logic        ring_released,
   input  logic        scan_mode,
   output logic [3:0]  config_users,
   output logic [4:0]  config_scale,
@@ -75,16 +76,17 @@ module mmse_ring (
 
   // Configuration to the core
   mmse_config_crossing u_config (
-    .ring_clk     (ring_clk),
-    .ring_rst     (ring_rst),
-    .ring_users   (ring_users),
-    .ring_scale   (ring_scale),
-    .ring_changed (ring_changed),
-    .clk          (clk),
-    .rst          (rst),
-    .users        (config_users),
-    .scale        (config_scale),
-    .loaded       (config_loaded)
+    .ring_clk      (ring_clk),
+    .ring_rst      (ring_rst),
+    .ring_users    (ring_users),
+    .ring_scale    (ring_scale),
+    .ring_changed  (ring_changed),
+    .clk           (clk),
+    .rst           (rst),
+    .ring_released (ring_released),
+    .users         (config_users),
+    .scale         (config_scale),
+    .loaded        (config_loaded)
   );
 
   // Status to the ring
@@ -93,14 +95,15 @@ module mmse_ring (
   mmse_status_crossing #(
     .WIDTH (STATUS_BITS)
   ) u_status (
-    .clk         (clk),
-    .scan_mode   (scan_mode),
-    .status      (core_status),
-    .latched     (status_latched),
-    .delivered   (status_delivered),
-    .ring_clk    (ring_clk),
-    .ring_rst    (ring_rst),
-    .ring_status (ring_status)
+    .clk           (clk),
+    .ring_released (ring_released),
+    .scan_mode     (scan_mode),
+    .status        (core_status),
+    .latched       (status_latched),
+    .delivered     (status_delivered),
+    .ring_clk      (ring_clk),
+    .ring_rst      (ring_rst),
+    .ring_status   (ring_status)
   );
 
   // Configuration shown to the ring

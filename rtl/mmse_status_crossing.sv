@@ -8,6 +8,7 @@ module mmse_status_crossing #(
   parameter int WIDTH = 8
 ) (
   input  logic             clk,
+  input  logic             ring_released,
   input  logic             scan_mode,
   input  logic [WIDTH-1:0] status,
   output logic [WIDTH-1:0] latched,
@@ -31,10 +32,13 @@ module mmse_status_crossing #(
   // Core side
   // It runs without the core reset, so a snapshot taken while the core is in
   // reset shows the cleared counters instead of stalling. The latched word is
-  // never loaded in reset, because the ring may be copying it.
+  // never loaded in reset, because the ring may be copying it. The side is
+  // held idle while the ring's reset pin reads low instead, so that a request
+  // and an acknowledge left from power-up deliver no word that was never
+  // latched.
   mmse_sync u_request_sync (
     .clk      (clk),
-    .rst      (1'b0),
+    .rst      (~ring_released),
     .async_in (request),
     .sync_out (request_seen)
   );
@@ -42,7 +46,11 @@ module mmse_status_crossing #(
   assign latch = request_seen & ~ack;
 
   always_ff @(posedge clk) begin
-    ack <= request_seen;
+    if (~ring_released) begin
+      ack <= 1'b0;
+    end else begin
+      ack <= request_seen;
+    end
   end
 
   mmse_clock_gate u_hold_gate (

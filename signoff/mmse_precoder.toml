@@ -115,9 +115,9 @@ reason = "the core reset pin passes a two-stage synchronizer on core_clk"
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
-to = ["u_ring_reset.stage1"]
+to = ["u_ring_reset.stage1", "u_ring_reset_seen.stage1"]
 modes = ["func"]
-reason = "the ring reset pin passes a two-stage synchronizer on ring_clk"
+reason = "the ring reset pin passes a two-stage synchronizer on ring_clk, and one on core_clk that idles the core side of both handshakes while the pin is low"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -150,6 +150,12 @@ patch = "tests/faults/idle_lane_column2.patch"
 command = "tests/unit/invariants/run.sh"
 says = "invariant coefficient_port1_never_reads_column2_in_precoder_pass"
 
+# the core trusts the ring's power-up state again
+[[fault]]
+patch = "tests/faults/ring_reset_unseen.patch"
+command = "tests/unit/power_up/run.sh"
+says = "power-up: input ready before the ring domain had left its first reset"
+
 # SUBBANDS_HI read from the live snapshot again
 [[fault]]
 patch = "tests/faults/subbands_fold_undone.patch"
@@ -177,7 +183,7 @@ max = 1.0005
 figure = "power_mw"
 max = 56.601
 
-# hand-off views, taken from the layout of run signoff-14
+# hand-off views, taken from the layout of run signoff-17
 [[rebuilt]]
 committed = "views/mmse_precoder.lef"
 built = "build/pnr/views/mmse_precoder.lef"

@@ -92,6 +92,7 @@ module mmse_precoder_tb;
   // Run settings
   string       test_name = "workload";
   string       case_name = "workload";
+  string       case_root = "tests/cases";
   int unsigned seed = 1;
   real         core_period = 0.889;
   int          error_count = 0;
@@ -119,6 +120,7 @@ module mmse_precoder_tb;
   int restart_subband = 0;
   int ready_mode = READY_HIGH;
   realtime core_release_time = 0.0;
+  logic    ring_reset_passed = 1'b0;
 
   mmse_tb_stream_source #(.DEPTH(MAX_INPUT_BEATS)) srs_source (
     .clk           (core_clk),
@@ -238,6 +240,9 @@ module mmse_precoder_tb;
       core_reset_edges = 0;
 
       // Configuration reload after a core reset
+      if ((srs_ready || csi_ready) && !ring_reset_passed) begin
+        report_error("power-up: input ready before the ring domain had left its first reset");
+      end
       if ((srs_ready || csi_ready) && $realtime < core_release_time + RING_PERIOD) begin
         report_error($sformatf("core reset: input ready %0.1f ns after the reset ended, before a reload from the ring could complete",
                                $realtime - core_release_time));
@@ -401,6 +406,13 @@ module mmse_precoder_tb;
   int ring_scale = 16;
   int ring_config_writes = 0;
 
+  // STATUS bits 1 and 2 as software must see them. REJECTED is sampled into
+  // status_rejected_read when a read of STATUS for this node is queued, and
+  // cleared there, since the read returns the flag from before its clear.
+  logic status_errors = 1'b0;
+  logic status_rejected = 1'b0;
+  logic status_rejected_read = 1'b0;
+
   initial begin
     for (int i = 0; i < 4; i++) begin
       ring_history[i] = '0;
@@ -427,6 +439,10 @@ module mmse_precoder_tb;
     // Byte taken by the node at this edge
     ring_history[slot] = ring_driven;
     ring_history_live[slot] = ring_rst_n && ring_live_edges >= RESET_SYNC_STAGES;
+
+    if (ring_rst_n && ring_live_edges >= RESET_SYNC_STAGES) begin
+      ring_reset_passed = 1'b1;
+    end
 
     // Ring reset
     if (!ring_rst_n) begin
@@ -508,6 +524,10 @@ module mmse_precoder_tb;
     if (hop == 8'd0 && write) begin
       note_config_write(address, data);
     end
+    if (capture && address == REG_STATUS) begin
+      status_rejected_read = status_rejected;
+      status_rejected = 1'b0;
+    end
   endtask
 
   function automatic void note_config_write(input logic [6:0] address, input logic [7:0] data);
@@ -515,6 +535,8 @@ module mmse_precoder_tb;
       ring_config_writes++;
       if (data >= 8'd1 && data <= 8'd8) begin
         ring_users = data;
+      end else begin
+        status_rejected = 1'b1;
       end
     end
     if (address == REG_SCALE) begin
@@ -552,6 +574,17 @@ module mmse_precoder_tb;
     end
   endtask
 
+  task automatic expect_status(input logic loaded, input string what);
+    automatic logic [7:0] value;
+    automatic logic [7:0] expected;
+    ring_read(REG_STATUS, value);
+    expected = {5'd0, status_rejected_read, status_errors, loaded};
+    if (value != expected) begin
+      report_error($sformatf("%s: STATUS read %h, expected %h (REJECTED %0b, ERRORS %0b, loaded %0b)",
+                             what, value, expected, status_rejected_read, status_errors, loaded));
+    end
+  endtask
+
   // SUBBANDS as software reads it, low byte first
   task automatic expect_subbands(input logic [15:0] expected, input string what);
     automatic logic [7:0] low;
@@ -581,7 +614,7 @@ module mmse_precoder_tb;
 
   // Case loading
   task automatic load_case(input string name);
-    automatic string folder = {"tests/cases/", name, "/"};
+    automatic string folder = {case_root, "/", name, "/"};
     automatic int handle;
     automatic int srs_total = 0;
     automatic int csi_total = 0;
@@ -753,6 +786,21 @@ module mmse_precoder_tb;
     ring_rst_n = 1'b1;
   endtask
 
+  // Power-up with the core reset released after five core cycles, before the
+  // ring clock has run the edges that its reset synchronizer needs
+  task automatic start_resets_core_first();
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    wait_core_cycles(5);
+    end_core_reset();
+    fork
+      begin
+        wait_ring_cycles(8);
+        ring_rst_n = 1'b1;
+      end
+    join_none
+  endtask
+
   task automatic end_core_reset();
     @(negedge core_clk);
     core_rst_n = 1'b1;
@@ -811,6 +859,10 @@ module mmse_precoder_tb;
     ring_expect(REG_HEADER_ERRORS, expected_count(REG_HEADER_ERRORS, first, subband_count), "HEADER_ERRORS");
     ring_expect(REG_PIVOT_ERRORS, expected_count(REG_PIVOT_ERRORS, first, subband_count), "PIVOT_ERRORS");
     ring_expect(REG_RANGE_ERRORS, expected_count(REG_RANGE_ERRORS, first, subband_count), "RANGE_ERRORS");
+    status_errors = expected_count(REG_FRAME_ERRORS, first, subband_count) != 0
+                    || expected_count(REG_HEADER_ERRORS, first, subband_count) != 0
+                    || expected_count(REG_PIVOT_ERRORS, first, subband_count) != 0
+                    || expected_count(REG_RANGE_ERRORS, first, subband_count) != 0;
   endtask
 
   task automatic finish_run(input int counted_from);
@@ -824,7 +876,7 @@ module mmse_precoder_tb;
     end
     wait_ring_cycles(CONFIG_SETTLE_RING_CYCLES);
     check_counters(counted_from);
-    ring_expect(REG_STATUS, 1, "STATUS");
+    expect_status(1'b1, "end of run");
     ring_expect(REG_USERS, ring_users, "USERS");
     ring_expect(REG_SCALE, ring_scale, "SCALE");
     wait_ring_cycles(4);
@@ -907,8 +959,8 @@ module mmse_precoder_tb;
       abort_run("core_reset case does not have the layout this run expects");
     end
 
-    // First reset, after an odd number of configuration writes
-    end_core_reset();
+    // Power-up with traffic waiting, then a first reset after an odd number of
+    // configuration writes
     @(negedge core_clk);
     srs_limit = srs_start[2] + srs_source_share(2, 3, 5);
     csi_limit = csi_start[2] + csi_source_share(2, 1, 4);
@@ -930,7 +982,7 @@ module mmse_precoder_tb;
     wait_header_taken(3);
     $display("inputs ready %0d core cycles after the first core reset ended", ready_rise_cycle - reset_end_cycle);
     wait_ring_cycles(CONFIG_SETTLE_RING_CYCLES);
-    ring_expect(REG_STATUS, 1, "STATUS");
+    expect_status(1'b1, "after the first core reset");
     ring_expect(REG_USERS, users_of[3], "USERS");
     ring_expect(REG_SCALE, scale_of[3], "SCALE");
     wait_output_done(3);
@@ -981,6 +1033,7 @@ module mmse_precoder_tb;
     ring_users = 8;
     ring_scale = 16;
     ring_config_writes = 0;
+    status_rejected = 1'b0;
     transfers_before = out_index;
     wait_ring_cycles(8);
     ring_push_frame(8'd0, 1'b1, REG_USERS, 8'd3, tag);
@@ -1027,7 +1080,7 @@ module mmse_precoder_tb;
       report_error($sformatf("USERS read in the first cycle after the ring reset gave %0d, expected 8", ring_reply[tag]));
     end
     ring_expect(REG_SCALE, 16, "SCALE");
-    ring_expect(REG_STATUS, 0, "STATUS with the core in reset");
+    expect_status(1'b0, "core in reset");
     ring_expect(REG_SUBBANDS_HI, 0, "SUBBANDS_HI before any read of SUBBANDS_LO");
     for (int address = 3; address <= 8; address++) begin
       ring_expect(7'(address), 0, "counter at reset");
@@ -1090,7 +1143,7 @@ module mmse_precoder_tb;
     ring_write(7'h7F, 8'hC3);
     ring_write(7'h10, 8'h02);
     wait_ring_cycles(CONFIG_SETTLE_RING_CYCLES);
-    ring_expect(REG_STATUS, 1, "STATUS after a write to it");
+    expect_status(1'b1, "after a write to STATUS and rejected USERS writes");
     for (int address = 3; address <= 8; address++) begin
       ring_expect(7'(address), expected_count(7'(address), 0, 1), "counter after a write to it");
     end
@@ -1182,6 +1235,7 @@ module mmse_precoder_tb;
     ring_users = 8;
     ring_scale = 16;
     ring_config_writes = 0;
+    status_rejected = 1'b0;
     beats_before = out_index;
     wait_ring_cycles(8);
     wait_output_done(256);
@@ -1210,6 +1264,130 @@ module mmse_precoder_tb;
     finish_run(258);
   endtask
 
+  // STATUS bits 1 (ERRORS) and 2 (REJECTED). Case status has one error kind
+  // a subband: clean, header, pivot, range, framing, range, clean.
+  task automatic expect_after_settle(input logic loaded, input string what);
+    wait_ring_cycles(CONFIG_SETTLE_RING_CYCLES);
+    expect_status(loaded, what);
+  endtask
+
+  task automatic play_one(input int subband);
+    play_subbands(subband, subband + 1);
+    wait_output_done(subband);
+    wait_ring_cycles(CONFIG_SETTLE_RING_CYCLES);
+  endtask
+
+  task automatic run_status();
+    automatic int tags [4];
+
+    if (subband_count != 7 || flags_of[0] != 0 || flags_of[1] != 2 || flags_of[2] != 4 || flags_of[3] != 8
+        || flags_of[4] != 1 || flags_of[5] != 8 || flags_of[6] != 0) begin
+      abort_run("status: the case does not have the error kinds this run expects");
+    end
+
+    // REJECTED with the core held in reset: not after 1 to 8, set by 0, 9
+    // and 255, returned by the next read of STATUS and cleared by it
+    for (int users = 1; users <= 8; users++) begin
+      ring_write(REG_USERS, 8'(users));
+      expect_status(1'b0, $sformatf("after writing USERS = %0d", users));
+    end
+    foreach (tags[i]) begin
+      automatic logic [7:0] rejected_value = i == 0 ? 8'd0 : i == 1 ? 8'd9 : i == 2 ? 8'd255 : 8'd128;
+      ring_write(REG_USERS, rejected_value);
+      expect_status(1'b0, $sformatf("first read after writing USERS = %0d", rejected_value));
+      expect_status(1'b0, $sformatf("second read after writing USERS = %0d", rejected_value));
+    end
+    ring_expect(REG_USERS, 8, "USERS after the writes");
+
+    // A read of STATUS for a node further on leaves REJECTED set, and the
+    // frames for other nodes leave unchanged
+    ring_write(REG_USERS, 8'd0);
+    @(negedge ring_clk);
+    ring_push_frame(8'd1, 1'b0, REG_STATUS, 8'h5A, tags[0]);
+    ring_push_frame(8'd2, 1'b0, REG_STATUS, 8'hA5, tags[1]);
+    ring_push_frame(8'd1, 1'b1, REG_USERS, 8'd0, tags[2]);
+    ring_wait(tags[2]);
+    expect_status(1'b0, "after STATUS reads for nodes further on");
+
+    // ERRORS clear before the first error
+    configure_for(0, 1'b0);
+    end_core_reset();
+    wait_ring_cycles(2 * CONFIG_SETTLE_RING_CYCLES);
+    expect_status(1'b1, "after the core reset ended");
+    play_one(0);
+    expect_status(1'b1, "after a subband with no error");
+
+    // Header error first
+    play_one(1);
+    status_errors = 1'b1;
+    ring_expect(REG_HEADER_ERRORS, 1, "HEADER_ERRORS after a negative sigma2");
+    expect_status(1'b1, "after a header error");
+
+    // A core reset clears ERRORS once the next snapshot has arrived, and keeps REJECTED
+    ring_write(REG_USERS, 8'd9);
+    pulse_core_reset(2, 2);
+    wait_ring_cycles(2 * CONFIG_SETTLE_RING_CYCLES);
+    status_errors = 1'b0;
+    expect_status(1'b1, "after a core reset with REJECTED set");
+    expect_status(1'b1, "second read after the core reset");
+
+    // Pivot error, then a range error: the bit stays set and both counters count
+    play_one(2);
+    status_errors = 1'b1;
+    expect_status(1'b1, "after a pivot error");
+    play_one(3);
+    ring_expect(REG_PIVOT_ERRORS, 1, "PIVOT_ERRORS after the range error");
+    ring_expect(REG_RANGE_ERRORS, 1, "RANGE_ERRORS after the range error");
+    expect_status(1'b1, "after a range error that follows a pivot error");
+
+    // Framing error after a core reset
+    pulse_core_reset(4, 4);
+    wait_ring_cycles(2 * CONFIG_SETTLE_RING_CYCLES);
+    status_errors = 1'b0;
+    expect_status(1'b1, "before the framing error");
+    play_one(4);
+    status_errors = 1'b1;
+    ring_expect(REG_FRAME_ERRORS, 1, "FRAME_ERRORS after an early srs_last");
+    expect_status(1'b1, "after a framing error");
+
+    // With both bits set, frames for other nodes leave unchanged and a
+    // STATUS read for another node leaves REJECTED set
+    ring_write(REG_USERS, 8'd255);
+    @(negedge ring_clk);
+    ring_push_frame(8'd1, 1'b0, REG_STATUS, 8'h00, tags[0]);
+    ring_push_frame(8'd2, 1'b0, REG_STATUS, 8'hFF, tags[1]);
+    ring_push_frame(8'd255, 1'b0, REG_FRAME_ERRORS, 8'h3C, tags[2]);
+    ring_push_frame(8'd1, 1'b1, REG_STATUS, 8'h06, tags[3]);
+    ring_wait(tags[3]);
+    wait_ring_cycles(6);
+    expect_status(1'b1, "after frames for other nodes with both bits set");
+    expect_status(1'b1, "second read after frames for other nodes");
+
+    // Range error after a core reset, then a ring reset alone: ERRORS follows
+    // the counters that the ring reads again, and REJECTED clears
+    pulse_core_reset(5, 5);
+    wait_ring_cycles(2 * CONFIG_SETTLE_RING_CYCLES);
+    status_errors = 1'b0;
+    expect_status(1'b1, "before the second range error");
+    play_one(5);
+    status_errors = 1'b1;
+    expect_status(1'b1, "after the second range error");
+    ring_write(REG_USERS, 8'd0);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    ring_users = 8;
+    ring_scale = 16;
+    ring_config_writes = 0;
+    status_rejected = 1'b0;
+    wait_ring_cycles(8);
+    ring_rst_n = 1'b1;
+    wait_ring_cycles(2 * CONFIG_SETTLE_RING_CYCLES);
+    expect_status(1'b1, "after a ring reset");
+
+    play_subbands(6, subband_count);
+    finish_run(5);
+  endtask
+
   // Run selection
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -1230,7 +1408,11 @@ module mmse_precoder_tb;
     endcase
     $display("test %s, case %s, seed %0d, core period %0.3f ns", test_name, case_name, seed, core_period);
     load_case(case_name);
-    start_resets();
+    if (test_name == "core_reset") begin
+      start_resets_core_first();
+    end else begin
+      start_resets();
+    end
 
     case (test_name)
       "workload": run_workload();
@@ -1243,6 +1425,7 @@ module mmse_precoder_tb;
       "numeric": run_plain();
       "registers": run_registers();
       "subbands": run_subbands();
+      "status": run_status();
       default: abort_run({"unknown test ", test_name});
     endcase
   end

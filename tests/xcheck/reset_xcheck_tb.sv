@@ -1,7 +1,10 @@
 // Four-state reset check: with every input at a known value and both resets
-// held, no control output may be unknown once the reset has acted. The test
-// uses a reduction XOR against 1'bx because Icarus 13's $isunknown reports a
-// concatenation of known bits as unknown.
+// low from power-up, no control output may be unknown once its domain's reset
+// has acted. The core reset ends after five core cycles, before the ring
+// clock's first edge, with both input streams offering beats, and the ring
+// reset after eight ring cycles. The test uses a reduction XOR against 1'bx
+// because Icarus 13's $isunknown reports a concatenation of known bits as
+// unknown.
 `timescale 1ns/1ps
 module reset_xcheck_tb;
 
@@ -10,6 +13,7 @@ module reset_xcheck_tb;
   logic core_rst_n = 1'b0;
   logic ring_rst_n = 1'b0;
   logic [63:0] zero64 = '0;
+  logic ring_running = 1'b0;
   logic [127:0] prec_data;
   logic [5:0] prec_exponent;
   logic [7:0] ring_out_data;
@@ -23,16 +27,23 @@ module reset_xcheck_tb;
   integer unknown;
 
   always #0.4445 core_clk = ~core_clk;
-  always #5.0 ring_clk = ~ring_clk;
+
+  // First ring edge 10.4 ns after power-up
+  initial begin
+    #5.4;
+    ring_running = 1'b1;
+  end
+
+  always #5.0 if (ring_running) ring_clk = ~ring_clk;
 
   mmse_precoder dut (
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
-    .srs_valid      (1'b0),
+    .srs_valid      (1'b1),
     .srs_ready      (srs_ready),
     .srs_data       (zero64),
     .srs_last       (1'b0),
-    .csi_valid      (1'b0),
+    .csi_valid      (1'b1),
     .csi_ready      (csi_ready),
     .csi_data       (zero64),
     .csi_last       (1'b0),
@@ -56,19 +67,25 @@ module reset_xcheck_tb;
   initial begin
     unknown = 0;
 
-    // Resets held for eight ring cycles, then released
-    #80;
+    // Core reset released after five core cycles, ring reset after eight ring cycles
+    repeat (5) @(posedge core_clk);
+    #0.2;
     core_rst_n = 1'b1;
+    #78.0;
     ring_rst_n = 1'b1;
+  end
 
-    for (cycle = 0; cycle < 400; cycle = cycle + 1) begin
+  // Core outputs from the core reset's third edge, ring outputs from the ring reset's
+  initial begin
+    #2.0;
+    for (cycle = 0; cycle < 1000; cycle = cycle + 1) begin
       @(negedge core_clk);
       if ((^{srs_ready, csi_ready, prec_valid, prec_last, scan_out}) === 1'bx) begin
         unknown = unknown + 1;
         if (unknown < 5) $display("XCHECK unknown core output at %0t: srs_ready=%b csi_ready=%b prec_valid=%b prec_last=%b scan_out=%b",
                                   $time, srs_ready, csi_ready, prec_valid, prec_last, scan_out);
       end
-      if ((^{ring_out_frame, ring_out_data}) === 1'bx) begin
+      if ($time > 31 && (^{ring_out_frame, ring_out_data}) === 1'bx) begin
         unknown = unknown + 1;
         if (unknown < 5) $display("XCHECK unknown ring output at %0t: frame=%b data=%b", $time, ring_out_frame, ring_out_data);
       end
@@ -77,18 +94,6 @@ module reset_xcheck_tb;
     if (unknown == 0) $display("XCHECK PASS");
     else $display("XCHECK FAIL %0d unknown samples", unknown);
     $finish;
-  end
-
-  // Outputs are also checked during the second half of the reset
-  initial begin
-    #40;
-    repeat (20) begin
-      @(negedge core_clk);
-      if ((^{srs_ready, csi_ready, prec_valid}) === 1'bx) begin
-        unknown = unknown + 1;
-        $display("XCHECK unknown handshake output during reset at %0t", $time);
-      end
-    end
   end
 
 endmodule

@@ -611,7 +611,7 @@ module flow_tb;
     ring_expect(REG_HEADER_ERRORS, count_header, {what, " HEADER_ERRORS"});
     ring_expect(REG_PIVOT_ERRORS, count_pivot, {what, " PIVOT_ERRORS"});
     ring_expect(REG_RANGE_ERRORS, count_range, {what, " RANGE_ERRORS"});
-    ring_expect(REG_STATUS, 1, {what, " STATUS"});
+    ring_expect(REG_STATUS, (count_frame + count_header + count_pivot + count_range) != 0 ? 3 : 1, {what, " STATUS"});
   endtask
 
   function automatic logic [31:0] normal_sigma2();

@@ -26,6 +26,7 @@ module ring_tb;
   logic ring_rst_n = 1'b0;
   logic core_rst;
   logic ring_rst;
+  logic ring_released;
 
   initial begin
     forever begin
@@ -56,6 +57,13 @@ module ring_tb;
     .rst       (ring_rst)
   );
 
+  mmse_sync u_ring_reset_seen (
+    .clk      (core_clk),
+    .rst      (1'b0),
+    .async_in (ring_rst_n),
+    .sync_out (ring_released)
+  );
+
   // Device
   logic [7:0]  ring_in_data = 8'd0;
   logic        ring_in_frame = 1'b0;
@@ -80,6 +88,7 @@ module ring_tb;
     .ring_out_frame (ring_out_frame),
     .clk            (core_clk),
     .rst            (core_rst),
+    .ring_released  (ring_released),
     .scan_mode      (1'b0),
     .config_users   (config_users),
     .config_scale   (config_scale),
@@ -158,6 +167,7 @@ module ring_tb;
   logic [4:0] model_scale = 5'd16;
   logic       model_loaded = 1'b0;
   logic [7:0] model_subbands_high = 8'd0;
+  logic       model_rejected = 1'b0;
   logic       pair_held [16][32];
   logic       status_exact = 1'b0;
 
@@ -174,11 +184,15 @@ module ring_tb;
     return address >= REG_STATUS && address <= REG_RANGE_ERRORS;
   endfunction
 
+  function automatic logic model_errors();
+    return (frame_errors | header_errors | pivot_errors | range_errors) != 8'd0;
+  endfunction
+
   function automatic logic [7:0] model_read(input logic [6:0] address);
     case (address)
       REG_USERS: return {4'd0, model_users};
       REG_SCALE: return {3'd0, model_scale};
-      REG_STATUS: return {7'd0, model_loaded};
+      REG_STATUS: return {5'd0, model_rejected, model_errors(), model_loaded};
       REG_SUBBANDS_LO: return subbands[7:0];
       REG_SUBBANDS_HI: return model_subbands_high;
       REG_FRAME_ERRORS: return frame_errors;
@@ -195,6 +209,7 @@ module ring_tb;
     model_users = 4'd8;
     model_scale = 5'd16;
     model_subbands_high = 8'd0;
+    model_rejected = 1'b0;
     pair_held[8][16] = 1'b1;
   endfunction
 
@@ -217,6 +232,9 @@ module ring_tb;
         if (model_addr == REG_USERS && data >= 8'd1 && data <= 8'd8) begin
           model_users = data[3:0];
         end
+        if (model_addr == REG_USERS && (data == 8'd0 || data > 8'd8)) begin
+          model_rejected = 1'b1;
+        end
         if (model_addr == REG_SCALE) begin
           model_scale = data[4:0];
         end
@@ -226,6 +244,9 @@ module ring_tb;
         exact = !status_register(model_addr) || status_exact;
         if (model_addr == REG_SUBBANDS_LO) begin
           model_subbands_high = subbands[15:8];
+        end
+        if (model_addr == REG_STATUS) begin
+          model_rejected = 1'b0;
         end
       end
     end
@@ -384,6 +405,11 @@ module ring_tb;
     end
   endtask
 
+  // STATUS as the model holds it when the read is queued
+  task automatic expect_status(input logic loaded, input string what);
+    expect_read(REG_STATUS, {5'd0, model_rejected, model_errors(), loaded}, what);
+  endtask
+
   task automatic wait_ring_cycles(input int count);
     repeat (count) @(negedge ring_clk);
   endtask
@@ -444,7 +470,7 @@ module ring_tb;
     status_exact = 1'b1;
     expect_read(REG_USERS, 8'd8, "reset value");
     expect_read(REG_SCALE, 8'd16, "reset value");
-    expect_read(REG_STATUS, 8'd1, "loaded");
+    expect_read(REG_STATUS, 8'h03, "loaded, with the counters nonzero");
     expect_read(REG_SUBBANDS_LO, 8'h34, "snapshot");
     expect_read(REG_SUBBANDS_HI, 8'h12, "snapshot");
     expect_read(REG_FRAME_ERRORS, 8'd5, "snapshot");
@@ -454,7 +480,10 @@ module ring_tb;
     expect_read(7'h09, 8'd0, "unused address");
     expect_read(7'h7F, 8'd0, "unused address");
 
-    // USERS outside 1 to 8 is left out
+    // USERS outside 1 to 8 is left out and sets REJECTED until the next read of STATUS
+    ring_write(REG_USERS, 8'd0);
+    expect_read(REG_STATUS, 8'h07, "STATUS after writing USERS = 0");
+    expect_read(REG_STATUS, 8'h03, "second read of STATUS after writing USERS = 0");
     ring_write(REG_USERS, 8'd0);
     expect_read(REG_USERS, 8'd8, "USERS after writing 0");
     ring_write(REG_USERS, 8'd9);
@@ -463,6 +492,7 @@ module ring_tb;
     expect_read(REG_USERS, 8'd8, "USERS after writing 255");
     ring_write(REG_USERS, 8'd1);
     expect_read(REG_USERS, 8'd1, "USERS after writing 1");
+    expect_read(REG_STATUS, 8'h07, "STATUS after rejected writes and a valid one");
     ring_write(REG_USERS, 8'd5);
     expect_read(REG_USERS, 8'd5, "USERS after writing 5");
 
@@ -479,7 +509,7 @@ module ring_tb;
     ring_write(7'h55, 8'h3C);
     expect_read(REG_USERS, 8'd5, "USERS after writes elsewhere");
     expect_read(REG_SCALE, 8'd0, "SCALE after writes elsewhere");
-    expect_read(REG_STATUS, 8'd1, "STATUS after a write to it");
+    expect_read(REG_STATUS, 8'h03, "STATUS after a write to it");
     expect_read(REG_FRAME_ERRORS, 8'd5, "FRAME_ERRORS after a write to it");
     expect_read(7'h55, 8'd0, "unused address after a write");
     expect_core_config("register writes");
@@ -581,7 +611,7 @@ module ring_tb;
     // Long enough for the ring to see the cleared status
     wait_ring_cycles(SETTLE_RING_CYCLES);
     status_exact = 1'b1;
-    expect_read(REG_STATUS, 8'd0, "STATUS during a core reset");
+    expect_status(1'b0, "STATUS during a core reset");
     expect_read(REG_SUBBANDS_LO, 8'd0, "SUBBANDS_LO during a core reset");
 
     // Two writes inside the reset, so the second waits behind a transfer
@@ -604,11 +634,11 @@ module ring_tb;
     @(negedge ring_clk);
     push_frame(8'd0, 1'b0, REG_STATUS, 8'h00, tag);
     wait_reply(tag);
-    if (reply_value[tag] !== 8'd1) begin
-      fail("STATUS read 0 after the core saw its configuration shown");
+    if (reply_value[tag][0] !== 1'b1) begin
+      fail("STATUS bit 0 read 0 after the core saw its configuration shown");
     end
     wait_ring_cycles(SETTLE_RING_CYCLES);
-    expect_read(REG_STATUS, 8'd1, "STATUS after the reload");
+    expect_status(1'b1, "STATUS after the reload");
   endtask
 
   // Ring reset alone in the middle of a frame, then an access in the first
