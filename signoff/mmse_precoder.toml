@@ -150,6 +150,15 @@ patch = "tests/faults/idle_lane_column2.patch"
 command = "tests/unit/invariants/run.sh"
 says = "invariant coefficient_port1_never_reads_column2_in_precoder_pass"
 
+# STATUS bits 1 and 2 undone, each alone
+[[fault]]
+patch = "tests/faults/errors_bit_undone.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/rejected_bit_undone.patch"
+fails = "bench"
+
 # the core trusts the ring's power-up state again
 [[fault]]
 patch = "tests/faults/ring_reset_unseen.patch"
