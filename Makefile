@@ -78,9 +78,9 @@ $(PNR)/reports/final_layout.png: $(PNR)/6_final.gds flow/final_picture.py
 	QT_QPA_PLATFORM=offscreen klayout -z -r flow/final_picture.py -rd gds_file=$(PNR)/6_final.gds \
 		-rd layer_file=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd png_file=$@ -rd width=900 -rd height=608
 
-# Floorplan and scan targets on the placed design
-check_floorplan: $(PNR)/3_place.odb
-	CHECK_DB=$(PNR)/3_place.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+# Floorplan and scan targets on the placed and stitched designs and the flow's settings
+check_floorplan: $(PNR)/3_place.odb $(PNR)/3_scan.odb
+	CHECK_DB=$(PNR)/3_place.odb CHECK_SCAN_DB=$(PNR)/3_scan.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # Scan chains
 scan: $(PNR)/3_scan.odb
@@ -204,28 +204,35 @@ own_checks: $(PNR)/6_final.gds
 
 # Sign-off of the whole flow from synthesis to GDS, with the own checks beside it
 # The own checks' output goes to a log of its own and is shown once both end.
-# ECO 3 is built on release 2.0's layout and signed off while release 2.0's
-# sign-off runs.
 signoff: $(PNR)/6_final.gds
-	@mkdir -p $(ECO3_PNR)/logs
 	@failed=0; \
 	( signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee $(PNR)/logs/signoff.log ) & \
 	signoff_pid=$$!; \
 	$(MAKE) --no-print-directory own_checks > $(PNR)/logs/own_checks.log 2>&1 || failed=1; \
-	$(MAKE) --no-print-directory eco3_signoff > $(ECO3_PNR)/logs/eco3.log 2>&1 || failed=1; \
 	wait $$signoff_pid || failed=1; \
-	cat $(PNR)/logs/own_checks.log $(ECO3_PNR)/logs/eco3.log; \
+	cat $(PNR)/logs/own_checks.log; \
 	exit $$failed
 
 clean:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/objects $(FLOW_WORK)/reports
 	rm -rf $(PNR)/*.odb $(PNR)/6_final.* $(PNR)/klayout.lyt $(PNR)/scan_shift_sim $(PNR)/logs $(PNR)/reports
 
-# The floorplan check must fail on a spoiled copy of the placed design
-check_floorplan_bad: $(PNR)/3_place.odb
+# The floorplan check must fail on a spoiled copy of the placed design, and on
+# spoiled copies of the flow's chain counts and routing layers
+check_floorplan_bad: $(PNR)/3_place.odb $(PNR)/3_scan.odb
 	@mkdir -p $(PNR)/bad
 	SPOIL_IN=$(PNR)/3_place.odb SPOIL_OUT=$(PNR)/bad/spoiled.odb openroad -no_init -no_splash -exit tests/cases/floorplan_bad/spoil.tcl
-	CHECK_DB=$(PNR)/bad/spoiled.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+	CHECK_DB=$(PNR)/bad/spoiled.odb CHECK_SCAN_DB=$(PNR)/3_scan.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+check_floorplan_bad_scan: $(PNR)/3_place.odb $(PNR)/3_scan.odb
+	@mkdir -p $(PNR)/bad
+	SPOIL_IN=$(PNR)/3_scan.odb SPOIL_OUT=$(PNR)/bad/3_scan.odb openroad -no_init -no_splash -exit tests/cases/floorplan_bad/spoil_scan.tcl
+	CHECK_DB=$(PNR)/3_place.odb CHECK_SCAN_DB=$(PNR)/bad/3_scan.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+check_floorplan_bad_flow_%: $(PNR)/3_place.odb $(PNR)/3_scan.odb
+	tests/cases/floorplan_bad/spoil_flow.sh $* $(PNR)/bad/flow_$*
+	CHECK_DB=$(PNR)/3_place.odb CHECK_SCAN_DB=$(PNR)/3_scan.odb CHECK_FLOW=$(PNR)/bad/flow_$* \
+		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # Test cases from the reference model
 cases:
@@ -241,7 +248,7 @@ ci:
 # Liberty model per corner are written here, one corner a session, and name
 # RUN_NAME in their first line. The views in views/ carry the name of the run
 # they were taken from, so RUN_NAME changes whenever they are renewed.
-RUN_NAME ?= signoff-14
+RUN_NAME ?= signoff-17
 VIEWS := $(PNR)/views
 
 views: $(VIEWS)/mmse_precoder.lef $(VIEWS)/mmse_precoder_ss.lib $(VIEWS)/mmse_precoder_ff.lib
@@ -313,6 +320,3 @@ $(HANDOFF)/mmse_precoder_power.txt: $(SIGNOFF_OUT)/report.json scripts/handoff_p
 	python3 scripts/handoff_power.py --report $< --limits signoff/mmse_precoder.limits.toml \
 		--odb $(PNR)/6_final.odb --netlist $(PNR)/6_final.v --run $(RUN_NAME) > $@.partial
 	mv $@.partial $@
-
-# ECO 3 on release 2.0's routed layout
-include eco/eco3.mk

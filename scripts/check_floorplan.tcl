@@ -1,6 +1,9 @@
-# Holds a placed database to the floorplan, pin, scan and layer targets
+# Holds the placed and stitched databases and the flow's settings to the floorplan, pin, scan and layer targets
 
 set db_file [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "build/pnr/3_place.odb"}]
+set scan_file [expr {[info exists ::env(CHECK_SCAN_DB)] ? $::env(CHECK_SCAN_DB) : [file join [file dirname $db_file] 3_scan.odb]}]
+set flow_dir [expr {[info exists ::env(CHECK_FLOW)] ? $::env(CHECK_FLOW) : "flow"}]
+set chain_targets {core_clk 7 ring_clk 1}
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set failures 0
 set checks 0
@@ -230,6 +233,36 @@ foreach net [$block getNets] {
 }
 check {$high_wires == 0} "$high_wires signal wire shapes above M7"
 
+# Every stage that routes or estimates from routes sets its layers, and no
+# signal or clock layer lies above M7.
+proc read_file {path} {
+    set channel [open $path]
+    set text [read $channel]
+    close $channel
+    return $text
+}
+
+set routing_stages 0
+foreach path [lsort [glob -directory $flow_dir *.tcl]] {
+    set text [read_file $path]
+    if {![regexp {\m(global_route|detailed_route)\M} $text]} continue
+    incr routing_stages
+    set settings [regexp -all -inline -line {^\s*set_routing_layers\M.*$} $text]
+    check {[llength $settings] > 0} "$path routes without set_routing_layers"
+    foreach line $settings {
+        foreach kind {signal clock} {
+            if {![regexp -- "-$kind\\s+M(\\d+)-M(\\d+)" $line -> bottom top]} {
+                check 0 "$path: cannot read the $kind layers of '[string trim $line]'"
+                continue
+            }
+            check {$bottom >= 1 && $top <= 7 && $bottom <= $top} \
+                "$path routes ${kind}s on M$bottom to M$top, outside M1 to M7"
+        }
+    }
+}
+check {$routing_stages >= 4} "$routing_stages routing stages found in $flow_dir, expected route, droute, eco and eco_route"
+puts "layers: $routing_stages routing stages in $flow_dir"
+
 # Scan flops and chains
 set scan_flops 0
 set plain_flops 0
@@ -265,29 +298,69 @@ proc source_of {net} {
     return ""
 }
 
-# A chain runs back from a scan_out through SI pins to a scan_in. Until the
-# chains are stitched, every scan_out is tied low.
-set chained 0
-set chains 0
-foreach bterm [$block getBTerms] {
-    if {![string match scan_out* [$bterm getName]]} continue
-    set inst [source_of [$bterm getNet]]
-    if {$inst eq "" || [string match TIE* [[$inst getMaster] getName]]} continue
-    incr chains
-    set length 0
-    while {$inst ne "" && [string match SDFH* [[$inst getMaster] getName]] && $length <= $scan_flops} {
-        incr length
-        set inst [source_of [[$inst findITerm SI] getNet]]
-    }
-    set chained [expr {$chained + $length}]
-    check {$length > 0} "[$bterm getName] is driven by no scan flop"
+# Chain counts that the flow asks for
+# The scan stage sets them, and the tree stage stitches the same chains again.
+set stitch_text [read_file $flow_dir/scan_stitch.tcl]
+set stitch_settings [regexp -all -inline -line {^\s*set chains_per_domain \{([^\}]*)\}} $stitch_text]
+check {[llength $stitch_settings] == 2} "$flow_dir/scan_stitch.tcl: cannot read one chains_per_domain setting"
+foreach {line setting} $stitch_settings {
+    check {[dict create {*}$setting] eq [dict create {*}$chain_targets]} \
+        "$flow_dir/scan_stitch.tcl stitches {$setting}, not {$chain_targets}"
 }
-if {$chains} {
-    check {$chains == 8} "$chains of 8 chains are stitched"
-    check {$chained == $scan_flops} "$chained of $scan_flops scan flops lie on a chain"
-    puts "scan: $scan_flops flops on $chains chains"
+set restitch_text [read_file $flow_dir/cts.tcl]
+set restitch_calls [regexp -all -inline -line {^\s*restitch_scan_chains\s+\{([^\}]*)\}} $restitch_text]
+check {[llength $restitch_calls] == 2} "$flow_dir/cts.tcl: cannot read one restitch_scan_chains call"
+foreach {line setting} $restitch_calls {
+    check {[dict create {*}$setting] eq [dict create {*}$chain_targets]} \
+        "$flow_dir/cts.tcl stitches {$setting} again, not {$chain_targets}"
+}
+
+# Stitched chains
+# A chain runs back from a scan_out through SI pins to a scan_in. Chains 0 to 6
+# run on core_clk and chain 7 on ring_clk, as the constraints time their ends.
+source flow/clock_domain.tcl
+if {![file exists $scan_file]} {
+    check 0 "no stitched database at $scan_file"
 } else {
-    puts "scan: $scan_flops flops, chains not stitched yet"
+    set scan_db [odb::dbDatabase_create]
+    odb::read_db $scan_db $scan_file
+    set scan_block [[$scan_db getChip] getBlock]
+    set scan_flops 0
+    foreach inst [$scan_block getInsts] {
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+            incr scan_flops
+        }
+    }
+    set chained 0
+    set domain_chains [dict create]
+    for {set index 0} {$index < 8} {incr index} {
+        set bterm [$scan_block findBTerm "scan_out\[$index\]"]
+        if {$bterm eq "NULL"} {
+            check 0 "no port scan_out\[$index\]"
+            continue
+        }
+        set expected_domain [expr {$index < 7 ? "core_clk" : "ring_clk"}]
+        set inst [source_of [$bterm getNet]]
+        set length 0
+        set foreign 0
+        while {$inst ne "" && [string match SDFH* [[$inst getMaster] getName]] && $length <= $scan_flops} {
+            incr length
+            if {[clock_port [[$inst findITerm CLK] getNet]] ne $expected_domain} {
+                incr foreign
+            }
+            set inst [source_of [[$inst findITerm SI] getNet]]
+        }
+        set chained [expr {$chained + $length}]
+        check {$length > 0} "scan_out\[$index\] is driven by no scan flop"
+        check {$foreign == 0} "chain $index has $foreign flops off $expected_domain"
+        if {$length > 0} {
+            dict incr domain_chains $expected_domain
+        }
+    }
+    check {[dict create {*}[lsort -stride 2 $domain_chains]] eq [dict create {*}[lsort -stride 2 $chain_targets]]} \
+        "stitched chains by domain {$domain_chains}, not {$chain_targets}"
+    check {$chained == $scan_flops} "$chained of $scan_flops scan flops lie on a chain"
+    puts "scan: $scan_flops flops on chains {$domain_chains} in $scan_file"
 }
 
 puts "check_floorplan: $checks checks, $failures failed ($db_file)"

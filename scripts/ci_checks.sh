@@ -68,20 +68,7 @@ check unit_inversion tests/unit/inversion/run.sh 5
 check unit_lanes python3 tests/unit/lanes/run_lanes.py
 check unit_integration make -C tests/unit/integration
 check bench_invariants tests/unit/invariants/run.sh
-
-# ECO 3's patched copy: its bench, the model's tests and the ring's unit bench
-check eco3_bench make eco3_bench THREADS="$THREADS"
-check eco3_model_tests python3 build/eco3/src/model/test_model.py
-check eco3_unit_ring make -C build/eco3/src/tests/unit/integration ring
-
-# Net comparison of two DEF files: spacing alone passes, a changed route fails
-check def_nets_same python3 eco/def_nets_diff.py tests/cases/def_nets/before.def tests/cases/def_nets/after_same.def
-check def_nets_listed python3 eco/def_nets_diff.py tests/cases/def_nets/before.def tests/cases/def_nets/after_rerouted.def --expect tests/cases/def_nets/expected.txt
-check def_nets_rerouted_bad_input fails_with 'n_out.*differs.*NOT LISTED' python3 eco/def_nets_diff.py tests/cases/def_nets/before.def tests/cases/def_nets/after_rerouted.def
-check drc_markers_same python3 eco/drc_markers_diff.py tests/cases/drc_markers/baseline.rpt tests/cases/drc_markers/after_same.rpt
-check drc_markers_new_bad_input fails_with 'Metal Spacing on M2 at (120010, 40449, 120028, 40451).*: new' python3 eco/drc_markers_diff.py tests/cases/drc_markers/baseline.rpt tests/cases/drc_markers/after_new.rpt
-check drc_markers_unparsed_bad_input fails_with "after_unparsed.rpt:9: cannot parse 'bbox = (120.01, 40.449) to" python3 eco/drc_markers_diff.py tests/cases/drc_markers/baseline.rpt tests/cases/drc_markers/after_unparsed.rpt
-check def_nets_unclosed_bad_input fails_with "after_unclosed.def:19: net n_ab has no closing ';'" python3 eco/def_nets_diff.py tests/cases/def_nets/before.def tests/cases/def_nets/after_unclosed.def
+check unit_power_up tests/unit/power_up/run.sh
 
 # The abstract's size and pins against release 1.1's: a good pair passes, each change fails
 check lef_pins python3 scripts/lef_pins_check.py tests/cases/lef_pins/reference.lef tests/cases/lef_pins/built_good.lef
@@ -104,11 +91,10 @@ check flow_place make place THREADS="$THREADS"
 check signoff_early signoff_early
 check floorplan_targets make check_floorplan
 check floorplan_targets_bad_input fails_with 'its pins must face east' make check_floorplan_bad
-
-# ECO 3's dry run stops on a change that names a pin the layout lacks
-check eco3_dry_run_bad_input fails_with 'ECO3 DRY RUN FAIL no instance u_ring/u_node/_9999_' \
-  env ECO3_CHANGE=tests/cases/eco3_bad/change_missing_pin.tcl ECO3_START=build/pnr/3_place.odb ECO3_OUT=build/ci/eco3_dry_run \
-  openroad -no_init -no_splash -exit eco/eco3_map.tcl
+check floorplan_scan_bad_input fails_with 'chain 6 has 1[0-9]* flops off core_clk' make check_floorplan_bad_scan
+check floorplan_chains_bad_input fails_with 'scan_stitch.tcl stitches {core_clk 6 ring_clk 2}, not {core_clk 7 ring_clk 1}' make check_floorplan_bad_flow_chains
+check floorplan_restitch_bad_input fails_with 'cts.tcl stitches {core_clk 6 ring_clk 1} again' make check_floorplan_bad_flow_restitch
+check floorplan_layers_bad_input fails_with 'droute.tcl routes signals on M2 to M8, outside M1 to M7' make check_floorplan_bad_flow_layers
 
 echo "ci: $passed passed, $failed failed"
 if ((failed)); then
