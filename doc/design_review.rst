@@ -298,9 +298,12 @@ at the right paths.
 ECO 3
 -----
 
-The ECO 3 plan (specification, "ECO 3") was reviewed by a reader with no part
-in it, who had the requirements, the plan and the ring's RTL. Four serious
-faults were found, and the plan was fixed before the first ECO run.
+The ECO 3 plan was reviewed by a reader with no part in it, who had the
+requirements, the plan and the ring's RTL. Four serious faults were found,
+and the plan was fixed before the first ECO run. The plan and its scripts
+stand at commit a2701b7, and revision C carries the two bits in its RTL
+(specification, "Revision C"), so C1 and C2 now hold for the RTL and C3 and
+C4 only for ECO 3's layout.
 
 .. list-table::
    :header-rows: 1
@@ -383,7 +386,8 @@ faults were found, and the plan was fixed before the first ECO run.
 
 The reader also checked and found to hold: ring_status[31:0] is the ring's
 own copy of the four counters, so no crossing is needed, and it clears in a
-ring reset and reloads in the first cycle after it. A read of STATUS returns
+ring reset and reloads in the first cycle after it (in revision C, within
+two cycles after it). A read of STATUS returns
 REJECTED from before its clear, since the output register and the flop take
 their values at one edge, and a rejected write and a read cannot meet, since
 a frame makes one access. A ring reset reaches the QN-only SDFH through the
@@ -391,3 +395,36 @@ gate in front of its D pin, because ring_clk runs through the reset. All
 eight ring-area spare flops are free, on ring_clk leaves and on chain 7.
 Every new path lies in the ring domain, where the worst setup slack is +5,042.5
 ps, and no core_clk path is touched.
+
+Revision C
+----------
+
+Revision C's guard on the crossings answers a fault found after release 2.0
+by power-up runs, not by a review of a plan. No reader outside the work has
+reviewed revision C's change, and that is an open item.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - core_rst_n rises five core cycles after power-up, before ring_clk has
+       run three edges, with beats waiting at both inputs. The ring's request
+       and marked flag are 1 and its held USERS and SCALE are 3 and 0 from
+       power-up, and the core side of the status crossing holds a
+       delivered word with LOADED set that it never latched. The core takes
+       USERS 3 at 9.3 ns, opens its inputs at 17.3 ns, and the subband leaves
+       as zeros with FRAME_ERRORS 1.
+     - serious
+     - A core_clk synchronizer of ring_rst_n holds the core side of both
+       handshakes idle while it reads the pin low, and the interface requires
+       ring_rst_n to be low from power-up (specification, "Clocks, resets and
+       modes" and "Revision C").
+     - test=core_reset (power-up order), tests/unit/power_up from the state
+       of the failing case, [[fault]] ring_reset_unseen, and the four-state
+       reset check on the same sequence

@@ -208,8 +208,8 @@ it is detailed routing, which needs 24 to 28 GB.
      - 26.6 GB
 
 signoff-10 and signoff-11 ran on a faster machine than the earlier runs.
-Head's ``make signoff`` builds revision B and then ECO 3 on it (below), and
-releases 1.0 to 2.0 rebuild from their own commits.
+Head's ``make signoff`` builds revision C, and releases 1.0 to 2.0 rebuild
+from their own commits.
 
 ECO targets of releases 1.1 and 1.2
 -----------------------------------
@@ -287,46 +287,12 @@ sessions:
    * - ``make eco2_picture``
      - cells by flavour (runs/eco2_vt.png)
 
-ECO 3 (release 2.1)
--------------------
+ECO 3
+-----
 
-eco/eco3.mk builds ECO 3 on release 2.0's final database in build/pnr, in
-copies under build/eco3. ``make signoff`` at head runs it after release 2.0's
-layout, while release 2.0's sign-off runs.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Target
-     - What it does
-   * - ``make eco3_source``
-     - the tree copied and patched with eco/status_bits_rtl.patch and
-       eco/status_bits_bench.patch, with a design file of its own
-   * - ``make eco3_bench``
-     - lock, design and bench checks of the patched copy (in CI)
-   * - ``make eco3_synth``
-     - the patched RTL synthesised with release 2.0's settings, for the
-       equivalence check
-   * - ``make eco3_dry_run``, ``make eco3_mapping_table``
-     - the change of eco/eco3_change.tcl mapped to free spares of release
-       2.0's layout (eco/eco3_map.tcl), and the table compared with
-       eco/eco3_mapping.txt
-   * - ``make eco3_null``, ``make eco3_null_check``
-     - the null ECO: release 2.0's database routed in a fresh session with no
-       edit, its markers and every net compared with release 2.0's (about 41
-       GB; not part of ``make signoff``)
-   * - ``make eco3_route``
-     - the edit and its access points in one session, then attempt 3: the
-       touched nets routed with every other net held, and a repair round
-   * - ``make eco3_route_full``
-     - ECO 1's fallback, every signal wire destroyed and routed again
-       (eco/eco3_reroute.tcl); not part of the release
-   * - ``make eco3_finish``, ``make eco3_views``
-     - final database, DEF, netlist, GDS and SPEF with release 2.0's fill,
-       then the abstract LEF and the Liberty models
-   * - ``make eco3_signoff``, ``make eco3_record``
-     - the ECO 3 sign-off with its own checks beside it, and the record run
-   * - ``make eco3_handoff``
-     - the ECO layout's hand-off in build/eco3/handoff
-   * - ``make eco3_picture``
-     - runs/eco3_region.png
+eco/ holds ECO 3's patches and scripts, which add STATUS bits 1 and 2 to
+release 2.0's routed layout by spare cells. They run at commit a2701b7,
+whose Makefile includes eco/eco3.mk (``make eco3_route``, ``make
+eco3_signoff`` and the other eco3 targets, described in that commit's copy of
+this page). At head no target and no CI check uses them, since revision C
+has both bits in its RTL.

@@ -414,8 +414,12 @@ Resets
 
 core_rst_n and ring_rst_n are asynchronous and active low. Each passes a
 two-stage synchronizer in its own domain and must be held low for at least
-four cycles of its own clock with that clock running. A reset of one domain
-leaves the other running, as the interface document describes under "Resets".
+four cycles of its own clock with that clock running. ring_rst_n must be low
+from power-up until then, because the core takes nothing from the ring while
+it sees that pin low and trusts the ring once it sees it high. The two pins
+may be released in either order, and core_clk may run before ring_clk
+arrives. A reset of one domain leaves the other running, as the interface
+document describes under "Resets".
 While the core is in reset, srs_ready, csi_ready and prec_valid are low, and
 after it the streams take no beat until the ring has sent its configuration
 again. A ring reset leaves the streams and the output running.

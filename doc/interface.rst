@@ -119,6 +119,7 @@ meaningful while ``prec_valid`` is high, and hold their value while
 ``prec_valid`` is high and ``prec_ready`` is low. Once raised, ``prec_valid``
 stays high until the beat is taken. The core never waits for ``srs_valid`` or
 ``csi_valid`` to raise ready, and never waits for ``prec_ready`` to raise valid.
+A source may lower valid or change the beat before it is taken.
 
 Subband framing
 ---------------
@@ -200,7 +201,8 @@ order in which the two streams deliver the beats of one subband is free.
 Every subband taken in yields exactly one output subband of 16n beats, in the
 order of input, including a discarded one (see Errors). Ready falls when the
 input banks are full. With ``prec_ready`` held high, the block sustains one
-subband every 4,096 core cycles or less with eight users.
+subband every 4,096 core cycles or less with eight users, and in fewer cycles
+with fewer.
 
 The specification's throughput figure is the number of core cycles between
 the last output beats of the first and the eighth of eight back-to-back
@@ -209,9 +211,10 @@ subbands with eight users and ``prec_ready`` high, divided by seven.
 Register ring
 -------------
 
-The ring is a byte-wide chain of nodes on ``ring_clk``. Each node passes every
-byte on to ``ring_out`` two ring cycles after it arrived, so a frame passes
-through this node unchanged unless it is addressed here.
+The ring is a byte-wide chain of nodes on ``ring_clk``. A byte sampled at one
+rising edge of ``ring_clk`` is on ``ring_out`` for the next node to sample at
+the second rising edge after it, so a frame passes through this node unchanged
+unless it is addressed here.
 
 A frame is three bytes, the first marked by ``ring_in_frame`` = 1.
 
@@ -232,7 +235,8 @@ forwards the frame with hop count 255. Any other hop count is forwarded one
 lower and the frame is not acted on. On a read, byte 2 leaves with the
 register's value. On a write, byte 2 leaves as it came. A byte with
 ``ring_in_frame`` = 0 that follows the third byte of a frame is forwarded
-unchanged. A new frame strobe in the middle of a frame starts a new frame.
+unchanged. A new frame strobe in the middle of a frame starts a new frame, and
+a frame cut before its byte 2 carries out no access.
 
 Registers
 ~~~~~~~~~
@@ -259,8 +263,8 @@ Registers
      - STATUS
      - read
      - 0
-     - bit 0: the core holds the ring's configuration; bit 1: ERRORS; bit 2:
-       REJECTED; bits 7:3 read 0 (see STATUS)
+     - bit 0: LOADED; bit 1: ERRORS; bit 2: REJECTED; bits 7:3 read 0 (see
+       STATUS)
    * - 0x03
      - SUBBANDS_LO
      - read
@@ -292,10 +296,16 @@ Registers
      - 0
      - subbands whose exponent saturated
 
+The Reset column gives the value after both resets. A ring reset alone keeps
+STATUS bits 0 and 1 and the counters, and a core reset alone keeps STATUS
+bit 2.
+
 Other addresses read 0, and writes to them are ignored. The four error
 counters saturate at 255 and SUBBANDS wraps at 65,536. All five count in the
 core and are cleared only by a core reset. A subband counts in SUBBANDS when
-its last output beat is taken.
+its last output beat is taken. An error is counted before the first output
+beat of its subband leaves, and a read shows it once the next snapshot has
+arrived.
 
 SUBBANDS takes two frames to read, and a new snapshot (see below) can arrive
 between them. Software must therefore read SUBBANDS_LO first and SUBBANDS_HI
@@ -309,9 +319,6 @@ ring reset and kept through a core reset (see Resets).
 STATUS
 ~~~~~~
 
-STATUS bits 1 and 2 were added by ECO 3 and are present from release 2.1 on.
-Release 2.0 reads them as 0.
-
 .. list-table::
    :header-rows: 1
 
@@ -320,7 +327,7 @@ Release 2.0 reads them as 0.
      - Meaning
    * - 0
      - LOADED
-     - the core holds the ring's configuration
+     - set by the first configuration transfer after a core reset; only a core reset clears it
    * - 1
      - ERRORS
      - any of FRAME_ERRORS, HEADER_ERRORS, PIVOT_ERRORS and RANGE_ERRORS is nonzero
@@ -356,7 +363,7 @@ After any change, the ring sends both registers to the core by a four-phase
 request and acknowledge. Writes that arrive while a transfer is under way are
 collected, and the values that stand when it ends are sent next, so the core
 always ends with the last values written. A read of USERS or SCALE returns the
-ring's value at once, which can be ahead of the core's copy by up to about ten
+ring's value at once, which can be ahead of the core's copy by at most ten
 ring cycles.
 
 The core copies its shadow into a subband's descriptor when the first sounding
@@ -367,7 +374,7 @@ a subband.
 
 Status and counters cross from the core to the ring as a snapshot. The ring
 asks for a snapshot as soon as the last one has arrived, so a read of
-registers 0x02 to 0x08 returns values at most about ten ring cycles old.
+registers 0x02 to 0x08 returns values at most ten ring cycles old.
 SUBBANDS_HI is the exception, since it returns the byte held at the last read
 of SUBBANDS_LO.
 
@@ -376,8 +383,16 @@ Resets
 
 ``core_rst_n`` and ``ring_rst_n`` are asynchronous, active low, and each passes
 a two-stage synchronizer in its own domain. Each must be held low for at least
-four cycles of its own clock, with that clock running. A reset of one domain
-leaves the other running.
+four cycles of its own clock, with that clock running. ``ring_rst_n`` must also
+be low from power-up until then, since the ring's flops keep their power-up
+values until its synchronizer has acted. A reset of one domain leaves the
+other running, and the two pins may be released in either order.
+
+The core also passes ``ring_rst_n`` through a synchronizer of its own, and
+while that reads the pin low it takes no configuration transfer and no status
+snapshot from the ring. So nothing that the ring domain held before its reset
+acted reaches the core, even when ``core_rst_n`` rises before ``ring_clk`` has
+run at all.
 
 Core reset
 ~~~~~~~~~~
@@ -391,10 +406,13 @@ STATUS bit 0 clear.
 When the reset ends, the core asks the ring for a reload, and the ring sends
 its configuration again. Only a transfer that the ring starts after it has
 seen the reload request sets STATUS bit 0. ``srs_ready`` and ``csi_ready``
-stay low until that transfer has completed, which takes 10 to 15 ring cycles
-(105 to 120 core cycles were measured). A header beat is therefore never taken
-with the default configuration, or with a transfer that began during the
-reset, in place of the ring's current values.
+stay low until that transfer has completed and a snapshot showing STATUS bit 0
+set has reached the ring. With the ring idle, that is 6 to 13 ring cycles after
+``core_rst_n`` rises, and at most 19 when a transfer was under way as the
+reset ended. At power-up the count starts when the later of the two resets
+ends. A header beat is therefore never taken with the default configuration,
+or with a transfer that began during either reset, in place of the ring's
+current values.
 
 A core reset does not touch the SUBBANDS_HI holding register. After a core
 reset, SUBBANDS_HI still returns the byte held by the last read of SUBBANDS_LO
@@ -410,21 +428,25 @@ subband. This is a requirement on the integration.
 Ring reset
 ~~~~~~~~~~
 
-While the ring domain is in reset, ``ring_out_frame`` and ``ring_out_data`` are
-0 and ring bytes are ignored. The first byte that the node takes is the one
+From the third rising edge of ``ring_clk`` at which ``ring_rst_n`` is low,
+``ring_out_frame`` and ``ring_out_data`` are 0 and ring bytes are ignored.
+Before that the node may still forward bytes, and a byte taken then has no
+lasting effect. The first byte that the node takes after the reset is the one
 present at the second rising edge of ``ring_clk`` after ``ring_rst_n`` is first
-sampled high. The ring registers return to their reset values,
-and when the reset ends the ring sends those values to the core, so the two
-sides agree. Subbands already in the core keep the configuration in their
-descriptors. Streams and the output are not stopped by a ring reset. A ring reset does not
-clear the counters. For about the first six ring cycles after it, a read
-returns the counts as they stood when the ring reset began, and then the
-current ones.
+sampled high, and ``ring_out`` stays 0 until that byte leaves the node. The
+ring registers return to their reset values, and when the reset ends the ring
+sends those values to the core, so the two sides agree. Subbands already in
+the core keep the configuration in their descriptors. Streams and the output
+are not stopped by a ring reset.
+
+A ring reset does not clear the counters. The first snapshot after it is
+latched once the core has seen ``ring_rst_n`` high, so a read after the reset
+returns current counts.
 
 A ring reset clears the SUBBANDS_HI holding register, so SUBBANDS_HI reads 0
 after a ring reset, power-up included, until SUBBANDS_LO is first read.
-From release 2.1 on, a ring reset also clears STATUS bit 2 (REJECTED), and
-STATUS bit 1 (ERRORS) follows the counters as they are read after the reset.
+A ring reset also clears STATUS bit 2 (REJECTED), and STATUS bit 1 (ERRORS)
+follows the counters as they are read after the reset.
 
 Errors
 ------
@@ -459,8 +481,12 @@ expected last beat, the following beats are taken and dropped until a beat with
 the last flag ends the subband. Either way the pair is discarded on both
 streams, counted once, and sent as 16n beats of zero weights with
 ``prec_exponent`` = -32 and a correct ``prec_last``, using the user count in
-its descriptor. So one damaged input subband costs exactly one output subband,
-and the output stays in step with the input.
+its descriptor. A discarded subband's zeros leave after both streams have
+ended it. So one damaged input subband costs exactly one output subband, and
+the output stays in step with the input. This holds when the flag marks the
+end of the source's subband. A flag added inside a subband, or lost from its
+last beat, leaves the two streams paired one subband apart until a core
+reset.
 
 A discarded subband is not counted in HEADER_ERRORS, PIVOT_ERRORS or
 RANGE_ERRORS.
@@ -483,6 +509,9 @@ Requests that meet
    * - core shadow configuration
      - a ring write while a transfer is under way
      - the transfer completes with its own values, then the values standing at its end are sent
+   * - core shadow configuration
+     - ``core_rst_n`` released before the ring's reset has acted, with beats waiting at both inputs
+     - the core takes no transfer until it sees ``ring_rst_n`` high; the inputs open only after the ring's first transfer after its reset and the reload request, so the first subband uses the ring's reset values
    * - core shadow configuration
      - a transfer that completes in the same cycle as a first header beat is taken
      - the descriptor takes the shadow as it was before the transfer
@@ -512,7 +541,7 @@ Requests that meet
      - bit 1 stays set, and only the counters show the second error
    * - STATUS bit 1
      - a core reset while bit 1 is set
-     - bit 1 clears once the next snapshot has reached the ring, about ten ring cycles after the counters clear
+     - bit 1 clears once the next snapshot has reached the ring, at most ten ring cycles after the counters clear
    * - STATUS bit 2
      - an ignored USERS write followed by a read of STATUS
      - the read returns bit 2 set and clears it; the next read returns it clear

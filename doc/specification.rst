@@ -353,14 +353,25 @@ Clocks, resets and modes
 The clocks are asynchronous. Configuration crosses from ring to core as held
 data qualified by a four-phase request and acknowledge, each of which passes a
 two-stage synchronizer. Status crosses the other way as a snapshot under its
-own handshake. A bus is never synchronized bit by bit. The request is raised
-only after the data has been stable for a ring cycle, and the data changes only
-after the acknowledge has been seen, so one core period (889 ps) bounds the
-data's delay across the crossing with a wide margin against the two
-synchronizer cycles in between.
+own handshake. A bus is never synchronized bit by bit. The data is loaded on
+the ring edge that raises the request and changes only after the acknowledge
+has been seen. The core loads it on the edge after its synchronizer has caught
+the request, so the 889 ps bound on both the request and the data leaves about
+one core period of margin.
 
 Each reset pin passes a two-stage synchronizer in its own domain, and every
-flip-flop then uses synchronous reset. The clock-gate wrapper ORs the domain's
+flip-flop then uses synchronous reset. Because assertion is synchronous too,
+the ring's flops hold their power-up values until the third ring_clk edge with
+ring_rst_n low, and the core may leave its reset before that. A third
+synchronizer (u_ring_reset_seen) therefore brings ring_rst_n onto core_clk, and
+while it reads the pin low the core side of both handshakes is held idle: the
+request synchronizers and the acknowledge flops are cleared, so no transfer is
+accepted and no snapshot is delivered. The interface requires ring_rst_n to be
+low from power-up, so by the time this synchronizer reads it high, the ring's
+reset has acted for at least one ring cycle and its request flops hold
+their reset values. A ring reset alone also idles the two core sides for its
+length, which costs nothing: the ring's side is being reset, and the core's
+shadow, its LOADED flag and its counters are kept. The clock-gate wrapper ORs the domain's
 reset into the enable, so registers behind a closed gate still see their
 reset.
 
@@ -1529,351 +1540,80 @@ flops that the RTL lacks), signoff/mmse_precoder.toml lists them by the
 command's own entries ([[allow]], [[inserted]]) with that reason, and
 equivalence must pass with them in.
 
-ECO 3: STATUS bits 1 and 2 by spare cells
------------------------------------------
+Revision C
+----------
 
-ECO 3 adds two bits to STATUS (0x02) late, as a metal-only change of release
-2.0's routed layout. Bit 1 (ERRORS) reads 1 while any of the four error
-counters is nonzero, and bit 2 (REJECTED) reports a USERS write that was
-ignored (interface document, "STATUS"). It is the first use of revision B's
-spares: 45 spare gates and one ring-clocked spare flop are rewired by metal
-alone, every cell and master stays where release 2.0 put it, and only the
-nets that gain or lose a pin are routed again. The result becomes release 2.1.
+Revision C is the next base layout after release 2.0. It makes two changes
+to the RTL and keeps revision B's flow, targets, goals, outline, pins,
+memories and spare cells. ``make signoff`` at head builds it alone.
 
-RTL and tests
-~~~~~~~~~~~~~
+STATUS bits 1 and 2
+~~~~~~~~~~~~~~~~~~~
 
-rtl/ stays revision B. eco/status_bits_rtl.patch changes the register block
-alone, and make applies it to a copy of the tree in build/eco3/src. ERRORS is
-the OR of the 32 bits of the ring's copy of the counters (ring_status[31:0]),
-so it comes from the same snapshot as the counters that a read returns and
-needs no crossing. REJECTED is a flop in the ring domain. A USERS write of 0
-or of 9 to 255 sets it, a read of STATUS clears it, and a ring reset clears
-it. Both bits enter the read data at address 0x02 only. The node forwards
-read data only while it carries out a read (access_read), so a frame for
-another node never sees them (design review, C1).
+Bit 1 (ERRORS) reads 1 while any of the four error counters is nonzero, and
+bit 2 (REJECTED) reports a USERS write that was ignored (interface document,
+"STATUS"). ERRORS is the OR of the 32 bits of the ring's copy of the counters
+(ring_status[31:0]), so it comes from the same snapshot as the counters that a
+read returns and needs no crossing. REJECTED is a flop in the ring domain. A
+USERS write of 0 or of 9 to 255 sets it, a read of STATUS by this node clears
+it, and a ring reset clears it. Both bits enter the read data at address 0x02
+only, and the node forwards read data only while it carries out a read, so a
+frame for another node never sees them (design review, C1).
 
-eco/status_bits_bench.patch changes the testbench, the reference model and
-its tests, the cases, the ring's unit bench and design.json:
+The RTL and bench changes are ECO 3's patches, applied as they were. ECO 3's
+scripts, which add the same two bits to release 2.0's routed layout by spare
+cells, stay in eco/ and run at commit a2701b7 (runs/eco3_layout.rst).
 
-- The bench keeps its own copy of both bits as the interface gives them, and
-  every read of STATUS in every run checks all three bits. The registers run,
-  which writes 0, 9, 24 and 255 to USERS, now expects REJECTED in its next
-  read of STATUS.
-- A new run, test=status, plays the new case status (one error kind a
-  subband: none, header, pivot, range, framing, range, none). It reads STATUS
-  before and after each error kind, after a range error that follows a pivot
-  error (C2), after each core reset and after a ring reset. It writes USERS
-  with 1 to 8 and then with 0, 9, 255 and 128, reading STATUS twice after
-  each, keeps REJECTED through a core reset and clears it by a ring reset.
-  With both bits set it sends reads and writes for nodes further on, STATUS
-  among them, and checks that they pass unchanged and leave REJECTED set
-  (C1).
-- The patched bench reads its cases from the copy's folder (plusarg
-  cases), since the status case exists only there.
-- The model gains StatusRegister and two tests of it. The ring's unit bench
-  models both bits byte by byte through its random traffic.
+The bench checks all three bits in every read of STATUS. Run test=status
+plays case status (one error kind a subband: none, header, pivot, range,
+framing, range, none), reads STATUS before and after each, after each core
+reset and after a ring reset, writes USERS with 1 to 8 and then with 0, 9,
+255 and 128, and sends frames for nodes further on while both bits are set.
+The model has StatusRegister and two tests of it, and the ring's unit bench
+models both bits byte by byte. Each bit has a [[fault]] that makes it read 0.
 
-Each bit has a [[fault]] in signoff/mmse_precoder_eco3.toml, a patch of the
-patched RTL that makes it read 0 again, and the bench must catch it. The ECO
-configuration runs bench, coverage and mutants on the patched RTL, and CI runs
-its bench (make eco3_bench).
+Ring reset seen by the core
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Logic
-~~~~~
+The reset synchronizers assert synchronously, so the ring's flops keep their
+power-up values until the third ring_clk edge with ring_rst_n low, and the
+interface lets core_rst_n rise before that, even before ring_clk runs.
+Without a guard, the core side of the configuration crossing would take the
+ring's power-up request and held values, and the core side of the status
+crossing, which has no reset, could deliver a word that it never latched,
+with LOADED set, and so open the inputs with a configuration that the ring
+never held (runs/revision_c.rst).
 
-The change is written gate by gate in eco/eco3_change.tcl, in the forms that
-the spares can take. Every input of the change is the net on a named pin of
-release 2.0's netlist, mostly a driver's output, so a buffer that repair put
-after the driver does not matter.
+The guard is the core_clk synchronizer of ring_rst_n described in "Clocks,
+resets and modes". While it reads the pin low, the request synchronizer and
+the acknowledge flop on the core side of both crossings are held at 0. The
+interface now states that ring_rst_n is low from power-up, since a pin that
+starts high would let the core trust the ring before its reset. A stated
+order of the two resets would not do, because the interface allows each
+reset alone.
 
-.. list-table::
-   :header-rows: 1
+The tests:
 
-   * - Function
-     - Spares that carry it
-     - Gates
-   * - 2-input NAND
-     - NAND2x1, or AOI22x1 with B1 and B2 left on the low tie
-     - 19
-   * - 2-input NOR
-     - NOR2x1, or OAI22x1 with B1 and B2 left on the high tie
-     - 18
-   * - OAI22
-     - OAI22x1
-     - 3
-   * - 2-input AND
-     - MAJx2 with C left on the low tie
-     - 1
-   * - inverter
-     - INVx2
-     - 4
-   * - REJECTED
-     - SDFHx1 on a ring_clk leaf and chain 7
-     - 1 flop
+- The bench's core_reset run starts with core_rst_n released after five core
+  cycles, before the ring clock's third edge, with beats waiting on both
+  inputs, and the bench fails a run in which an input is ready before the
+  ring domain has left its first reset.
+- tests/unit/power_up/run.sh runs that test with the power-up state of the
+  failure set by hand: the ring's request, marked flag and held USERS 3 and
+  SCALE 0, the ring's status request and the first stage of its acknowledge
+  synchronizer, and on the core side of the status crossing the acknowledge,
+  both request synchronizer stages and bit 48 of the held word. [[fault]]
+  ring_reset_unseen ties the guard off, and the run then fails with the
+  inputs ready at 17.3 ns.
+- The four-state reset check runs the same sequence, with the first ring
+  edge at 10.4 ns, core_rst_n rising at 4.2 ns and ring_rst_n at 82.2 ns.
+  With the guard tied off, srs_ready and csi_ready are unknown from 12 ns to
+  the end.
+- Gate-level simulation of sign-off runs every bench run from all ones and
+  from three random starts, the core_reset run included.
 
-ERRORS is a tree of NOR and NAND levels. Bits 15:0 start from the true
-outputs of the copy's flops (the inverters that follow their QN) and bits
-31:16 from the QN pins themselves, so the two halves end in opposite senses
-and one inverter joins them. That keeps the NAND and NOR counts near equal,
-which is what each cluster offers. The read of STATUS by this node is the
-node's own read term (access_read with the reset low, u_ring/u_node/_083_)
-with the register block's decode of address bits 6:2 and bits 1 and 0. Each
-new bit joins its output register's data by an OAI22 with an inverter in
-front: data' = NOT(NOT data AND (NOT read OR NOT bit)). The flop holds REJECTED
-itself, so its QN is low while it is set, as the synthesised register's is.
-Its data is (rejected write OR REJECTED) AND NOT (ring reset OR read of
-STATUS), where the rejected write is access_write, address 0x00 and the
-register block's own term for a USERS write that does not load
-(u_ring/u_registers/_128_). The output register's reset needs no gate: the
-read term already holds the reset low, so both new terms are 0 in reset.
-
-That is 45 gates and one flop, against the plan's estimate of about 52. The
-tree needs 32 gates, the read term 4, each bit 2 and the flop 5.
-
-Dry run
-~~~~~~~
-
-eco/eco3_map.tcl runs on release 2.0's final database before any edit. It
-finds the free spares by query (inputs on their cluster's ties, output open)
-and maps the flop first, to the free ring_clk spare nearest to the output
-register of bit 2, which is what it feeds. It then maps each gate once all
-its inputs have a place (the driver of an existing net, the flop, or a spare
-already chosen), to the free spare of a fitting kind nearest to the mean of
-those places and of the flop pin that the gate takes over, if any. It fails
-if a pin of the change is missing, a gate finds no spare, or the flop's spare
-is not on a ring_clk leaf and chain 7. Its table is committed as
-eco/eco3_mapping.txt, and the layout must give the same one
-(make eco3_mapping_table).
-
-The first dry run mapped from the sinks back, each gate nearest to the mean
-of its loads. That put the whole OR tree by the node's output register at the
-south pins, about 80 um from the ring's copy of the counters, so the copy
-bits' own inverters (INVx1, RVT) drove about 100 um each. Sign-off of that
-layout read 327.8 and 324.6 ps of slew at SS on two spare inputs, against
-Liberty's 320 ps, and the DRC deck found five M3 corner-to-corner and two M4
-spacing faults among the new wires. The rule now maps from the sources
-forward, so the tree stands by the copy and the long wires are few. Both dry
-runs gave 106 nets to reroute, so the goal stayed at 212.
-
-The dry run on release 2.0's layout (the same database that run signoff-15
-built) gave this table::
-
-   gate           function spare              kind       cluster  distance to its inputs and sink
-   a1_0           nor2   spare_55_nor2_0    NOR2x1          55  5.9 um
-   a1_1           nor2   spare_55_nor2_1    NOR2x1          55  8.1 um
-   a1_2           nor2   spare_55_oai22_0   OAI22x1         55  5.0 um
-   a1_3           nor2   spare_78_nor2_1    NOR2x1          78  11.7 um
-   a1_4           nor2   spare_78_nor2_0    NOR2x1          78  14.3 um
-   a1_5           nor2   spare_78_oai22_0   OAI22x1         78  12.3 um
-   a1_6           nor2   spare_79_oai22_0   OAI22x1         79  15.9 um
-   a1_7           nor2   spare_79_nor2_1    NOR2x1          79  17.1 um
-   a2_0           nand2  spare_55_nand2_0   NAND2x1         55  0.4 um
-   a2_1           nand2  spare_55_nand2_1   NAND2x1         55  7.3 um
-   a2_2           nand2  spare_78_aoi22_0   AOI22x1         78  0.6 um
-   a2_3           nand2  spare_79_aoi22_0   AOI22x1         79  0.6 um
-   a3_0           nor2   spare_24_oai22_0   OAI22x1         24  17.5 um
-   a3_1           nor2   spare_79_nor2_0    NOR2x1          79  3.9 um
-   a4             nand2  spare_46_aoi22_0   AOI22x1         46  12.6 um
-   b1_0           nand2  spare_55_aoi22_0   AOI22x1         55  4.3 um
-   b1_1           nand2  spare_24_aoi22_0   AOI22x1         24  12.1 um
-   b1_2           nand2  spare_24_nand2_1   NAND2x1         24  12.9 um
-   b1_3           nand2  spare_78_nand2_0   NAND2x1         78  15.8 um
-   b1_4           nand2  spare_24_nand2_0   NAND2x1         24  12.3 um
-   b1_5           nand2  spare_25_aoi22_0   AOI22x1         25  13.9 um
-   b1_6           nand2  spare_25_nand2_1   NAND2x1         25  17.7 um
-   b1_7           nand2  spare_25_nand2_0   NAND2x1         25  18.3 um
-   b2_0           nor2   spare_24_nor2_0    NOR2x1          24  10.0 um
-   b2_1           nor2   spare_46_oai22_0   OAI22x1         46  14.9 um
-   b2_2           nor2   spare_25_oai22_0   OAI22x1         25  1.1 um
-   b2_3           nor2   spare_25_nor2_0    NOR2x1          25  0.1 um
-   b3_0           nand2  spare_46_nand2_0   NAND2x1         46  9.0 um
-   b3_1           nand2  spare_65_aoi22_0   AOI22x1         65  14.5 um
-   b4             nor2   spare_24_nor2_1    NOR2x1          24  3.2 um
-   b4_n           inv    spare_24_inv_1     INVx2           24  0.4 um
-   no_errors      nor2   spare_46_nor2_1    NOR2x1          46  8.6 um
-   read_high      nand2  spare_79_nand2_0   NAND2x1         79  6.6 um
-   read_low       nand2  spare_79_nand2_1   NAND2x1         79  8.2 um
-   status_read    nor2   spare_46_nor2_0    NOR2x1          46  8.7 um
-   status_read_n  inv    spare_46_inv_1     INVx2           46  0.3 um
-   data1_n        inv    spare_79_inv_1     INVx2           79  2.6 um
-   data1          oai22  spare_94_oai22_0   OAI22x1         94  2.6 um
-   data2_n        inv    spare_79_inv_0     INVx2           79  4.6 um
-   data2          oai22  spare_58_oai22_0   OAI22x1         58  5.9 um
-   write_low      nand2  spare_78_nand2_1   NAND2x1         78  13.0 um
-   write_high     nand2  spare_46_nand2_1   NAND2x1         46  18.6 um
-   rejected_kept  oai22  spare_93_oai22_0   OAI22x1         93  5.4 um
-   clear_n        nor2   spare_68_oai22_0   OAI22x1         68  4.1 um
-   rejected_next  and2   spare_96_maj_0     MAJx2           96  6.6 um
-   REJECTED       flop   spare_96_flop_0    SDFHx1          96  67.7 um
-   REJECTED flop: clock leaf clknet_3_3__leaf_ring_clk_regs (ring_clk), chain 7
-   45 gates and one flop in 12 clusters: 24, 25, 46, 55, 58, 65, 68, 78, 79, 93, 94, 96
-   nets to reroute: 106, of them 45 new and 61 existing
-
-The flop is the free ring_clk spare nearest to the output register of bit
-2, 67.7 um away, since the four ring clusters stand by the register block
-and the status crossing, while the node's output register sits at the ring
-pins on the south edge. The 106 nets are the 61 existing nets that gain or
-lose a pin (the 32 copy bits, the 8 other signals that the change reads, the
-two output registers' data nets, the flop's output and 18 tie nets of the 12
-clusters) and the 45 new nets, one for each gate.
-
-Goals
-~~~~~
-
-signoff/mmse_precoder_eco3.toml has revision B's limits, a [frozen] table and
-these goals, set from the dry run before the first ECO run:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Goal
-     - Derivation
-   * - cells_added, cells_removed, cells_resized, cells_moved
-     - 0 each
-     - a metal-only change
-   * - nets_rerouted
-     - at most 212
-     - twice the dry run's 106 nets that gain or lose a pin
-   * - setup_slack_ns
-     - at least 0.015 (func at SS)
-     - release 2.0's 21.0 ps less the 6 ps that the ECO may spend near the ring
-   * - hold_slack_ns
-     - at least 0.00215
-     - release 1.1's +2.15 ps, as for revision B
-   * - leakage_power_mw, power_mw
-     - at most 1.0005 and 56.601
-     - revision B's goals
-
-[frozen] starts from release 2.0's 6_final.odb and keeps ports, pins,
-outline, placement, base_layers and the clock tree. Equivalence compares the
-ECO netlist with the patched RTL synthesised with release 2.0's settings, so
-the spare flop must stand as the REJECTED register.
-
-Null ECO and routing
-~~~~~~~~~~~~~~~~~~~~
-
-eco/eco3_route.tcl runs in a fresh session on release 2.0's final database.
-With ECO3_EDIT=0 it only routes the database as it is (the null ECO), and
-make eco3_null compares every net of its DEF with release 2.0's. With
-ECO3_EDIT=1 it rewires the mapped spares first, removes the wires of the nets
-that gained or lost a pin and gives each a guide over its pins on M1 to M5,
-one global cell wider all round. The finishing stage (eco/eco3_finish.tcl)
-then writes the final database, DEF, netlist, GDS and parasitics as release
-2.0's did, with release 2.0's fill left in place.
-
-The router's source is not on this machine, so the null ECO was traced with
-the router's own log, its checker (drt::check_drc) and probes on release
-2.0's databases. This is what was found.
-
-- global_route writes a guide for every net into the database, and the
-  guides stay through detailed routing, the flavour and timing ECO stages,
-  fill and the final database. In a fresh session detailed_route takes every
-  net that has a guide as a net to route. On 5_route.odb, unchanged, it
-  assigned tracks to all 278,520 vertical and 196,825 horizontal guide wires,
-  the same counts as the release's own route, walked every tile over the
-  existing wires, and read 943 violations at 80% of its first pass (stopped
-  after 15 minutes). That is ECO 1's "walk of every tile". The session's fix
-  is to remove the guides of every net that keeps its wires, so the router
-  sees only the nets that the edit touched. With no guide at all the router
-  refuses to start (DRT-0626), so the null ECO, which touches no net, reads
-  the layout with the router's checker instead.
-- The checker then reads 672 markers on release 2.0's final database, and
-  the same 672 at the same places on 5_route.odb, straight after the
-  detailed route that ended with none. 603 of them name one net only, and
-  535 of those lie inside a wire segment that the database and its DEF hold,
-  mostly a jog of 30 to 59 nm between two vias (for example
-  u_lanes/u_fusion/_1005_ on M3 at x = 8.001 um, between y = 87.435 and
-  87.468 um, where the checker reports a 2 nm gap between the two vias'
-  enclosures). Sign-off's DRC of the same layout's GDS passes. The markers
-  therefore come from the router's reading of its own stored wiring in a
-  fresh session, not from the layout, and no session setting found here
-  removes them. The null ECO changes no net, but it does not end with no
-  marker, and signoff/pending lists that as a fault of the tool.
-- DRT-1231 did not occur in any of these sessions. ECO 1 met it when every
-  net had a guide, so that the router had to reach every pin again among
-  wires already in place.
-- With the guides removed, a detailed route of the edited database (attempt
-  1 below) still read the existing wires as routable and ended its first pass
-  with 2,107 violations (288 metal-spacing markers on M1, which carries no
-  routing, and 619 on M2, the same pattern as ECO 1's probe eco-5), so the
-  nets that keep their wires must also be held. With ECO3_HOLD=1 each of
-  them is held: its wire is detached and kept, and the net becomes special,
-  with every segment and via of that wire as a special shape, which the
-  router cannot move. After the route the shapes go and each held net gets
-  its own wire back, so its DEF text is unchanged.
-
-Three attempts routed the edit, each judged on its markers and changed
-nets before the next:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Attempt
-     - Method
-     - Result
-   * - 1
-     - guides removed from every untouched net, a plain detailed route
-     - 2,107 violations after the first pass of 11 minutes, with the
-       existing wires read as routable; stopped
-   * - 2
-     - every untouched net held as special shapes
-     - 585, 19, 14, 12, 12, 11, 11 and 11 violations over eight passes of
-       about 3 minutes, at three places on M2 where a new net meets a held
-       one at a pin; stopped. The route would also have ended on DRT-0300 (a
-       pin of a held net with no preferred access point), as the first run
-       of attempt 3 did.
-   * - 3
-     - the edit and the access points of every pin in a session of their
-       own, with every net regular; a first round of four passes with the
-       untouched nets held (-no_pin_access); a repair round that routes
-       again only the nets that the first round's markers name, with every
-       other net held
-     - with the first mapping: 585, 14, 14 and 12 violations in the first
-       round, then 9, 1 and 0 in a repair round of eight nets, and 110 nets
-       changed. With the mapping from the sources: 256, 7, 4 and 1 in the
-       first round (157 s), then 9 and 0 in a repair round of two nets
-       (51 s): no marker, and 107 nets changed against the dry run's 106,
-       the one more being a held neighbour, the enable of one of fusion's
-       clock gates (u_lanes/u_fusion/g_stage[5].u_even_gate/open_gate)
-
-Attempt 3 is the stage of make (eco3_route). It took five runs, the first
-three stopped on faults of the method's scripts, each mended before the
-next:
-
-- rounds in one session, with the access points found by the router while
-  the untouched nets were special: 11 markers after the first round, then
-  DRT-0300 when the router wrote its result back, for a pin of a special net
-  with no preferred access point;
-- pin_access run in the routing session before the nets were held: the
-  router kept the design that pin_access had loaded, never saw the held
-  nets, and read 1,664 violations at 80% of its first pass, as in attempt 1;
-- the access points in a session of their own, and the rounds in the
-  routing session: the second round released only one of the three held
-  neighbours, because the marker parser read the report's escaped names
-  (such as u_lanes/g_lane\[1\].u_lane/_0532_) as Tcl lists and lost their
-  backslashes, and it stalled at 22 violations;
-- each round in a session of its own, with the parser mended: the results
-  above, once on each mapping.
-
-The null ECO is a target of its own (eco3_null) and not part of make
-signoff, since the checker needs about 41 GB to read the whole layout.
-
-Attempt 3's layout (run eco3-2) passed sign-off's frozen check with 107
-nets rerouted, no cell added, removed, resized or moved, setup +20.5 ps and
-hold +6.7 ps, and every own check, but sign-off's routing check found 19
-corner-spacing faults on M2 to M4 and three end-of-line keep-out faults on
-M4, and its DRC deck seven corner-to-corner faults on M2 and M3, all between
-a new wire and a held one. The router does not check corner spacing against
-special wiring, so holding the untouched nets hides those neighbours from
-that rule, as it did in ECO 1's held-wire rounds. With all three attempts
-missing, ECO 1's fallback was built (eco/eco3_reroute.tcl, make
-eco3_route_full): the edited layout, every cell locked and the fill in place,
-routed again from pin access and a new global route with every signal and
-clock wire destroyed, with the release's settings. No repair may run there,
-since it would add cells, and run eco3-3 missed setup in func at SS by 27.9
-ps (31 endpoints in fusion), slew on five pins (328.7 ps at SS against 320)
-and the own check's insertion limit (353.3 ps against 350), with 39,015 nets
-changed. eco3-2 is therefore the best routed database, make eco3_route builds
-it, and its routing and DRC faults stand in signoff/pending.
+The all-ones start alone does not show the fault, because the ring's reset
+synchronizer then starts in reset and clears the ring's flops at its first
+edge. Random starts of the RTL bench stop at the inversion unit's
+start_while_busy assertion before reset (an open item), so the RTL is not
+run from them.

@@ -41,17 +41,3 @@ mmse_precoder_eco2,setup_slack_ns,0.009599
 mmse_precoder_eco2,synth_cells,59569
 mmse_precoder_eco2,timed_endpoints,33484
 mmse_precoder_eco2,wire_length_um,382341
-mmse_precoder_eco3,bench_cycles_per_subband,3314
-mmse_precoder_eco3,cell_area_um2,8862.53
-mmse_precoder_eco3,core_area_um2,27890.7
-mmse_precoder_eco3,die_area_um2,29382
-mmse_precoder_eco3,excepted_endpoints,268
-mmse_precoder_eco3,exceptions,16
-mmse_precoder_eco3,hold_slack_ns,0.006713
-mmse_precoder_eco3,max_delays_ns,0.889
-mmse_precoder_eco3,period_ns,0.889
-mmse_precoder_eco3,power_mw,56.2803
-mmse_precoder_eco3,setup_slack_ns,0.020453
-mmse_precoder_eco3,synth_cells,59580
-mmse_precoder_eco3,timed_endpoints,33874
-mmse_precoder_eco3,wire_length_um,387070
