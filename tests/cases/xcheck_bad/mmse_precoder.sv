@@ -1,5 +1,6 @@
 // Deliberately bad top for the four-state reset check: srs_ready comes from a
-// register that no reset reaches, so the check must fail on it.
+// register that no reset reaches and that loads only while srs_valid is low,
+// which the check never drives, so the check must fail on it.
 module mmse_precoder (
   input  logic         core_clk,
   input  logic         core_rst_n,
@@ -31,7 +32,7 @@ module mmse_precoder (
   logic ready_state;
 
   always_ff @(posedge core_clk) begin
-    if (srs_valid) begin
+    if (!srs_valid) begin
       ready_state <= srs_last;
     end
   end
