@@ -26,32 +26,26 @@ on the same layout. The ports, beat formats and registers are given in the
 interface document, and the floorplan, grid and clock tree are derived in the
 specification.
 
-Release 2.1: ECO 3
-------------------
+Revision C
+----------
 
-Release 2.1 is release 2.0's layout with ECO 3, two new STATUS bits made from
-spare cells (interface document, "STATUS"). Bit 1 (ERRORS) reads 1 while any
-of the four error counters is nonzero, and stays set until the next core
-reset. Bit 2 (REJECTED) reports a USERS write of 0 or of 9 to 255, and the
-read of STATUS that returns it clears it. Software that polls STATUS can
-therefore skip reading the counters while bit 1 is clear, and must compare
-the counters with their last values to see a second error. Both bits only
-appear in this node's own read of STATUS, so the ring's frames for other
-nodes pass as before.
+Revision C is a new layout of the same outline, pins, supply, memories and
+spare cells as release 2.0, not a release yet (specification, "Revision C").
+Two changes reach the ports:
 
-The cells, their masters and places, the fill, the pins and the clock tree
-are release 2.0's: 45 spare gates and one spare flop (spare_96_flop_0, on a
-ring_clk leaf and chain 7) are connected, and no cell is added. The abstract
-LEF equals release 2.0's apart from its header line (own check
-scripts/lef_pins_check.py against views/mmse_precoder.lef). The chains keep
-their lengths, since the REJECTED flop was already on chain 7.
+- STATUS bits 1 (ERRORS) and 2 (REJECTED) (interface document, "STATUS").
+  Bit 1 reads 1 while any of the four error counters is nonzero, and stays
+  set until the next core reset. Bit 2 reports a USERS write of 0 or of 9 to
+  255, and the read of STATUS that returns it clears it. Software that polls
+  STATUS can skip reading the counters while bit 1 is clear, and must compare
+  the counters with their last values to see a second error. Both bits only
+  appear in this node's own read of STATUS, so the ring's frames for other
+  nodes pass as before.
+- The core takes nothing from the ring while it sees ring_rst_n low, so the
+  SoC must hold ring_rst_n low from power-up (see Resets below).
 
-The models of run eco3-2 (views/eco3) move no port arc by more than 10 ps
-against release 2.0's, at SS or FF (scripts/view_arcs.py, 922 arcs, largest
-move +1.1 ps at SS, on ring_clk and prec_valid), since the ECO touches no port
-path. That layout is not signed off: sign-off's routing check and DRC read 22
-and 7 spacing faults between its new wires and held ones (runs/eco3_layout.rst),
-so release 2.1 is not handed off yet, and ``make eco3_handoff`` was not run.
+No views of revision C exist yet: its first layout run (signoff-17) stopped
+in the timing ECO stage, so views/ and every figure below are release 2.0's.
 
 Release 2.0: revision B
 -----------------------

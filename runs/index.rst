@@ -407,3 +407,14 @@ clocks unless the row names another source. Figures that rest on the typical-onl
      - 0
      - 8,863
      - eco3_layout.rst
+   * - signoff-17
+     - revision C, make views THREADS=12 at fcf0617: detailed route with 0
+       violations and the flavour stage passed; stopped in the timing ECO
+       stage's route of two nets, which walked the whole layout
+     - +21.02 (flavour readings)
+     - 0
+     - +8.05 (flavour readings)
+     - 0 (global route)
+     - 0 (detailed route)
+     - not read
+     - revision_c.rst

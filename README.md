@@ -8,11 +8,11 @@ weights W = H^H (H H^H + sigma2 I)^-1 in 16-bit block floating point. It is one
 flat hard macro in ASAP7 at 1.125 GHz with seven SRAM macros, and the SoC
 carries four of them.
 
-![Placed design of revision B (runs signoff-12 and signoff-14), cells coloured by unit](runs/layout.png)
+![Placed design of revision C (run signoff-17), cells coloured by unit](runs/layout.png)
 
-The picture is the placed design of revision B before the clock tree, drawn
-by flow/picture.py; runs signoff-12 and signoff-14 placed it alike. The pink
-marks are the 97 clusters of spare cells.
+The picture is the placed design of revision C before the clock tree, drawn
+by flow/picture.py from run signoff-17 at commit fcf0617. The pink marks are
+the 97 clusters of spare cells.
 
 | Colour | RGB | What it marks |
 |---|---|---|
@@ -32,7 +32,10 @@ marks are the 97 clusters of spare cells.
 
 Revision B (release 2.0) as measured by run signoff-14 at commit b67c50d,
 whose views and record the release commit carries (runs/release_2_0.rst).
-Figures that rest on the typical-only SRAM models are estimates.
+Figures that rest on the typical-only SRAM models are estimates. Revision C,
+at head, has no sign-off figures yet (see Releases); its flow reached +21.0 ps
+setup at SS and +8.05 ps hold at FF after the flavour stage of run
+signoff-17, the flow's own readings and not sign-off's.
 
 | Target | Specification or goal | Revision B, run signoff-14 |
 |---|---|---|
@@ -55,27 +58,39 @@ Figures that rest on the typical-only SRAM models are estimates.
 
 ## Releases
 
-**Release 2.1** (ECO 3) is not made yet. ECO 3 adds STATUS bits 1 (ERRORS)
-and 2 (REJECTED) by rewiring 45 spare gates and one spare flop of release
-2.0's routed layout, with no cell added, removed, resized or moved. Its
-best layout, run eco3-2 at commit ec8c10b's flow, passes equivalence
-(the spare flop as the REJECTED register), frozen with 107 nets rerouted
-against a goal of 212, setup +20.5 ps and hold +6.7 ps, power 56.280 mW and
-every own check, but it is **not signed off**: sign-off's routing check and
-DRC read 22 and 7 spacing faults between its new wires and held ones
-(signoff/pending). The clean release run at one commit, `make handoff` for
-both configurations and runs/release_2_1.rst are still to do.
-runs/eco3_layout.rst has the null ECO, the routing attempts and the runs.
+**Revision C** is head: STATUS bits 1 (ERRORS) and 2 (REJECTED) in the RTL,
+and a core_clk synchronizer of ring_rst_n that keeps the core from taking a
+configuration transfer or a status word from the ring while it sees that pin
+low, so that nothing left from the ring's power-up state reaches the core
+(specification, "Revision C"). Its layout is new, with revision B's flow,
+outline, pins, memories and spare cells. **Revision C is not signed off.**
+Its first layout run, signoff-17 (`make views THREADS=12` at commit
+fcf0617, from an empty build folder), passed placement, the tree, the
+detailed route (0 violations after 120 minutes) and the flavour stage
+(setup +21.0 ps at SS, hold +8.05 ps at FF, the flow's readings). The timing
+ECO stage then swapped 15 cells and resized one, and its route of the two
+touched nets walked the whole layout as a fresh route (902 violations at 60%
+of its first pass after 10 minutes). The run was stopped there, with no
+final database, views or sign-off run (runs/revision_c.rst). views/ and
+runs/signoff.csv still hold release 2.0's figures, so sign-off's rebuilt and
+record checks stand in signoff/pending.
+It is not a release yet: no release run from a clean clone of one commit and
+no `make handoff` were made.
+
+ECO 3's patches and scripts, which add the same two STATUS bits to release
+2.0's routed layout by spare cells, stay in eco/ outside the build and CI.
+They run at commit a2701b7 (`make eco3_route`, `make eco3_signoff` and the
+other eco3 targets there). Their best layout, run eco3-2, was never signed
+off: sign-off's routing check and DRC read 22 and 7 spacing faults between
+its new wires and held ones (runs/eco3_layout.rst). Release 2.1 was not made.
 
 **Release 2.0** is commit 0fc7a6c with run signoff-15 (runs/release_2_0.rst),
 SIGNOFF PASS with every own check. It is revision B: ECO 1 in the RTL, 97
 clusters of spare cells, and ECO 2's swaps as a flow stage, on a new layout of
 the same outline, pins and memories, with a clock tree that has no dummy
-loads and cell mirroring that repeats. Head's `make signoff` builds it and
-then ECO 3 on it; run signoff-16 at head rebuilt its layout and signed it off
-again with the same figures (SIGNOFF PASS, views equal).
-The first release run, signoff-13 at 219911f, failed the power goal and the
-rebuilt views; both are mended.
+loads and cell mirroring that repeats. Its RTL can open the inputs with a
+configuration that the ring never held when core_rst_n rises before the
+ring's reset has acted (runs/revision_c.rst).
 
 **Release 1.2** is commit 6a1b900 with run signoff-11 (runs/release_1_2.rst),
 ECO 2's swaps on release 1.1's layout. It is not signed off on ECO 2's
@@ -96,30 +111,30 @@ doc/flow.rst lists the make targets.
 
 ## Open items
 
-- ECO 3's route: the best of three attempts (eco3-2) holds the untouched
-  nets as special wiring, against which the router checks no corner spacing,
-  so sign-off finds such faults between new and held wires. ECO 1's fallback,
-  every signal net routed again (eco3-3), missed setup by 27.9 ps, slew on
-  five pins and the insertion limit, since no repair may add cells there.
-- The null ECO changes no net, but the router's checker reads 672 markers on
-  release 2.0's own wiring in a fresh session, 535 of the 603 single-net ones
-  inside wire segments that the DEF holds; sign-off's DRC passes. It stands in
-  signoff/pending as a fault of the tool.
+- Revision C's layout: the timing ECO stage's route (flow/eco_route.tcl)
+  keeps the global-route guides of every net, so the detailed router walks
+  the whole layout for two nets, as ECO 3's null ECO showed (guides of the
+  untouched nets must be cleared). It then needs the final stage, views, a
+  `make signoff SIGNOFF_FLAGS=--record` and a release run.
+- Revision C's guard was not reviewed by a reader outside its work
+  (design review, "Revision C").
+- RTL runs of the bench from random power-up values stop at the inversion
+  unit's start_while_busy assertion before reset, so the power-up checks of
+  the RTL use a state set by hand and all ones; sign-off's gate-level runs
+  use three random starts and all ones.
 - The core clock's root is wire4041, a BUFx12f that the tree builder's
-  -repair_clock_nets put on the long wire from the core_clk pin at the
+  -repair_clock_nets puts on the long wire from the core_clk pin at the
   southwest corner to the tree's root buffer (RSZ-0047 and RSZ-0048 in the
-  tree stage's log). It adds about 22 ps of insertion and is the worst point
-  of IR drop (2.21% on VDD, within 3%), at the east end of a row that a
-  memory cuts short, at (58.0, 46.2) um. The tree is frozen in ECO 3, so this
-  waits for the next base revision.
-- The fusion sample gate's branch, behind the balancing buffer
-  delaybuf_22_core_clk, still launches the worst path 30.8 ps after its
-  capture leaf (49.9 ps in release 1.0): the late-gate rule did not move the
-  gate. This also waits for the next base revision.
-- The ring-area spare flops stand 24 to 31 um from ECO 1's holding flops in
-  the dry run, against the plan's detour of about 15 um, because the trial
-  placement put the ring's flops about 20 um south of where timing-driven
-  placement puts them.
+  tree stage's log). It adds about 22 ps of insertion and was the worst point
+  of IR drop in release 2.0. Revision C kept revision B's tree scripts, so
+  this is still open.
+- The fusion sample gate's branch, behind a balancing buffer, launched the
+  worst path of release 2.0 30.8 ps after its capture leaf: the late-gate rule
+  did not move the gate.
+- The ring-area spare flops stand 24 to 31 um from ECO 1's holding flops,
+  against the plan's detour of about 15 um, because the trial placement put
+  the ring's flops about 20 um south of where timing-driven placement puts
+  them.
 - Every detailed_placement sets movable cells back to their row's
   orientation, so the mirroring of the placement and tree stages steers only
   the global route after the tree; the final layout has no mirrored cell.
@@ -144,13 +159,13 @@ make ci
 
 runs every check of a landing (scripts/ci_checks.sh): the model and its case
 files, the sign-off command's lock, design, bench, coverage, mutants and
-faults checks, the four-state reset check, the unit benches and invariants,
-the LEF pin and GDS comparison checks on their cases, ECO 3's bench, model
-tests and ring bench on the patched copy, the DEF net and router-marker
-comparisons on their cases, the flow through
-placement at full size with `signoff run --early` on it, the floorplan check
-and ECO 3's dry run on a bad change. Every check of our own also runs on a
-bad input, where it must fail. `.ci/run` installs what is missing and calls it.
+faults checks, the four-state reset check, the unit benches, the power-up
+bench and the invariants, the LEF pin and GDS comparison checks on their
+cases, the flow through placement and scan stitching at full size with
+`signoff run --early` on the placed design, and the floorplan check, which
+holds the placed and stitched databases and the flow's chain counts and
+routing layers to the targets. Every check of our own also runs on a bad
+input, where it must fail. `.ci/run` installs what is missing and calls it.
 
 ## Folders
 
@@ -160,11 +175,11 @@ bad input, where it must fail. `.ci/run` installs what is missing and calls it.
 | rtl/ | SystemVerilog, one module per file |
 | tb/ | top-level testbench and the simulation models of the three SRAMs |
 | model/ | bit-exact reference model, case generator, inversion schedule |
-| tests/ | case files, unit benches, invariants, sign-off faults, the reset check and bad inputs |
+| tests/ | case files, unit benches, the power-up bench, invariants, sign-off faults, the reset check and bad inputs |
 | constraints/ | one SDC per mode |
 | flow/ | ORFS synthesis settings and the project's Tcl stages |
 | scripts/ | own checks, hand-off and CI scripts |
 | signoff/ | sign-off configurations, locked limits, pending items |
 | runs/ | run table, run records, release history, report excerpts and pictures |
-| views/ | abstract LEF and Liberty models at SS and FF of release 2.0's layout, ECO 3's in eco3/, and release 1.1's in release_1_1/ as the reference of the hand-off checks |
-| eco/ | ECO 3: RTL and bench patches, faults, the change gate by gate, its mapping, and the dry-run, route, finish and picture scripts |
+| views/ | abstract LEF and Liberty models at SS and FF of revision C's layout, and release 1.1's in release_1_1/ as the reference of the hand-off checks |
+| eco/ | ECO 3 on release 2.0's layout, run at commit a2701b7 and outside head's build and CI: patches, faults, its sign-off configuration, the change gate by gate, its mapping, and the dry-run, route, finish and picture scripts |
