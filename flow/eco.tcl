@@ -215,8 +215,19 @@ foreach net [$block getNets] {
 # its incremental mode is open. The mode is never closed: closing it routed
 # every net again and gave each new guides, and the detailed router then took
 # up the whole block (770,000 markers at 30%).
+#
+# Flavour swaps come first, alone: they keep footprint, pins and wires, so
+# the routed database needs no new route for them. Sizes and pin swaps follow
+# only for what they leave. In run signoff-17 one size-up among 113 changes
+# moved a cell by 0.1 um, and its two nets sent the route session over the
+# whole layout (917 violations after its first pass, 22 minutes, 26 GB).
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
+if {$setup < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp \
+        -sequence vt_swap
+    lassign [slacks "after flavour repair"] setup hold
+}
 if {$setup < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp \
         -skip_buffering -skip_gate_cloning -skip_buffer_removal
@@ -415,7 +426,7 @@ utl::report "ECO: [dict size $touched] nets to route again"
 # mend is left for sign-off to show.
 if {[dict size $touched] == 0} {
     odb::write_db $routed $pnr_dir/5_eco.odb
-    utl::warn FLW 127 [format "ECO: no net to route again, the routed database goes on with its flavour swaps, setup %.1f ps and hold %.1f ps as routed" \
+    utl::warn FLW 127 [format "ECO: no net to route again, the routed database goes on with its flavour swaps, setup %.1f ps and hold %.1f ps after them" \
         $setup $hold]
     exit
 }
