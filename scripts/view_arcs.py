@@ -47,13 +47,17 @@ def main():
     parser.add_argument("before")
     parser.add_argument("after")
     parser.add_argument("--over", type=float, default=10.0, help="list every arc whose largest value moved by more than this, in ps")
+    parser.add_argument("--new", action="store_true", help="list arcs that only the second view has, and compare the others")
     arguments = parser.parse_args()
     before = read_arcs(arguments.before)
     after = read_arcs(arguments.after)
-    if set(before) != set(after):
-        missing = sorted(set(before) - set(after))[:5]
-        extra = sorted(set(after) - set(before))[:5]
-        sys.exit(f"the two views have different arcs: missing {missing}, new {extra}")
+    missing = sorted(set(before) - set(after))
+    extra = sorted(set(after) - set(before))
+    if missing or (extra and not arguments.new):
+        sys.exit(f"the two views have different arcs: missing {missing[:5]}, new {extra[:5]}")
+    for key in extra:
+        pin, related, kind_of, kind = key
+        print(f"new arc {pin} from {related} {kind_of} {kind}: {after[key][0]:.1f} to {after[key][1]:.1f}")
     changes = sorted(((after[key][1] - before[key][1], key) for key in before), key=lambda item: -abs(item[0]))
     moved = [(change, key) for change, key in changes if abs(change) > arguments.over]
     print(f"{len(before)} arcs, {len(moved)} moved by more than {arguments.over:g} ps; table values in ps, least to most over slew and load")
