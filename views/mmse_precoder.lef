@@ -1,4 +1,4 @@
-# mmse_precoder abstract from the layout of run signoff-14: write_abstract_lef in flow/views.tcl, OpenROAD 26Q2
+# mmse_precoder abstract from the layout of run signoff-17: write_abstract_lef in flow/views.tcl, OpenROAD 26Q2
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;
@@ -2534,35 +2534,35 @@ MACRO mmse_precoder
   END VDD
   OBS
     LAYER LVTN ;
-     RECT  0 0 208.872 140.027 ;
+     RECT  0 0 208.872 139.874 ;
     LAYER LVTP ;
-     RECT  0 0 208.872 140.027 ;
+     RECT  0 0 208.872 139.874 ;
     LAYER RVTN ;
-     RECT  0 0 208.872 140.027 ;
+     RECT  0 0 208.872 139.874 ;
     LAYER RVTP ;
-     RECT  0 0 208.872 140.027 ;
+     RECT  0 0 208.872 139.874 ;
     LAYER SLVTN ;
-     RECT  0 0 208.872 140.027 ;
+     RECT  0 0 208.872 139.874 ;
     LAYER SLVTP ;
-     RECT  0 0 208.872 140.027 ;
+     RECT  0 0 208.872 139.874 ;
     LAYER M1 ;
-     RECT  0 0 208.872 140.027 ;
+     RECT  0 0 208.872 139.874 ;
     LAYER M2 ;
-     RECT  0 0 208.872 140.027 ;
+     RECT  0 0 208.872 139.874 ;
     LAYER M3 ;
-     RECT  0 0 208.872 140.027 ;
+     RECT  0 0 208.872 139.874 ;
     LAYER M4 ;
-     RECT  0 0 208.872 140.027 ;
+     RECT  0 0 208.872 139.874 ;
     LAYER M5 ;
-     RECT  0 0 208.872 140.027 ;
+     RECT  0 0 208.872 139.874 ;
     LAYER M6 ;
-     RECT  0 0 208.872 140.027 ;
+     RECT  0 0 208.872 139.874 ;
     LAYER M7 ;
-     RECT  0 0 208.872 140.027 ;
+     RECT  0 0 208.872 139.874 ;
     LAYER M8 ;
-     RECT  0 0 208.872 140.027 ;
+     RECT  0 0 208.872 139.874 ;
     LAYER M9 ;
-     RECT  0 0 208.872 140.027 ;
+     RECT  0 0 208.872 139.874 ;
   END
 END mmse_precoder
 END LIBRARY
