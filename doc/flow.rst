@@ -47,8 +47,11 @@ Stages
    * - ``make eco``
      - flow/eco.tcl, flow/eco_route.tcl
      - setup and hold repair on the routed database with extracted wires.
-       New and resized cells are legalized alone and only their nets are
-       routed again. Without a miss the database goes on unchanged.
+       Setup is repaired by flavour swaps first, which keep footprint, pins
+       and wires, and by sizes only where they leave a miss. New and resized
+       cells are legalized alone and only their nets are routed again, in a
+       session that still walks the whole layout (README, open items).
+       Without a miss the database goes on unchanged.
    * - ``make finish``
      - flow/finish.tcl
      - fill, final database, DEF, netlist, GDS and SPEF

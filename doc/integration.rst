@@ -44,8 +44,26 @@ Two changes reach the ports:
 - The core takes nothing from the ring while it sees ring_rst_n low, so the
   SoC must hold ring_rst_n low from power-up (see Resets below).
 
-No views of revision C exist yet: its first layout run (signoff-17) stopped
-in the timing ECO stage, so views/ and every figure below are release 2.0's.
+views/ holds the models of revision C's layout from run signoff-17
+(runs/revision_c.rst), which is SIGNOFF PASS but not closed: its core_clk
+tree reaches up to 369.8 ps at SS, over the 350 ps target, with a skew of
+83.5 ps. A SoC that timed against release 2.0's views must time again:
+scripts/view_arcs.py --new finds 922 common port arcs, of which 642 moved
+by more than 10 ps at SS and 394 at FF (runs/signoff-17_arcs_ss.txt and
+runs/signoff-17_arcs_ff.txt list those over 25 ps, 283 and 35). At SS the
+clock-to-output arcs of prec_data and prec_exponent grew by 25 to 49 ps, the
+core clock's own tree arc by 25 to 33 ps, and scan_out[0] and scan_out[1] by
+up to 115 ps; the setup arc of srs_valid (rise) went from -64.8 to +6.4 ps
+and that of srs_last (fall) from -20.6 to -94.3 ps. The views add one arc,
+ring_rst_n setup to core_clk (-248.3 ps at SS, -182.2 ps at FF), from the
+core's synchronizer of that pin; the pin stays asynchronous, and the arc
+only carries the constraints' 889 ps bound on the reset pins. The abstract
+LEF keeps release 1.1's pins (LEF PINS PASS, 313 pins); only the height of
+its obstructions changed (140.027 to 139.874 um). Sign-off's figures of
+revision C: setup +21.0 ps at SS, hold +8.05 ps at FF, port-register skew
+39.4 ps, IR drop 1.69% on VDD and 0.72% on VSS, power 56.32 mW on the
+workload. scripts/integration_figures.sh was not run on this layout, so the
+figures in the sections below stay release 2.0's.
 
 Release 2.0: revision B
 -----------------------

@@ -408,13 +408,14 @@ clocks unless the row names another source. Figures that rest on the typical-onl
      - 8,863
      - eco3_layout.rst
    * - signoff-17
-     - revision C, make views THREADS=12 at fcf0617: detailed route with 0
-       violations and the flavour stage passed; stopped in the timing ECO
-       stage's route of two nets, which walked the whole layout
-     - +21.02 (flavour readings)
+     - revision C, make views at fcf0617 (timing ECO stage of e9d1a23: no
+       net routed again), make signoff --record: SIGNOFF PASS, 30 checks;
+       own clock tree check fails at SS (core_clk insertion 369.8 ps, skew
+       83.5 ps)
+     - +21.0 (sign-off)
      - 0
-     - +8.05 (flavour readings)
+     - +8.05 (sign-off)
      - 0 (global route)
-     - 0 (detailed route)
-     - not read
+     - 0
+     - 8,837
      - revision_c.rst

@@ -7,6 +7,14 @@ synchronizer of ring_rst_n that keeps the core side of both crossings idle
 while the pin reads low. Flow, constraints, outline, pins, memories and spare
 cells are revision B's.
 
+**Run signoff-17 is SIGNOFF PASS with 30 checks and meets every goal, but
+its own clock tree check fails at SS**: core_clk reaches the fusion unit's
+sample registers at up to 369.8 ps, over the specification's 350 ps, and
+its skew is 83.5 ps, over 80 ps (see "The clock tree misses"). Revision C is
+therefore not closed, and no release was made of it. The run's timing ECO
+stage is the one of commit e9d1a23, which repairs setup by flavour swaps
+first; every other stage ran at commit fcf0617.
+
 The power-up fault
 ------------------
 
@@ -107,28 +115,156 @@ time. It did not end: it was stopped in the timing ECO stage's route.
      - before: setup +23.57 ps (SS), hold -6.11 ps (FF); after: setup
        +21.02 ps, hold +8.05 ps, shift hold +9.94 ps at FF, no slew or
        capacitance violation
-   * - Timing ECO stage
+   * - Timing ECO stage, first try (flow at fcf0617)
      - 959 s
      - 3.9 GB
-     - 15 flavour swaps for port skew, one cell new or resized, two nets to
+     - 15 flavour swaps for port skew, then setup repair by 112 flavour
+       swaps and one size-up, which moved one cell by 0.1 um: two nets to
        route again
-   * - Timing ECO route
-     - stopped in its first pass, about an hour after it began
+   * - Timing ECO route of those two nets (flow/eco_route.tcl)
+     - stopped after about 40 minutes
+     - 26.2 GB
+     - its first pass walked every tile and ended with 917 violations after
+       22 minutes; the next pass stood at 902 at 60%
+   * - Timing ECO stage, flavour repair first (e9d1a23, 6 threads)
+     - 970 s
+     - 3.9 GB
+     - the same 15 swaps for port skew, then 114 flavour swaps and no size:
+       setup +21.0 ps at SS, hold +8.1 ps at FF, no net to route again
+   * - Final stage, views (6 threads)
+     - about 5 minutes
      -
-     - 902 violations at 60% of the first pass, after 10 minutes
+     - 6_final.odb, GDS, SPEF; LEF and Liberty at SS and FF, each corner in
+       a session of its own
 
 Release 2.0's detailed route took 3,612 s. This one took twice as long, with
 its first pass at 23,425 violations; the cause was not traced.
 
-The timing ECO route is the stage that stopped the run. Its session reads
-5_eco_edit.odb, which keeps the global-route guides of every net, so the
-detailed router treats the whole layout as a fresh route for the two
-touched nets. ECO 3's null ECO found the same (runs/eco3_layout.rst), and
-its route clears the guides of the untouched nets first. Release 2.0's
-ECO stage changed no net, so this route never ran there. The next run needs
-that fix in flow/eco_route.tcl before the final stage, views and sign-off.
+The timing ECO stage's first try stopped the run. The mixed setup repair
+(flavour swaps, sizes and pin swaps) resized one cell up, and the route of
+its two nets reads 5_eco_edit.odb, which keeps the global-route guides of
+every net, so the detailed router took the whole layout as a fresh route.
+ECO 3's null ECO found the same (runs/eco3_layout.rst). The stage now
+repairs setup by flavour swaps alone first, which keep footprint, pins and
+wires, and sizes only what they leave (flow/eco.tcl). On this database the
+swaps alone reached the same +21.0 ps, so nothing was routed again. The
+route session is unchanged and still walks the whole layout whenever a later
+run sizes or buffers a cell there (README, open items). A second try of it
+on the first edit, beside the new stage, stood at 599 violations at 60% of
+its first pass after 18 minutes and was stopped to free the machine for
+sign-off.
 
-Not run: the final stage, views, the sign-off command, the own checks on the
-final layout and a release run. views/ and runs/signoff.csv still hold
-release 2.0's, and signoff/pending lists the two checks that must fail for
-that reason.
+Sign-off
+--------
+
+``make signoff SIGNOFF_FLAGS=--record THREADS=11`` at commit e9d1a23 with the
+views copied to views/ (commit eace6e2), 35 minutes with the own checks
+beside it::
+
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  faults       7 of 7 items passed, 310 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS mmse_precoder: 30 passed; not applicable: frozen, antenna, levels, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0 (signoff-14)
+     - Revision C (signoff-17)
+   * - Setup in func at SS, shift at SS
+     - +21.0 ps, +651.7 ps
+     - +21.0 ps, +646.7 ps (goal +20)
+   * - Hold at FF, at SS
+     - +6.78 ps, +23.3 ps
+     - +8.05 ps, +25.3 ps (goal +2.15)
+   * - Power, leakage on the workload at TT
+     - 56.278, 0.9926 mW
+     - 56.324, 0.9946 mW (goals 56.601, 1.0005)
+   * - Placed cells, cell area
+     - 63,820, 8,862.5 um2
+     - 63,361, 8,837.0 um2
+   * - Hold buffers (scripts/hold_buffers.tcl)
+     - 2,905
+     - 2,283
+   * - SLVT share (own check)
+     - 1.91%
+     - 2.17%, 1,375 cells (RVT 43,604, LVT 18,382)
+   * - Wire length
+     - 386,149 um
+     - 390,297 um
+   * - Static IR drop, VDD and VSS
+     - 2.21%, 0.75%
+     - 1.69%, 0.72%
+   * - Port-register skew at SS (sign-off)
+     - 24.4 ps
+     - 39.4 ps (at most 44.45)
+   * - Clock-pin slew at TT (sign-off)
+     - 41.3 ps
+     - 35.2 ps
+   * - core_clk insertion at SS, skew (own check)
+     - 289.0 to 345.5 ps, 56.4 ps
+     - 286.3 to 369.8 ps, 83.5 ps: **fails** 350 ps and 80 ps
+   * - core_clk insertion at FF, skew (own check)
+     - 187.5 to 232.7 ps, 45.3 ps
+     - 187.3 to 246.6 ps, 59.3 ps
+   * - ring_clk insertion at SS (own check)
+     - 130.7 to 148.1 ps
+     - 127.9 to 144.7 ps
+   * - Accumulator loops, worst setup at SS, hold at FF (own check)
+     - +38.8 ps, +66.0 ps
+     - +30.8 ps, +65.2 ps
+
+The other own checks passed: XCHECK PASS, PASS SLVT share, PASS accumulator
+loops at SS and FF, SCAN PASS 7983 flops on 8 chains, LEF PINS PASS 313
+pins, SPARE DRY RUN PASS (8 holding flops on ring-area spares, 22.7 to 36.1
+um away), and the floorplan check (8,708 checks, 0 failed). The clock tree
+check failed at SS; its FF half, which the make rule skips after a failure,
+was run by hand and passed.
+
+The clock tree misses
+---------------------
+
+598 of 7,874 core_clk pins arrive after 350 ps at SS, all behind the fusion
+unit's sample gates (u_lanes/u_fusion/g_stage[*].u_even_gate and
+u_odd_gate), up to 369.8 ps. The clock path to the latest of them, as the capture path of its setup
+check reads it (early delays at SS, derates off; the late arrival that the
+check reads is 369.8 ps)::
+
+   core_clk (in) to wire4095/Y (BUFx12f_SL)        36.0 ps
+   clkbuf_0_core_clk, clkbuf_1_0_0, clkbuf_2_0__f  131.7
+   delaybuf_18, 19, 20, 17 (BUFx12_SL)             246.7  (+115.0)
+   clkbuf_leaf_5_core_clk                          279.6
+   g_stage[1].u_odd_gate/u_icg (ICGx2_L), GCLK     305.8
+   two levels of the gate's subtree, flop CLK      354.2
+
+The tree builder put four balancing buffers (about 115 ps) between the
+macro tree's third level and the leaf on which the tree stage's late-gate
+rule hangs these gates, and five (about 110 ps) ahead of the register
+tree's root (delaybuf_26 to 30 on the path of the register clear). The
+earliest register arrives at 286.3 ps, and the gates add their own cell and
+two-level subtree on top of a leaf at about 280 ps. Release 2.0's tree,
+from the same tree stage, ended at 345.5 ps; its balancing buffers were not
+counted here. The tree's buffers are all SLVT already, so no flavour swap
+can take 20 ps off these branches, and any change of the chains or of the
+gates' taps needs a new route of clock nets, which the ECO route session
+cannot yet do without walking the whole layout. The fix belongs in the tree
+stage (flow/cts.tcl): fewer balancing buffers, or the late gates on taps
+ahead of the chains. It was not made in this session.
+
+Interface views
+---------------
+
+scripts/view_arcs.py --new against release 2.0's views: 922 common arcs, of
+which 642 moved by more than 10 ps at SS and 394 at FF; 283 and 35 by more
+than 25 ps. The largest moves at SS are scan_out[1] and scan_out[0]
+clock-to-output (+115 and +84 ps), srs_last and srs_valid setup (-74 and
++71 ps), and the clock-to-output arcs of prec_data and prec_exponent (+25 to
++49 ps, with the core clock's tree path +25 to +33 ps). The views add one
+arc: ring_rst_n setup to core_clk, -248.3 ps at SS and -182.2 ps at FF,
+from the core's new synchronizer of that pin under the constraints' 889 ps
+bound on the reset pins.
+
+Not done: a release run from a clean clone of one commit, ``make handoff``,
+scripts/integration_figures.sh on this layout, and the fix of the tree
+stage.

@@ -30,31 +30,32 @@ the 97 clusters of spare cells.
 
 ## Targets
 
-Revision B (release 2.0) as measured by run signoff-14 at commit b67c50d,
-whose views and record the release commit carries (runs/release_2_0.rst).
-Figures that rest on the typical-only SRAM models are estimates. Revision C,
-at head, has no sign-off figures yet (see Releases); its flow reached +21.0 ps
-setup at SS and +8.05 ps hold at FF after the flavour stage of run
-signoff-17, the flow's own readings and not sign-off's.
+Revision C, at head, as measured by run signoff-17 (runs/revision_c.rst):
+its layout stages ran at commit fcf0617, its timing ECO stage at e9d1a23,
+and the views and record it made are in commit eace6e2. Sign-off says
+SIGNOFF PASS with 30 checks, and every goal is met, but the own clock tree
+check fails two targets at SS, so **revision C is not closed**. Figures that
+rest on the typical-only SRAM models are estimates. Release 2.0's figures
+(run signoff-14) stand beside them.
 
-| Target | Specification or goal | Revision B, run signoff-14 |
-|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 889 ps, setup slack >= 0; goal +20 ps | +21.0 ps in func, +651.7 ps in shift |
-| Hold at SS and FF | slack >= 0; goal +2.15 ps | +6.8 ps at FF, +23.3 ps at SS |
-| Accumulator loops | slack >= 0 at SS and FF | setup +38.8 ps at worst at SS (RVT); hold +66.0 ps at worst at FF |
-| Throughput, eight users | <= 4,096 cycles per subband | 3,314 (bench workload run) |
-| Placed cells | about 50,000 | 63,820, of them 1,455 spares and 2,905 hold buffers |
-| SLVT share | <= 25% of cells | 1,216 cells, 1.91% (RVT 44,485, LVT 18,119) |
-| Outline | about 3:2 at 52% starting utilization | core 204.552 x 136.35 um, die 29,382.0 um2, 52.6% with spares |
-| Clock insertion | <= 350 ps | core_clk 289.0 to 345.5 ps at SS, 187.5 to 232.7 ps at FF; ring_clk 130.7 to 148.1 ps at SS |
-| Core-domain skew | <= 80 ps | 56.4 ps at SS, 45.3 ps at FF (own check) |
-| Port-register skew | 5% of the period (44.45 ps) | 24.4 ps at SS |
-| Clock-pin slew at TT | <= 60 ps (sign-off's ASAP7 bar) | 41.3 ps |
-| Signal slew | Liberty's 320 ps | worst 299.3 ps at SS |
-| Routing | M1 to M7, M8 and M9 for power | no marker, DRC and LVS passed |
-| Static IR drop | <= 3% per rail | 2.21% on VDD, 0.75% on VSS (estimate) |
-| Leakage at TT (workload) | goal <= 1.0005 mW | 0.9926 mW (estimate) |
-| Power on the workload | goal <= 56.601 mW (release 1.1) | 56.28 mW (estimate) |
+| Target | Specification or goal | Revision C, run signoff-17 | Release 2.0, run signoff-14 |
+|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C | 889 ps, setup slack >= 0; goal +20 ps | +21.0 ps in func, +646.7 ps in shift | +21.0 ps, +651.7 ps |
+| Hold at SS and FF | slack >= 0; goal +2.15 ps | +8.05 ps at FF, +25.3 ps at SS | +6.8 ps, +23.3 ps |
+| Accumulator loops | slack >= 0 at SS and FF | setup +30.8 ps at worst at SS; hold +65.2 ps at worst at FF | +38.8 ps, +66.0 ps |
+| Throughput, eight users | <= 4,096 cycles per subband | 3,314 (bench workload run) | 3,314 |
+| Placed cells | about 50,000 | 63,361, of them 1,455 spares and 2,283 hold buffers | 63,820 |
+| SLVT share | <= 25% of cells | 1,375 cells, 2.17% (RVT 43,604, LVT 18,382) | 1.91% |
+| Outline | about 3:2 at 52% starting utilization | core 204.552 x 136.35 um, die 29,382.0 um2, 52.6% with spares | the same |
+| Clock insertion | <= 350 ps | **fails**: core_clk 286.3 to 369.8 ps at SS, 187.3 to 246.6 ps at FF; ring_clk 127.9 to 144.7 ps at SS | core_clk up to 345.5 ps at SS |
+| Core-domain skew | <= 80 ps | **fails**: 83.5 ps at SS; 59.3 ps at FF (own check) | 56.4 ps at SS |
+| Port-register skew | 5% of the period (44.45 ps) | 39.4 ps at SS | 24.4 ps |
+| Clock-pin slew at TT | <= 60 ps (sign-off's ASAP7 bar) | 35.2 ps | 41.3 ps |
+| Signal slew | Liberty's 320 ps | worst 298.7 ps at SS | 299.3 ps |
+| Routing | M1 to M7, M8 and M9 for power | no marker, DRC and LVS passed | the same |
+| Static IR drop | <= 3% per rail | 1.69% on VDD, 0.72% on VSS (estimate) | 2.21%, 0.75% |
+| Leakage at TT (workload) | goal <= 1.0005 mW | 0.9946 mW (estimate) | 0.9926 mW |
+| Power on the workload | goal <= 56.601 mW (release 1.1) | 56.32 mW (estimate) | 56.28 mW |
 
 ## Releases
 
@@ -63,19 +64,16 @@ and a core_clk synchronizer of ring_rst_n that keeps the core from taking a
 configuration transfer or a status word from the ring while it sees that pin
 low, so that nothing left from the ring's power-up state reaches the core
 (specification, "Revision C"). Its layout is new, with revision B's flow,
-outline, pins, memories and spare cells. **Revision C is not signed off.**
-Its first layout run, signoff-17 (`make views THREADS=12` at commit
-fcf0617, from an empty build folder), passed placement, the tree, the
-detailed route (0 violations after 120 minutes) and the flavour stage
-(setup +21.0 ps at SS, hold +8.05 ps at FF, the flow's readings). The timing
-ECO stage then swapped 15 cells and resized one, and its route of the two
-touched nets walked the whole layout as a fresh route (902 violations at 60%
-of its first pass after 10 minutes). The run was stopped there, with no
-final database, views or sign-off run (runs/revision_c.rst). views/ and
-runs/signoff.csv still hold release 2.0's figures, so sign-off's rebuilt and
-record checks stand in signoff/pending.
-It is not a release yet: no release run from a clean clone of one commit and
-no `make handoff` were made.
+outline, pins, memories and spare cells, and a timing ECO stage that
+repairs setup by flavour swaps before any size. Run signoff-17 (`make views`
+at fcf0617 from an empty build folder, its timing ECO stage again at
+e9d1a23, then `make signoff SIGNOFF_FLAGS=--record THREADS=11`) ended
+SIGNOFF PASS with 30 checks and met every goal; views/ and runs/signoff.csv
+are its own. **Revision C is not closed**: the own clock tree check reads
+core_clk at up to 369.8 ps at SS behind the fusion unit's sample gates,
+over the 350 ps target, and a skew of 83.5 ps, over 80 ps
+(runs/revision_c.rst). It is not a release: no release run from a clean
+clone of one commit and no `make handoff` were made.
 
 ECO 3's patches and scripts, which add the same two STATUS bits to release
 2.0's routed layout by spare cells, stay in eco/ outside the build and CI.
@@ -111,11 +109,23 @@ doc/flow.rst lists the make targets.
 
 ## Open items
 
-- Revision C's layout: the timing ECO stage's route (flow/eco_route.tcl)
-  keeps the global-route guides of every net, so the detailed router walks
-  the whole layout for two nets, as ECO 3's null ECO showed (guides of the
-  untouched nets must be cleared). It then needs the final stage, views, a
-  `make signoff SIGNOFF_FLAGS=--record` and a release run.
+- Revision C's clock tree misses two targets at SS (own check
+  scripts/clock_tree_check.tcl): insertion 369.8 ps against 350 ps and skew
+  83.5 ps against 80 ps. The tree builder puts four balancing buffers
+  (about 115 ps) ahead of the leaf that carries the fusion unit's sample
+  gates and five ahead of the register tree's root. The fix belongs in the
+  tree stage (flow/cts.tcl), and needs a new layout from the tree on.
+- The timing ECO stage's route (flow/eco_route.tcl) keeps the global-route
+  guides of every net, so the detailed router walks the whole layout for a
+  few nets (917 violations after its first pass in run signoff-17). The
+  stage now sizes only what flavour swaps leave, so revision C routed
+  nothing there, but a run that sizes or buffers a cell in that stage
+  still meets this route.
+- The resets' comment in constraints/func.sdc says that each reset pin ends
+  at a synchronizer of its own domain; since revision C, ring_rst_n also
+  ends at a core_clk one (u_ring_reset_seen), which the same 889 ps bound
+  covers (a new ring_rst_n setup arc to core_clk in the views). The comment
+  was left, since any change of that file rebuilds every layout stage.
 - Revision C's guard was not reviewed by a reader outside its work
   (design review, "Revision C").
 - RTL runs of the bench from random power-up values stop at the inversion
