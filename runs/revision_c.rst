@@ -252,6 +252,55 @@ cannot yet do without walking the whole layout. The fix belongs in the tree
 stage (flow/cts.tcl): fewer balancing buffers, or the late gates on taps
 ahead of the chains. It was not made in this session.
 
+Probes of the tree stage
+------------------------
+
+Three probes ran flow/cts.tcl on signoff-17's 3_scan.odb up to the end of
+the late-gate rule and read every core_clk register clock pin with
+placement estimates and derates off (scripts in a scratch folder, not
+committed; 3 to 4 threads each, 5 to 11 minutes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe
+     - Median, 90th and 99th percentile, latest
+     - Delay buffers
+   * - the stage as it is
+     - 357.8, 373.5, 387.4, 389.6 ps
+     - 21 left of 31 inserted
+   * - late-gate rule with each tap's arrival read again after every move
+     - 357.8, 371.1, 386.6, 389.6 ps
+     - 22
+   * - the same, and clock_tree_synthesis -delay_buffer_derate 0.5
+     - the same figures
+     - 22; the builder still inserted 31
+
+Read against the final layout of signoff-17 (median 329.6 ps, latest 369.8
+ps), these show:
+
+- At the tree stage the ungated registers span 346.2 to 389.6 ps and the
+  fusion sample gates' registers 383 to 389 ps, so the latest pin is an
+  ungated one. Routed and extracted, the ungated registers came to 318.8 to
+  356.9 ps (about 33 ps earlier) and the fusion registers to 360 to 370 ps
+  (about 18 ps earlier): the estimate is pessimistic by more on the long
+  wires of the register tree than on the gates' short, cell-bound
+  subtrees. The late-gate rule, which aims each late gate at the median of
+  these estimates, therefore leaves the gates about 35 ps after the routed
+  median.
+- 86 pins outside the fusion gates, ungated registers among them, are over
+  350 ps in the routed layout, so moving only the fusion gates would not
+  meet the target.
+- Reading the taps again after every move changed the 99th percentile by
+  less than 1 ps, so the sixteen gates on one leaf are not the cause, and
+  -delay_buffer_derate does not reach the builder's latency balancing here.
+
+The next try belongs in the tree stage: a clock wire estimate matched to
+the extracted tree before the late-gate rule and the builder's balancing
+read it, or fewer balancing buffers ahead of the register tree. Either
+needs a new layout from the tree stage on, which this session did not
+start.
+
 Interface views
 ---------------
 
@@ -267,4 +316,4 @@ bound on the reset pins.
 
 Not done: a release run from a clean clone of one commit, ``make handoff``,
 scripts/integration_figures.sh on this layout, and the fix of the tree
-stage.
+stage with a layout run of it.

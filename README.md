@@ -113,8 +113,12 @@ doc/flow.rst lists the make targets.
   scripts/clock_tree_check.tcl): insertion 369.8 ps against 350 ps and skew
   83.5 ps against 80 ps. The tree builder puts four balancing buffers
   (about 115 ps) ahead of the leaf that carries the fusion unit's sample
-  gates and five ahead of the register tree's root. The fix belongs in the
-  tree stage (flow/cts.tcl), and needs a new layout from the tree on.
+  gates and five ahead of the register tree's root, and 86 pins outside
+  those gates are over 350 ps too. Probes of the tree stage found the
+  placement estimate of the tree about 33 ps pessimistic on the register
+  tree and 18 ps on the gates' subtrees, which leaves the late-gate rule's
+  moves short (runs/revision_c.rst). The fix belongs in the tree stage
+  (flow/cts.tcl), and needs a new layout from the tree on.
 - The timing ECO stage's route (flow/eco_route.tcl) keeps the global-route
   guides of every net, so the detailed router walks the whole layout for a
   few nets (917 violations after its first pass in run signoff-17). The
