@@ -78,10 +78,12 @@ set_output_delay {*}$ring_outside -max 4500 [get_ports {ring_out_data[*] ring_ou
 set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_data[*] ring_out_frame}]
 
 # Resets
-# Both reset pins are asynchronous and end at a two-stage synchronizer of their own
-# domain. We bound the wire to one core period, so that a reset edge settles at the
-# first stage within one cycle of either clock, and drop the hold check that an
-# asynchronous pin cannot have.
+# Both reset pins are asynchronous. Each ends at a two-stage synchronizer of its own
+# domain, and ring_rst_n also at the core_clk synchronizer u_ring_reset_seen, which
+# holds the core side of both crossings idle until the ring's reset is released.
+# We bound the wires to one core period, so that a reset edge settles at the first
+# stage of each synchronizer within one cycle of either clock, and drop the hold
+# check that an asynchronous pin cannot have.
 # The zero input delays only give the pins an arrival in their own domain, so that
 # the timer applies the bound.
 set_input_delay -clock core_clk 0 [get_ports core_rst_n]
