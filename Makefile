@@ -94,7 +94,7 @@ $(PNR)/3_scan.odb: $(PNR)/3_place.odb $(STAMPS)/scan.stamp
 # Clock tree and repair
 cts: $(PNR)/4_cts.odb
 
-$(STAMPS)/cts.stamp: flow/cts.tcl flow/mirror.tcl flow/clock_leaves.tcl flow/clock_domain.tcl flow/scan_order.tcl constraints/func.sdc FORCE
+$(STAMPS)/cts.stamp: flow/cts.tcl flow/clock_pads.tcl flow/mirror.tcl flow/clock_leaves.tcl flow/clock_domain.tcl flow/scan_order.tcl constraints/func.sdc FORCE
 	@scripts/stamp.sh $@ $(filter-out FORCE,$^)
 
 $(PNR)/4_cts.odb: $(PNR)/3_scan.odb $(STAMPS)/cts.stamp

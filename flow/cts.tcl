@@ -47,12 +47,22 @@ clock_tree_synthesis -buf_list BUFx12_ASAP7_75t_SL -root_buf BUFx12_ASAP7_75t_SL
 # Memory clock pins back on their gates
 # Each memory's clock gate is then moved onto the ungated net of the core clock's
 # tree whose arrival, plus the gate's own delay to the memory, best meets the
-# median arrival at the flops, near the gate. The buffers that the tree builder
-# had put in front of the gate are removed.
+# median arrival at the flops, near the gate. A tap that leaves the memory late
+# counts twice what an early one does, since the insertion target bounds the
+# latest clock pin: in run signoff-17 the memories' gates took the nearest tap
+# and u_csi_bank0's clock pin came at 354.0 ps, over the 350 ps target. The
+# buffers that the tree builder had put in front of the gate are removed.
 foreach {iterm net} $memory_clocks {
     $iterm connect $net
 }
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Balancing pads that bring a branch past the unpadded ones (flow/clock_pads.tcl)
+source flow/clock_domain.tcl
+source flow/clock_pads.tcl
+trim_clock_pads core_clk
+trim_clock_pads ring_clk
 estimate_parasitics -placement
 
 proc arrival {pin_name} {
@@ -118,7 +128,8 @@ foreach {iterm net} $memory_clocks {
     foreach tap $taps {
         lassign $tap tap_net tap_x tap_y tap_arrival
         set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
-        set cost [expr {abs($tap_arrival + 0.2 * $distance - $wanted) + 0.5 * $distance}]
+        set error [expr {$tap_arrival + 0.2 * $distance - $wanted}]
+        set cost [expr {($error > 0 ? 2.0 * $error : -$error) + 0.5 * $distance}]
         if {$best eq "" || $cost < $best_cost} {
             set best $tap_net
             set best_cost $cost
@@ -148,8 +159,12 @@ split_clock_leaves 45 BUFx12_ASAP7_75t_SL
 # tree, and its registers come late. In release 1.0, fusion's sample gate
 # clocked its registers at up to 321 ps, against 271 ps at the product
 # registers that they feed, which set the block's worst setup path. Each gate
-# whose registers arrive more than 20 ps after the median, on average, is
-# moved up to the ungated tap that brings that mean back to the median.
+# whose registers arrive more than 10 ps after the median, on average, is
+# moved up to the ungated tap that brings that mean back to the median. With
+# 20 ps, run signoff-17 left gated branches up to 18 ps late at the median on
+# average, which its extracted tree read as a further 5 to 10 ps, since the
+# placement estimate is less pessimistic on a gate's short subtree than on
+# the register tree.
 proc gate_registers {net depth} {
     set pins {}
     if {$net eq "NULL"} {
@@ -178,8 +193,7 @@ foreach net [$block getNets] {
         lappend taps [list $net {*}[$buffer getLocation] [arrival [$buffer getName]/Y]]
     }
 }
-source flow/clock_domain.tcl
-set late_margin 20.0
+set late_margin 10.0
 foreach gate [$block getInsts] {
     if {![string match ICG* [[$gate getMaster] getName]]} continue
     set gate_net [[$gate findITerm CLK] getNet]
