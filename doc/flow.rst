@@ -32,8 +32,9 @@ Stages
      - flow/scan_stitch.tcl
      - scan chains, split by clock domain
    * - ``make cts``
-     - flow/cts.tcl, flow/mirror.tcl
-     - clock tree without dummy loads, late clock gates moved up the tree,
+     - flow/cts.tcl, flow/clock_pads.tcl, flow/mirror.tcl
+     - clock tree without dummy loads, balancing pads that bring a branch
+       past the unpadded ones taken out, late clock gates moved up the tree,
        scan order of the tree, setup and hold repair
    * - ``make route``
      - flow/route.tcl, flow/droute.tcl

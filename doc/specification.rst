@@ -657,6 +657,16 @@ three buffers in series on one branch of fusion's sample clock. Its latest
 register then reached 350.2 ps at SS. In signoff-6 one split of each of three
 leaves added 6 buffers, and the latest register came to 342.7 ps at SS.
 
+The tool evens out its branches with chains of delay buffers, which it
+counts by its own delay model. In revision C's first layout, signoff-17,
+that model padded the register tree and the leaf of fusion's sample gates
+past the branches that it left unpadded, and the tree reached 369.8 ps at SS
+with a skew of 83.5 ps. Before the memory gates are hung,
+flow/clock_pads.tcl therefore times the built tree with placement parasitics
+and visits each chain of these pads from the leaves up: a chain loses its last
+pad as long as that brings the mean arrival of the sinks below it closer to
+the median arrival of the unpadded sinks.
+
 The targets are an insertion delay of at most 350 ps and a skew
 within the core domain of at most 80 ps at every corner, measured by
 scripts/clock_tree_check.tcl.

@@ -117,6 +117,71 @@ foreach line [split $slew_report \n] {
 }
 set slew_swaps [dict size $swaps]
 
+# Clock insertion by flavour swaps of clock gates
+# The tree's buffers are all SLVT, but its clock gates keep the flavour that
+# synthesis gave them (ICGx2 in LVT). Routed, the tree of run signoff-18
+# clocked fusion's registers at up to 350.1 ps at SS (609 clock pins after
+# 340 ps, 512 of them behind the sixteen sample gates g_stage[*]), where the
+# specification allows 350 ps. Each core_clk gate that clocks a register or a
+# memory later than the target less a margin goes to SLVT, which keeps
+# footprint, pins and wires and takes a few picoseconds off every pin behind
+# it. The margin covers the difference between this extraction and the final
+# one after fill.
+set insertion_target 350
+set insertion_margin 10
+proc clock_gate_above {pin_name} {
+    set net [[sta::sta_to_db_pin [get_pins $pin_name]] getNet]
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set master_name [[$inst getMaster] getName]
+        if {[string match ICG* $master_name]} {
+            return $inst
+        }
+        if {![regexp {^(BUF|INV)} $master_name]} {
+            return ""
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+set arrivals [core_clock_arrivals]
+set late_pins 0
+set late_gates [dict create]
+foreach arrival $arrivals {
+    lassign $arrival time pin_name
+    if {$time <= $insertion_target - $insertion_margin} continue
+    incr late_pins
+    set gate [clock_gate_above $pin_name]
+    if {$gate ne ""} {
+        dict incr late_gates [$gate getName]
+    }
+}
+set gate_swaps 0
+dict for {name count} $late_gates {
+    set inst [$block findInst $name]
+    set twin [flavour_twin [[$inst getMaster] getName] L SL]
+    if {$twin eq ""} {
+        utl::warn FLW 128 "ECO: clock gate $name ($count late pins) has no faster flavour"
+        continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster $twin]
+    dict set swaps $name $twin
+    incr gate_swaps
+}
+if {$gate_swaps > 0} {
+    foreach corner {ss ff} {
+        read_spef -corner $corner $pnr_dir/eco/routed.spef
+    }
+}
+set after [core_clock_arrivals]
+utl::report [format "ECO insertion: %d core_clk pins after %.0f ps, behind %d clock gates; %d gates to SLVT; core_clk now %.1f to %.1f ps at SS" \
+    $late_pins [expr {$insertion_target - $insertion_margin}] [dict size $late_gates] $gate_swaps \
+    [lindex $after 0 0] [lindex $after end 0]]
+
 set port_skew_limit [expr {0.05 * 889}]
 set port_skew_margin 4
 set registers [dict create]
@@ -155,7 +220,7 @@ foreach arrival $arrivals {
 dict for {name twin} $swaps {
     [$block findInst $name] swapMaster [[ord::get_db] findMaster $twin]
 }
-utl::report "ECO: [dict size $swaps] flavour swaps, $slew_swaps of them for slew"
+utl::report "ECO: [dict size $swaps] flavour swaps, $slew_swaps of them for slew and $gate_swaps for insertion"
 if {[dict size $swaps] > 0} {
     foreach corner {ss ff} {
         read_spef -corner $corner $pnr_dir/eco/routed.spef
