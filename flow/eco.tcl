@@ -22,7 +22,8 @@ if {[llength $spares] > 0} {
 
 # Repair keeps to L and SL, as before the flavour stage. A new or resized cell
 # in R would be slower where repair needs speed, and the flavour stage alone
-# judges which cells can afford R.
+# judges which cells can afford R. Only the hold swaps below, which want a
+# slower cell, take R, and only where setup has a wide spare.
 set_dont_use *_ASAP7_75t_R
 
 set block [ord::get_db_block]
@@ -298,18 +299,67 @@ if {$setup < $setup_margin} {
         -skip_buffering -skip_gate_cloning -skip_buffer_removal
 }
 
+# Hold by flavour swaps first
+# The cell that drives a failing endpoint goes one flavour slower (SLVT to
+# LVT, LVT to RVT), which keeps footprint, pins and wires, so no net needs a
+# new route. A cell goes only where every path through it keeps the setup
+# spare below. In run signoff-18 one hold buffer (2.5 ps at FF against the
+# margin) sent the route session over the whole layout, where 915 spacing
+# markers on M1 to M3 stayed through two passes of 15 minutes each. Buffers
+# follow only for what the swaps leave.
+set hold_cell BUFx2_ASAP7_75t_L
+set setup_spare 40
+set hold_swaps 0
+for {set round 1} {$round <= 3} {incr round} {
+    set round_swaps 0
+    set ends 0
+    foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_margin] {
+        incr ends
+        set pin [get_property $path endpoint]
+        if {[get_property $pin is_port]} continue
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {$driver eq ""} continue
+        set inst [sta::sta_to_db_inst [$driver instance]]
+        set master_name [[$inst getMaster] getName]
+        if {[[$inst getMaster] isSequential] || [string match ICG* $master_name] || [regexp {(^|/)spare_} [$inst getName]]} continue
+        set setup [get_property $driver slack_max]
+        if {$setup eq "" || $setup eq "INF" || $setup < $setup_spare} continue
+        set twin [flavour_twin $master_name SL L]
+        if {$twin eq ""} {
+            set twin [flavour_twin $master_name L R]
+        }
+        if {$twin eq ""} continue
+        $inst swapMaster [[ord::get_db] findMaster $twin]
+        utl::report [format "ECO hold: %s to %s for %s (%.1f ps)" [$inst getName] $twin \
+            [get_full_name $pin] [get_property $path slack]]
+        incr round_swaps
+    }
+    if {$round_swaps == 0} break
+    incr hold_swaps $round_swaps
+    foreach corner {ss ff} {
+        read_spef -corner $corner $pnr_dir/eco/routed.spef
+    }
+    utl::report [format "ECO hold flavour round %d: %d endpoints below %.2f ps, %d swaps so far, worst hold now %.1f ps" \
+        $round $ends $hold_margin $hold_swaps [expr {[sta::worst_slack_cmd min] * 1e12}]]
+}
+
 # Hold by delay buffers in front of each failing endpoint
 # repair_timing -hold estimates every net again from placement, which reads
 # the extracted misses as met, so it adds nothing. Each round here puts one
-# buffer in front of every endpoint below the margin whose setup slack can
-# spare it, and reads the extracted wires again for the nets that stayed.
-set hold_cell BUFx2_ASAP7_75t_L
-set setup_spare 40
+# buffer in front of every endpoint below the hold goal itself (+2.15 ps,
+# the margin less its 1 ps) whose setup slack can spare it, and reads the
+# extracted wires again for the nets that stayed. A buffer needs a route
+# session that walks the whole layout (flow/eco_route.tcl, README open
+# items), so an endpoint between the goal and the margin that no flavour swap
+# could mend is left for sign-off to judge against the goal. In run
+# signoff-18 that was one endpoint at +2.5 ps at FF, the SI pin of
+# g_stage[1].even_sample[3] behind three RVT hold buffers from a spare flop.
+set hold_goal [expr {$hold_margin - 1}]
 set inserted 0
 set load_sites [dict create]
 for {set round 1} {$round <= 3} {incr round} {
     set ends {}
-    foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_margin] {
+    foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_goal] {
         lappend ends [list [get_property $path endpoint] [get_property $path slack]]
     }
     if {[llength $ends] == 0} break
@@ -341,8 +391,8 @@ for {set round 1} {$round <= 3} {incr round} {
     foreach corner {ss ff} {
         read_spef -corner $corner $pnr_dir/eco/routed.spef
     }
-    utl::report [format "ECO hold round %d: %d endpoints below %.0f ps, %d buffers so far, worst hold now %.1f ps" \
-        $round [llength $ends] $hold_margin $inserted [expr {[sta::worst_slack_cmd min] * 1e12}]]
+    utl::report [format "ECO hold round %d: %d endpoints below %.2f ps, %d buffers so far, worst hold now %.1f ps" \
+        $round [llength $ends] $hold_goal $inserted [expr {[sta::worst_slack_cmd min] * 1e12}]]
 }
 
 # Legalization of new and resized cells only
