@@ -419,3 +419,15 @@ clocks unless the row names another source. Figures that rest on the typical-onl
      - 0
      - 8,837
      - revision_c.rst
+   * - signoff-18
+     - revision C again from the tree stage, make views at 772ba81 (pads
+       trimmed; timing ECO stage of 26d4660: 17 clock gates to SLVT, no net
+       routed again), make signoff --record: SIGNOFF PASS, 30 checks, every
+       own check passed (core_clk 282.8 to 346.0 ps at SS, skew 63.1 ps)
+     - +21.0 (sign-off)
+     - 0
+     - +2.53 (sign-off)
+     - 0 (global route)
+     - 0
+     - 8,903
+     - revision_c_clock.rst

@@ -192,7 +192,7 @@ max = 1.0005
 figure = "power_mw"
 max = 56.601
 
-# hand-off views, taken from the layout of run signoff-17
+# hand-off views, taken from the layout of run signoff-18
 [[rebuilt]]
 committed = "views/mmse_precoder.lef"
 built = "build/pnr/views/mmse_precoder.lef"

@@ -1,4 +1,4 @@
-# mmse_precoder abstract from the layout of run signoff-17: write_abstract_lef in flow/views.tcl, OpenROAD 26Q2
+# mmse_precoder abstract from the layout of run signoff-18: write_abstract_lef in flow/views.tcl, OpenROAD 26Q2
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;

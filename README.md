@@ -11,8 +11,9 @@ carries four of them.
 ![Placed design of revision C (run signoff-17), cells coloured by unit](runs/layout.png)
 
 The picture is the placed design of revision C before the clock tree, drawn
-by flow/picture.py from run signoff-17 at commit fcf0617. The pink marks are
-the 97 clusters of spare cells.
+by flow/picture.py from run signoff-17 at commit fcf0617; run signoff-18
+rebuilt the same placement byte for byte. The pink marks are the 97 clusters
+of spare cells.
 
 | Colour | RGB | What it marks |
 |---|---|---|
@@ -30,32 +31,33 @@ the 97 clusters of spare cells.
 
 ## Targets
 
-Revision C, at head, as measured by run signoff-17 (runs/revision_c.rst):
-its layout stages ran at commit fcf0617, its timing ECO stage at e9d1a23,
-and the views and record it made are in commit eace6e2. Sign-off says
-SIGNOFF PASS with 30 checks, and every goal is met, but the own clock tree
-check fails two targets at SS, so **revision C is not closed**. Figures that
-rest on the typical-only SRAM models are estimates. Release 2.0's figures
-(run signoff-14) stand beside them.
+Revision C, at head, as measured by run signoff-18 (runs/revision_c_clock.rst):
+its tree stage and the stages after it ran at commit 772ba81 on the
+placement of commit 0198c92, its timing ECO stage at 26d4660, and the views
+and record it made are in the commit that follows it. Sign-off says SIGNOFF
+PASS with 30 checks, every goal is met and every own check passes, so
+**revision C's layout meets its targets**; it is not a release yet. Figures
+that rest on the typical-only SRAM models are estimates. Release 2.0's
+figures (run signoff-14) stand beside them.
 
-| Target | Specification or goal | Revision C, run signoff-17 | Release 2.0, run signoff-14 |
+| Target | Specification or goal | Revision C, run signoff-18 | Release 2.0, run signoff-14 |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 889 ps, setup slack >= 0; goal +20 ps | +21.0 ps in func, +646.7 ps in shift | +21.0 ps, +651.7 ps |
-| Hold at SS and FF | slack >= 0; goal +2.15 ps | +8.05 ps at FF, +25.3 ps at SS | +6.8 ps, +23.3 ps |
-| Accumulator loops | slack >= 0 at SS and FF | setup +30.8 ps at worst at SS; hold +65.2 ps at worst at FF | +38.8 ps, +66.0 ps |
+| Core clock at SS, 0.63 V, 100 C | 889 ps, setup slack >= 0; goal +20 ps | +21.0 ps in func, +647.0 ps in shift | +21.0 ps, +651.7 ps |
+| Hold at SS and FF | slack >= 0; goal +2.15 ps | +2.53 ps at FF, +15.6 ps at SS | +6.8 ps, +23.3 ps |
+| Accumulator loops | slack >= 0 at SS and FF | setup +26.2 ps at worst at SS; hold +64.1 ps at worst at FF | +38.8 ps, +66.0 ps |
 | Throughput, eight users | <= 4,096 cycles per subband | 3,314 (bench workload run) | 3,314 |
-| Placed cells | about 50,000 | 63,361, of them 1,455 spares and 2,283 hold buffers | 63,820 |
-| SLVT share | <= 25% of cells | 1,375 cells, 2.17% (RVT 43,604, LVT 18,382) | 1.91% |
+| Placed cells | about 50,000 | 64,275, of them 1,455 spares and 3,198 hold buffers | 63,820 |
+| SLVT share | <= 25% of cells | 1,334 cells, 2.08% (RVT 44,744, LVT 18,197) | 1.91% |
 | Outline | about 3:2 at 52% starting utilization | core 204.552 x 136.35 um, die 29,382.0 um2, 52.6% with spares | the same |
-| Clock insertion | <= 350 ps | **fails**: core_clk 286.3 to 369.8 ps at SS, 187.3 to 246.6 ps at FF; ring_clk 127.9 to 144.7 ps at SS | core_clk up to 345.5 ps at SS |
-| Core-domain skew | <= 80 ps | **fails**: 83.5 ps at SS; 59.3 ps at FF (own check) | 56.4 ps at SS |
-| Port-register skew | 5% of the period (44.45 ps) | 39.4 ps at SS | 24.4 ps |
-| Clock-pin slew at TT | <= 60 ps (sign-off's ASAP7 bar) | 35.2 ps | 41.3 ps |
-| Signal slew | Liberty's 320 ps | worst 298.7 ps at SS | 299.3 ps |
+| Clock insertion | <= 350 ps | core_clk 282.8 to 346.0 ps at SS, 187.0 to 239.9 ps at FF; ring_clk 128.3 to 145.0 ps at SS (own check) | core_clk up to 345.5 ps at SS |
+| Core-domain skew | <= 80 ps | 63.1 ps at SS, 52.9 ps at FF (own check) | 56.4 ps at SS |
+| Port-register skew | 5% of the period (44.45 ps) | 31.3 ps at SS | 24.4 ps |
+| Clock-pin slew at TT | <= 60 ps (sign-off's ASAP7 bar) | 34.0 ps | 41.3 ps |
+| Signal slew | Liberty's 320 ps | worst 300.3 ps at SS | 299.3 ps |
 | Routing | M1 to M7, M8 and M9 for power | no marker, DRC and LVS passed | the same |
-| Static IR drop | <= 3% per rail | 1.69% on VDD, 0.72% on VSS (estimate) | 2.21%, 0.75% |
-| Leakage at TT (workload) | goal <= 1.0005 mW | 0.9946 mW (estimate) | 0.9926 mW |
-| Power on the workload | goal <= 56.601 mW (release 1.1) | 56.32 mW (estimate) | 56.28 mW |
+| Static IR drop | <= 3% per rail | 1.69% on VDD, 0.75% on VSS (estimate) | 2.21%, 0.75% |
+| Leakage at TT (workload) | goal <= 1.0005 mW | 0.9947 mW (estimate) | 0.9926 mW |
+| Power on the workload | goal <= 56.601 mW (release 1.1) | 56.39 mW (estimate) | 56.28 mW |
 
 ## Releases
 
@@ -63,17 +65,19 @@ rest on the typical-only SRAM models are estimates. Release 2.0's figures
 and a core_clk synchronizer of ring_rst_n that keeps the core from taking a
 configuration transfer or a status word from the ring while it sees that pin
 low, so that nothing left from the ring's power-up state reaches the core
-(specification, "Revision C"). Its layout is new, with revision B's flow,
-outline, pins, memories and spare cells, and a timing ECO stage that
-repairs setup by flavour swaps before any size. Run signoff-17 (`make views`
-at fcf0617 from an empty build folder, its timing ECO stage again at
-e9d1a23, then `make signoff SIGNOFF_FLAGS=--record THREADS=11`) ended
-SIGNOFF PASS with 30 checks and met every goal; views/ and runs/signoff.csv
-are its own. **Revision C is not closed**: the own clock tree check reads
-core_clk at up to 369.8 ps at SS behind the fusion unit's sample gates,
-over the 350 ps target, and a skew of 83.5 ps, over 80 ps
-(runs/revision_c.rst). It is not a release: no release run from a clean
-clone of one commit and no `make handoff` were made.
+(specification, "Revision C"). Its layout is new, with revision B's
+outline, pins, memories and spare cells. Its tree stage takes out the tree
+builder's balancing pads that bring a branch past the unpadded ones
+(flow/clock_pads.tcl), and its timing ECO stage swaps the clock gates of the
+latest branches to SLVT and repairs setup and hold by flavour swaps before
+any size or buffer. Run signoff-18 (`make views` from the tree stage on at
+772ba81, its timing ECO stage again at 26d4660, then `make signoff
+SIGNOFF_FLAGS=--record THREADS=13`) ended SIGNOFF PASS with 30 checks, met
+every goal and passed every own check, the clock tree check included;
+views/ and runs/signoff.csv are its own (runs/revision_c_clock.rst). Its
+first layout, run signoff-17, missed the clock targets (runs/revision_c.rst).
+It is not a release: no release run from a clean clone of one commit was
+made.
 
 ECO 3's patches and scripts, which add the same two STATUS bits to release
 2.0's routed layout by spare cells, stay in eco/ outside the build and CI.
@@ -109,39 +113,40 @@ doc/flow.rst lists the make targets.
 
 ## Open items
 
-- Revision C's clock tree misses two targets at SS (own check
-  scripts/clock_tree_check.tcl): insertion 369.8 ps against 350 ps and skew
-  83.5 ps against 80 ps. The tree builder puts four balancing buffers
-  (about 115 ps) ahead of the leaf that carries the fusion unit's sample
-  gates and five ahead of the register tree's root, and 86 pins outside
-  those gates are over 350 ps too. Probes of the tree stage found the
-  placement estimate of the tree about 33 ps pessimistic on the register
-  tree and 18 ps on the gates' subtrees, which leaves the late-gate rule's
-  moves short (runs/revision_c.rst). The fix belongs in the tree stage
-  (flow/cts.tcl), and needs a new layout from the tree on.
+- Hold at FF is +2.53 ps, 0.38 ps over the goal of +2.15 ps. Its endpoint,
+  the SI pin of u_lanes/u_fusion/g_stage[1].even_sample[3], is fed from a
+  spare flop through three RVT hold buffers, so no flavour swap can slow it
+  further, and the timing ECO stage puts buffers only below the goal, since
+  a buffer needs the route session below.
 - The timing ECO stage's route (flow/eco_route.tcl) keeps the global-route
   guides of every net, so the detailed router walks the whole layout for a
-  few nets (917 violations after its first pass in run signoff-17). The
-  stage now sizes only what flavour swaps leave, so revision C routed
-  nothing there, but a run that sizes or buffers a cell in that stage
-  still meets this route.
-- The resets' comment in constraints/func.sdc says that each reset pin ends
-  at a synchronizer of its own domain; since revision C, ring_rst_n also
-  ends at a core_clk one (u_ring_reset_seen), which the same 889 ps bound
-  covers (a new ring_rst_n setup arc to core_clk in the views). The comment
-  was left, since any change of that file rebuilds every layout stage.
+  few nets. In run signoff-18 it stood at 915 spacing markers on M1 to M3
+  through two passes of 15 minutes each for one hold buffer, and was
+  stopped. The stage now avoids it where flavour swaps or the hold goal
+  allow, but a run that sizes or buffers a cell there still meets it.
+- flow/clock_pads.tcl finds the balancing pads by a name that starts with
+  delaybuf, so it misses the 10 of 31 pads that the builder names under the
+  hierarchy of their sinks (u_lanes/u_fusion/delaybuf_15_core_clk). A probe
+  that matched the last part of the name took 13 pads out and read the same
+  latest pin; the layout keeps the stage as it ran (runs/revision_c_clock.rst).
+- The timing ECO stage's closing warning FLW-0127 prints the setup slack
+  wrong (680.3 ps in signoff-18 for +21.0 ps), since the hold loops reuse its
+  variable.
+- The fusion registers on the sample_clk gate's two split leaves and the
+  register tree's flops next to u_srs_bank0 arrive last (346.0 ps at SS),
+  4 ps inside the 350 ps target.
 - Revision C's guard was not reviewed by a reader outside its work
   (design review, "Revision C").
 - RTL runs of the bench from random power-up values stop at the inversion
   unit's start_while_busy assertion before reset, so the power-up checks of
   the RTL use a state set by hand and all ones; sign-off's gate-level runs
   use three random starts and all ones.
-- The core clock's root is wire4041, a BUFx12f that the tree builder's
-  -repair_clock_nets puts on the long wire from the core_clk pin at the
-  southwest corner to the tree's root buffer (RSZ-0047 and RSZ-0048 in the
-  tree stage's log). It adds about 22 ps of insertion and was the worst point
-  of IR drop in release 2.0. Revision C kept revision B's tree scripts, so
-  this is still open.
+- The core clock's root is a BUFx12f (wire4041 in release 2.0, wire4095 in
+  signoff-18) that the tree builder's -repair_clock_nets puts on the long
+  wire from the core_clk pin at the southwest corner to the tree's root
+  buffer (RSZ-0047 and RSZ-0048 in the tree stage's log). It added about 22
+  ps of insertion in release 2.0, and was its worst point of IR drop. This
+  is still open.
 - The fusion sample gate's branch, behind a balancing buffer, launched the
   worst path of release 2.0 30.8 ps after its capture leaf: the late-gate rule
   did not move the gate.
