@@ -48,8 +48,11 @@ Stages
    * - ``make eco``
      - flow/eco.tcl, flow/eco_route.tcl
      - setup and hold repair on the routed database with extracted wires.
-       Setup is repaired by flavour swaps first, which keep footprint, pins
-       and wires, and by sizes only where they leave a miss. New and resized
+       Core_clk clock gates behind pins later than 340 ps go to SLVT. Setup
+       is repaired by flavour swaps first, which keep footprint, pins and
+       wires, and by sizes only where they leave a miss; hold by a slower
+       flavour of the failing endpoint's driver first, and by buffers only
+       below the hold goal. New and resized
        cells are legalized alone and only their nets are routed again, in a
        session that still walks the whole layout (README, open items).
        Without a miss the database goes on unchanged.

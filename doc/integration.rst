@@ -44,26 +44,88 @@ Two changes reach the ports:
 - The core takes nothing from the ring while it sees ring_rst_n low, so the
   SoC must hold ring_rst_n low from power-up (see Resets below).
 
-views/ holds the models of revision C's layout from run signoff-17
-(runs/revision_c.rst), which is SIGNOFF PASS but not closed: its core_clk
-tree reaches up to 369.8 ps at SS, over the 350 ps target, with a skew of
-83.5 ps. A SoC that timed against release 2.0's views must time again:
-scripts/view_arcs.py --new finds 922 common port arcs, of which 642 moved
-by more than 10 ps at SS and 394 at FF (runs/signoff-17_arcs_ss.txt and
-runs/signoff-17_arcs_ff.txt list those over 25 ps, 283 and 35). At SS the
-clock-to-output arcs of prec_data and prec_exponent grew by 25 to 49 ps, the
-core clock's own tree arc by 25 to 33 ps, and scan_out[0] and scan_out[1] by
-up to 115 ps; the setup arc of srs_valid (rise) went from -64.8 to +6.4 ps
-and that of srs_last (fall) from -20.6 to -94.3 ps. The views add one arc,
-ring_rst_n setup to core_clk (-248.3 ps at SS, -182.2 ps at FF), from the
-core's synchronizer of that pin; the pin stays asynchronous, and the arc
-only carries the constraints' 889 ps bound on the reset pins. The abstract
-LEF keeps release 1.1's pins (LEF PINS PASS, 313 pins); only the height of
-its obstructions changed (140.027 to 139.874 um). Sign-off's figures of
-revision C: setup +21.0 ps at SS, hold +8.05 ps at FF, port-register skew
-39.4 ps, IR drop 1.69% on VDD and 0.72% on VSS, power 56.32 mW on the
-workload. scripts/integration_figures.sh was not run on this layout, so the
-figures in the sections below stay release 2.0's.
+views/ holds the models of revision C's layout from run signoff-18
+(runs/revision_c_clock.rst), which is SIGNOFF PASS with every own check
+passed, but is not a release yet. A SoC that timed against release 2.0's
+views must time again: scripts/view_arcs.py --new finds 922 common port
+arcs, of which 615 moved by more than 10 ps at SS and 258 at FF
+(runs/signoff-18_arcs_ss.txt and runs/signoff-18_arcs_ff.txt list those
+over 25 ps, 213 and 15). The largest moves at SS are the clock-to-output
+arcs of scan_out[0] (up to +101.6 ps) and the scan_in[2] constraints (up to
+77.9 ps). The views add one arc, ring_rst_n setup to core_clk (-232.4 ps at
+SS, -169.2 ps at FF, rise), from the core's synchronizer of that pin; the
+pin stays asynchronous, and the arc only carries the constraints' 889 ps
+bound on the reset pins. The abstract LEF keeps release 1.1's pins (LEF PINS
+PASS, 313 pins); only the height of its obstructions changed (140.027 to
+139.874 um). In the netlist, 17 of the 127 clock gates (ICGx2) are SLVT,
+so the SoC reads the SLVT library for them, as it does for the tree's
+buffers.
+
+The figures below come from scripts/integration_figures.sh on the build
+folder of run signoff-18, from its sign-off report and from the own checks.
+The sections after release 1.1's still give release 1.0's figures where
+they differ.
+
+.. list-table:: Figures of revision C (signoff-18) that differ from release 2.0
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0 (signoff-14)
+     - Revision C (signoff-18)
+   * - Leakage at TT on the workload (sign-off)
+     - 0.9926 mW
+     - 0.9947 mW
+   * - Power on the workload (estimate)
+     - 56.28 mW
+     - 56.39 mW
+   * - IR drop on VDD, VSS (estimate)
+     - 2.21%, 0.75%
+     - 1.69%, 0.75%
+   * - Worst setup at SS, worst hold at FF (sign-off)
+     - +21.0 ps, +6.8 ps
+     - +21.0 ps, +2.53 ps
+   * - core_clk insertion at SS and FF, clock tree check
+     - 289.0 to 345.5 ps, 187.5 to 232.7 ps
+     - 282.8 to 346.0 ps, 187.0 to 239.9 ps
+   * - core_clk insertion at the registers in the models, SS and FF
+       (scripts/integration_figures.sh)
+     - 264.7 to 328.8 ps at SS
+     - 259.2 to 330.8 ps (mean 297.2 ps), 176.1 to 233.9 ps (mean 202.3 ps),
+       equal to the layout's
+   * - ring_clk insertion at SS, clock tree check
+     - 130.7 to 148.1 ps
+     - 128.3 to 145.0 ps
+   * - Port-register skew at SS (sign-off)
+     - 24.4 ps
+     - 31.3 ps
+   * - srs_valid setup and hold to core_clk (rise) in the model, SS
+     - -64.8 ps, 183.9 ps
+     - -28.0 ps, 136.3 ps
+   * - srs_valid setup and hold to core_clk (rise) in the model, FF
+     - -73.0 ps, 134.0 ps
+     - -56.0 ps, 127.1 ps
+   * - ring_in_frame setup and hold to ring_clk (rise) in the model, SS
+     - -6.8 ps, 27.4 ps
+     - 5.4 ps, 15.6 ps
+   * - prec_valid clock-to-output (rise) over the model's loads, SS
+     - 585.4 to 817.1 ps
+     - 587.7 to 819.5 ps
+   * - prec_valid clock-to-output (rise) over the model's loads, FF
+     - 385.6 to 490.9 ps
+     - 393.8 to 499.1 ps
+
+The models' output arcs of prec_valid lie within 1.2 ps of the layout's at
+the same load, and their srs_valid constraints equal the layout's.
+Sign-off's port slacks, read again in the figure script's own session,
+agree within 0.01 ps: srs_valid setup +175.44 ps and prec_valid setup +95.48
+ps at SS, and the smallest port hold +4.20 ps at FF (scan_in[2]). The
+integration SDC moves port slacks at SS by up to 1.79 ps for setup and 0.75
+ps for hold in func mode (0.78 and 1.80 ps in shift mode), and not at all at
+FF. The IR drop leaves the SoC 1.31% of drop on VDD and 2.25% on VSS at each
+instance. The scan chains hold 1,122 to 1,123 flops on core_clk and 125 on
+ring_clk (chain 7), 7,983 in all. ``make handoff`` on this layout builds the
+hand-off folder; its power text gives 56.39 mW on the workload, 36.54 mW of
+it in the memories, with the specification's 33.0 mW assumed for the SRAMs.
 
 Release 2.0: revision B
 -----------------------
@@ -82,8 +144,8 @@ are not in the RTL. Their gates' outputs are open, and the spare flops sit on
 the scan chains, so a chain holds 1,122 to 1,124 flops (124 on chain 7) and
 the count per chain in the scan section below is release 1.0's.
 
-The figures below come from run signoff-14, whose views are in views/ and
-whose layout the release run signoff-15 rebuilt (runs/release_2_0.rst). The
+The figures below come from run signoff-14, whose views are in views/ at
+commit 0fc7a6c and whose layout the release run signoff-15 rebuilt (runs/release_2_0.rst). The
 port arcs of the models are set against release 1.1's by
 scripts/view_arcs.py, and runs/signoff-14_arcs_ss.txt and
 runs/signoff-14_arcs_ff.txt list every arc that moved by more than 10 ps:

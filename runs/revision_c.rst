@@ -13,7 +13,9 @@ sample registers at up to 369.8 ps, over the specification's 350 ps, and
 its skew is 83.5 ps, over 80 ps (see "The clock tree misses"). Revision C is
 therefore not closed, and no release was made of it. The run's timing ECO
 stage is the one of commit e9d1a23, which repairs setup by flavour swaps
-first; every other stage ran at commit fcf0617.
+first; every other stage ran at commit fcf0617. Run signoff-18 laid the
+block out again from the tree stage on and met both targets
+(runs/revision_c_clock.rst).
 
 The power-up fault
 ------------------
