@@ -33,8 +33,9 @@ of spare cells.
 
 Revision C, at head, as measured by run signoff-18 (runs/revision_c_clock.rst):
 its tree stage and the stages after it ran at commit 772ba81 on the
-placement of commit 0198c92, its timing ECO stage at 26d4660, and the views
-and record it made are in the commit that follows it. Sign-off says SIGNOFF
+placement of commit 0198c92, its timing ECO stage, final stage and views at
+26d4660, and the views
+and record it made are in commit a06f441. Sign-off says SIGNOFF
 PASS with 30 checks, every goal is met and every own check passes, so
 **revision C's layout meets its targets**; it is not a release yet. Figures
 that rest on the typical-only SRAM models are estimates. Release 2.0's
