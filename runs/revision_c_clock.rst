@@ -40,10 +40,10 @@ pin up to the root):
    * - B,B,B,B,B,B,D,D,D,D,D,B: the register tree
      - 1,649
      - 333.5, 356.9 ps
-   * - B,B,B,B,G,B,B,B,B,B,B,B: fusion's sample_clk gate, no pad
+   * - B,B,B,B,G,B,B,B,B,B,B,B: fusion's sample_clk gate, far leaves
      - 19
      - 334.6, 336.6 ps
-   * - B,B,B,G,B,B,B,B,B,B,B: a gate with no pad
+   * - B,B,B,G,B,B,B,B,B,B,B: another gate
      - 213
      - 311.4, 316.3 ps
    * - B,B,B,B,G,B,B,B,B,B: fusion's partial_clk gate, no pad
@@ -53,8 +53,12 @@ pin up to the root):
      - 7,866
      - median 329.6, latest 369.8 ps
 
-The branches that the builder left without a pad, which its model took for
-the slowest, arrived at 300 to 335 ps on average, while the five pads ahead
+The probe read a pad by a name that starts with delaybuf, as
+flow/clock_pads.tcl does, so it missed the pads that the builder names
+under the hierarchy of their sinks (see the weakness below): of the last
+three groups, only partial_clk's 264 pins have no pad at all. The builder's
+deepest branches, which its model took for the slowest, arrived at 300 to
+335 ps on average, while the five pads ahead
 of the register tree's root brought the registers to 333.5 ps on average,
 and the four ahead of the sample gates' leaf brought their registers to
 365.6 ps. The builder's model counts these branches later against the
