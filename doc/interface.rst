@@ -409,8 +409,9 @@ seen the reload request sets STATUS bit 0. ``srs_ready`` and ``csi_ready``
 stay low until that transfer has completed and a snapshot showing STATUS bit 0
 set has reached the ring. With the ring idle, that is 6 to 13 ring cycles after
 ``core_rst_n`` rises, and at most 19 when a transfer was under way as the
-reset ended. At power-up the count starts when the later of the two resets
-ends. A header beat is therefore never taken with the default configuration,
+reset ended. When the two resets overlap, as at power-up, or a ring reset
+comes before the readies have risen, the count starts when the later of the
+two resets ends and is at most 19 ring cycles. A header beat is therefore never taken with the default configuration,
 or with a transfer that began during either reset, in place of the ring's
 current values.
 
