@@ -33,7 +33,7 @@ SIGNOFF_OUT ?= $(CURDIR)/build/signoff/mmse_precoder
 # --record renews runs/signoff.csv after a full run
 SIGNOFF_FLAGS ?=
 
-.PHONY: synth floorplan place report check_floorplan check_floorplan_bad cases ci views clean eco flavour reset_xcheck own_checks signoff final_picture hold_buffers accumulator_paths lef_pins spare_dry_run leakage
+.PHONY: synth floorplan place report check_floorplan check_floorplan_bad cases ci views clean eco flavour reset_xcheck own_checks signoff final_picture hold_buffers accumulator_paths lef_pins spare_dry_run leakage short_edge_gaps
 
 # Synthesis
 synth: $(NETLIST)
@@ -187,16 +187,27 @@ reset_xcheck:
 	scripts/reset_xcheck.sh
 
 # The SoC floorplan is drawn on release 1.1's outline and pins, so the abstract must keep them.
+# Revision C draws core_clk and core_rst_n one M5 width wide on their nearest tracks,
+# since release 1.1's pins, two widths wide, break the kit's M5 width rule.
+LEF_PINS_REPLACED := --replaced core_clk 'M5 21.888 0 21.912 0.2' --replaced core_rst_n 'M5 22.848 0 22.872 0.2'
+
 lef_pins: $(PNR)/views/mmse_precoder.lef
-	python3 scripts/lef_pins_check.py views/release_1_1/mmse_precoder.lef $(PNR)/views/mmse_precoder.lef 2>&1 | tee $(PNR)/reports/lef_pins.txt
+	python3 scripts/lef_pins_check.py views/release_1_1/mmse_precoder.lef $(PNR)/views/mmse_precoder.lef \
+		$(LEF_PINS_REPLACED) 2>&1 | tee $(PNR)/reports/lef_pins.txt
 
 # ECO 1's holding flops mapped to ring-area spares of the final layout
 spare_dry_run: $(PNR)/6_final.gds
 	CHECK_DB=$(PNR)/6_final.odb openroad -no_init -no_splash -exit scripts/spare_dry_run.tcl 2>&1 | tee $(PNR)/reports/spare_dry_run.txt
 
+# Gaps at the short edges of M1 to M7 against the design rule manual, which
+# sign-off's deck misses (signoff/pending)
+short_edge_gaps: $(PNR)/6_final.gds
+	@mkdir -p $(PNR)/reports
+	python3 scripts/short_edge_gaps.py $(PNR)/6_final.gds --top mmse_precoder 2>&1 | tee $(PNR)/reports/short_edge_gaps.txt
+
 # Every own check runs, and the target fails if any of them failed.
 OWN_CHECKS := check_floorplan clock_tree_check slvt_share scan_shift_sim accumulator_paths reset_xcheck hold_buffers \
-	lef_pins spare_dry_run
+	lef_pins spare_dry_run short_edge_gaps
 OWN_JOBS ?= 4
 
 own_checks: $(PNR)/6_final.gds
@@ -224,6 +235,11 @@ check_floorplan_bad: $(PNR)/3_place.odb $(PNR)/3_scan.odb
 	SPOIL_IN=$(PNR)/3_place.odb SPOIL_OUT=$(PNR)/bad/spoiled.odb openroad -no_init -no_splash -exit tests/cases/floorplan_bad/spoil.tcl
 	CHECK_DB=$(PNR)/bad/spoiled.odb CHECK_SCAN_DB=$(PNR)/3_scan.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
+check_floorplan_bad_pin: $(PNR)/3_place.odb $(PNR)/3_scan.odb
+	@mkdir -p $(PNR)/bad
+	SPOIL_IN=$(PNR)/3_place.odb SPOIL_OUT=$(PNR)/bad/spoiled_pin.odb openroad -no_init -no_splash -exit tests/cases/floorplan_bad/spoil_pin.tcl
+	CHECK_DB=$(PNR)/bad/spoiled_pin.odb CHECK_SCAN_DB=$(PNR)/3_scan.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
 check_floorplan_bad_scan: $(PNR)/3_place.odb $(PNR)/3_scan.odb
 	@mkdir -p $(PNR)/bad
 	SPOIL_IN=$(PNR)/3_scan.odb SPOIL_OUT=$(PNR)/bad/3_scan.odb openroad -no_init -no_splash -exit tests/cases/floorplan_bad/spoil_scan.tcl
@@ -248,7 +264,7 @@ ci:
 # Liberty model per corner are written here, one corner a session, and name
 # RUN_NAME in their first line. The views in views/ carry the name of the run
 # they were taken from, so RUN_NAME changes whenever they are renewed.
-RUN_NAME ?= signoff-18
+RUN_NAME ?= signoff-19
 VIEWS := $(PNR)/views
 
 views: $(VIEWS)/mmse_precoder.lef $(VIEWS)/mmse_precoder_ss.lib $(VIEWS)/mmse_precoder_ff.lib

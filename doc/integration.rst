@@ -384,7 +384,7 @@ along the pin's edge from the die's lower-left corner.
    * - core_clk, core_rst_n
      - south, at the south-west corner
      - M5
-     - x = 21.88 and 22.88 um
+     - x = 21.90 and 22.86 um
    * - scan_in[7:0]
      - south
      - M5
@@ -402,6 +402,13 @@ along the pin's edge from the die's lower-left corner.
      - area
      - M9
      - ten straps each, see below
+
+Every signal pin is one minimum width wide and centred on a track of its
+layer. In revision C this holds for core_clk and core_rst_n too. Up to
+release 2.0 these two were 48 nm wide, two M5 widths, centred at x = 21.88 and
+22.88 um, which breaks the kit's M5 width rule (no even multiple of the
+minimum width). Revision C draws them 24 nm wide on the nearest M5 track, so
+their centres moved by 20 nm.
 
 Layers and supply
 -----------------

@@ -170,9 +170,28 @@ set_io_pin_constraint -region bottom:[expr {0.30 * $die_width}]-[expr {0.45 * $d
     -pin_names [concat scan_en scan_mode [get_ports scan_in*] [get_ports scan_out*]]
 set_io_pin_constraint -region bottom:[expr {0.50 * $die_width}]-[expr {0.70 * $die_width}] \
     -pin_names [concat ring_clk ring_rst_n ring_in_frame ring_out_frame [get_ports ring_in_data*] [get_ports ring_out_data*]]
+# The clock and reset pins are one minimum width wide and centred on an M5
+# track. A pin two widths wide, or off the tracks, breaks the kit's width rules
+# for M5 (an even multiple of the minimum width is not allowed).
+proc m5_track_near {x} {
+    set block [ord::get_db_block]
+    set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+    set target [expr {round($x * [$block getDbUnitsPerMicron])}]
+    set nearest ""
+    foreach track [$grid getGridX] {
+        if {$nearest eq "" || abs($track - $target) < abs($nearest - $target)} {
+            set nearest $track
+        }
+    }
+    return [microns $nearest]
+}
+
 set clock_x [expr {$core_x + $bank_width + $halo + 1.0}]
-place_pin -pin_name core_clk -layer M5 -location [list $clock_x 0.1] -pin_size {0.048 0.2}
-place_pin -pin_name core_rst_n -layer M5 -location [list [expr {$clock_x + 1.0}] 0.1] -pin_size {0.048 0.2}
+set m5_width [microns [[[ord::get_db_tech] findLayer M5] getWidth]]
+place_pin -pin_name core_clk -layer M5 -location [list [m5_track_near $clock_x] 0.1] \
+    -pin_size [list $m5_width 0.2]
+place_pin -pin_name core_rst_n -layer M5 -location [list [m5_track_near [expr {$clock_x + 1.0}]] 0.1] \
+    -pin_size [list $m5_width 0.2]
 place_pins -hor_layers M6 -ver_layers M5 -min_distance 0.384
 
 # Power grid

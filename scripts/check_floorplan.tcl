@@ -170,6 +170,41 @@ foreach inst $memories {
     check {$channel} "no 10 um channel of reduced density in front of the pins of [$inst getName]"
 }
 
+# Pin shapes
+# Across its routing direction a pin is an odd number of minimum widths wide and
+# centred on a track of its layer, since the kit's width rules (W.3, W.4) forbid
+# an even multiple and wide metal off the track grid.
+proc check_pin_shape {name shape} {
+    set layer [$shape getTechLayer]
+    set layer_name [$layer getName]
+    set minimum [$layer getWidth]
+    set grid [$::block findTrackGrid $layer]
+    if {[$layer getDirection] eq "VERTICAL"} {
+        set low [$shape xMin]
+        set high [$shape xMax]
+        set patterns [$grid getNumGridPatternsX]
+        set pattern_of {getGridPatternX}
+    } else {
+        set low [$shape yMin]
+        set high [$shape yMax]
+        set patterns [$grid getNumGridPatternsY]
+        set pattern_of {getGridPatternY}
+    }
+    set width [expr {$high - $low}]
+    set multiple [expr {$width / $minimum}]
+    check {$width % $minimum == 0 && $multiple % 2 == 1} \
+        "pin $name: $layer_name shape [um $width] um wide, not an odd multiple of the minimum width [um $minimum] um"
+    set centre2 [expr {$low + $high}]
+    set on_track 0
+    for {set index 0} {$index < $patterns} {incr index} {
+        lassign [$grid $pattern_of $index] origin count step
+        if {($centre2 - 2 * $origin) % (2 * $step) == 0} {
+            set on_track 1
+        }
+    }
+    check {$on_track} "pin $name: $layer_name shape centred at [um [expr {$centre2 / 2.0}]] um, off the $layer_name tracks"
+}
+
 # Pin sides
 set die [$block getDieArea]
 set die_x2 [um [$die xMax]]
@@ -197,6 +232,11 @@ foreach bterm [$block getBTerms] {
     }
     check {[$tech findLayer $layer] ne "NULL" && [[$tech findLayer $layer] getRoutingLevel] <= 7} \
         "$name is on $layer, above the signal layers"
+    foreach bpin [$bterm getBPins] {
+        foreach shape [$bpin getBoxes] {
+            check_pin_shape $name $shape
+        }
+    }
 }
 check {$pin_count == 311} "$pin_count signal pins, expected 311"
 

@@ -72,6 +72,9 @@ check unit_power_up tests/unit/power_up/run.sh
 
 # The abstract's size and pins against release 1.1's: a good pair passes, each change fails
 check lef_pins python3 scripts/lef_pins_check.py tests/cases/lef_pins/reference.lef tests/cases/lef_pins/built_good.lef
+check lef_pins_replaced python3 scripts/lef_pins_check.py tests/cases/lef_pins/reference.lef tests/cases/lef_pins/built_clock_narrowed.lef --replaced core_clk 'M5 21.888 0 21.912 0.2'
+check lef_pins_unreplaced_bad_input fails_with 'pin core_clk port 1 M5 shape 1: reference has RECT 21.856 0 21.904 0.2, built has RECT 21.888 0 21.912 0.2' python3 scripts/lef_pins_check.py tests/cases/lef_pins/reference.lef tests/cases/lef_pins/built_clock_narrowed.lef
+check lef_pins_replaced_wrong_bad_input fails_with 'pin core_clk port 1 M5 shape 1: reference has RECT 21.9 0 21.924 0.2, built has RECT 21.888 0 21.912 0.2' python3 scripts/lef_pins_check.py tests/cases/lef_pins/reference.lef tests/cases/lef_pins/built_clock_narrowed.lef --replaced core_clk 'M5 21.9 0 21.924 0.2'
 check lef_pins_moved_bad_input fails_with 'pin csi_data\[0\] port 1 M6 shape 1: reference has RECT 0 42.816 0.069 42.848, built has RECT 0 42.88 0.069 42.912' python3 scripts/lef_pins_check.py tests/cases/lef_pins/reference.lef tests/cases/lef_pins/built_pin_moved.lef
 check lef_pins_layer_bad_input fails_with 'pin core_clk port 1 layer: reference has M5, built has M7' python3 scripts/lef_pins_check.py tests/cases/lef_pins/reference.lef tests/cases/lef_pins/built_layer_changed.lef
 check lef_pins_size_bad_input fails_with 'SIZE: reference has 208.872 by 140.67, built has 208.872 by 140.94' python3 scripts/lef_pins_check.py tests/cases/lef_pins/reference.lef tests/cases/lef_pins/built_size_changed.lef
@@ -86,11 +89,24 @@ check gds_compare_shape_order_bad_input fails_with 'INVx1_TEST: same elements in
 check gds_compare_shape_moved_bad_input fails_with 'INVx1_TEST: content differs' python3 scripts/gds_compare.py build/ci/gds_cases/reference.gds build/ci/gds_cases/shape_moved.gds
 check gds_compare_truncated_bad_input fails_with 'GDS FAIL: build/ci/gds_cases/truncated.gds: file ends at byte 1063' python3 scripts/gds_compare.py build/ci/gds_cases/reference.gds build/ci/gds_cases/truncated.gds
 
+# Gaps at short edges: the good layout passes, each planted gap fails
+check short_edge_cases python3 tests/cases/short_edge_gaps/make_cases.py build/ci/short_edge_cases
+check short_edge_gaps_good python3 scripts/short_edge_gaps.py build/ci/short_edge_cases/good.gds
+check short_edge_m1_tip_side_bad_input fails_with 'M1.S.2 tip to side 25 nm: 20.0 nm' python3 scripts/short_edge_gaps.py build/ci/short_edge_cases/m1_tip_side.gds
+check short_edge_m2_tips_bad_input fails_with 'M2.S.4 tip to tip 31 nm: 27.0 nm' python3 scripts/short_edge_gaps.py build/ci/short_edge_cases/m2_tips.gds
+check short_edge_m3_wide_tips_bad_input fails_with 'M3.S.3 tip to tip 27 nm: 25.0 nm' python3 scripts/short_edge_gaps.py build/ci/short_edge_cases/m3_wide_tips.gds
+check short_edge_m5_tips_bad_input fails_with 'M5.S.2-S.3 line end to line end 40 nm, own and next tracks: 32.0 nm' python3 scripts/short_edge_gaps.py build/ci/short_edge_cases/m5_tips.gds
+check short_edge_m7_next_track_bad_input fails_with 'M7.S.2-S.3 line end to line end 40 nm, own and next tracks: 30.0 nm' python3 scripts/short_edge_gaps.py build/ci/short_edge_cases/m7_next_track.gds
+check short_edge_m1_tip_to_cell_bad_input fails_with 'M1.S.4 tip to tip 31 nm: 25.0 nm' python3 scripts/short_edge_gaps.py build/ci/short_edge_cases/m1_tip_to_cell.gds
+check short_edge_empty_bad_input fails_with 'has no shape on M1 to M7' python3 scripts/short_edge_gaps.py build/ci/short_edge_cases/empty.gds
+check short_edge_missing_bad_input fails_with 'SHORT EDGE GAPS FAIL no GDS at' python3 scripts/short_edge_gaps.py build/ci/short_edge_cases/missing.gds
+
 # Flow through placement at full size, then early sign-off and floorplan targets
 check flow_place make place THREADS="$THREADS"
 check signoff_early signoff_early
 check floorplan_targets make check_floorplan
 check floorplan_targets_bad_input fails_with 'its pins must face east' make check_floorplan_bad
+check floorplan_pin_bad_input fails_with 'pin core_clk: M5 shape 0.048 um wide, not an odd multiple of the minimum width 0.024 um' make check_floorplan_bad_pin
 check floorplan_scan_bad_input fails_with 'chain 6 has 1[0-9]* flops off core_clk' make check_floorplan_bad_scan
 check floorplan_chains_bad_input fails_with 'scan_stitch.tcl stitches {core_clk 6 ring_clk 2}, not {core_clk 7 ring_clk 1}' make check_floorplan_bad_flow_chains
 check floorplan_restitch_bad_input fails_with 'cts.tcl stitches {core_clk 6 ring_clk 1} again' make check_floorplan_bad_flow_restitch

@@ -224,17 +224,35 @@ def compare(reference, built):
     return differences
 
 
+def replace_pins(reference, replacements):
+    """Give a reference pin the one shape that a later layout must have in its place."""
+    for name, text in replacements:
+        words = text.split()
+        values = [number(word) for word in words[1:]]
+        if len(words) != 5 or None in values:
+            raise Unreadable(f"--replaced {name}: '{text}' is not 'LAYER X1 Y1 X2 Y2'")
+        if name not in reference["pins"]:
+            raise Unreadable(f"--replaced {name}: no such pin in the reference")
+        ports = reference["pins"][name]["ports"]
+        if len(ports) != 1 or len(ports[0]) != 1 or len(ports[0][0][1]) != 1:
+            raise Unreadable(f"--replaced {name}: the reference pin has more than one shape")
+        ports[0] = [(words[0], [("RECT", tuple(values))])]
+
+
 def main():
     parser = argparse.ArgumentParser(
         description=__doc__,
         epilog="The reference of revision B is release 1.1's abstract, views/release_1_1/mmse_precoder.lef.")
     parser.add_argument("reference", help="abstract LEF whose size and pins must be kept")
     parser.add_argument("built", help="abstract LEF of the new layout (build/pnr/views/mmse_precoder.lef)")
+    parser.add_argument("--replaced", nargs=2, action="append", default=[], metavar=("PIN", "SHAPE"),
+                        help="a pin whose reference shape is replaced by SHAPE, 'LAYER X1 Y1 X2 Y2' in um")
     arguments = parser.parse_args()
 
     try:
         reference = read_lef(arguments.reference)
         built = read_lef(arguments.built)
+        replace_pins(reference, arguments.replaced)
     except Unreadable as error:
         print(f"LEF PINS FAIL {error}")
         return 2
@@ -246,7 +264,8 @@ def main():
         for line in differences:
             print(line)
         return 1
-    print(f"LEF PINS PASS {len(reference['pins'])} pins, size {size_text(reference['size'])}")
+    replaced = f", {len(arguments.replaced)} replaced" if arguments.replaced else ""
+    print(f"LEF PINS PASS {len(reference['pins'])} pins{replaced}, size {size_text(reference['size'])}")
     return 0
 
 
