@@ -840,7 +840,13 @@ carry one channel scaled by powers of two, and sigma2 is +0, so each pivot is
 the rounding residue of the one before, about 2^-24 of it, down to just above
 2^-126. Back substitution then produces infinite parts, and NaN where
 opposite infinities meet, which exercises the FMA's invalid-operation and
-infinite paths and the converter's handling of infinite and NaN parts. The
+infinite paths and the converter's handling of infinite and NaN parts. Its
+last subband has one user whose pivot, placed by sigma2, sits where the seed
+table's rounding reaches the ports. Two Newton steps hide most seed errors,
+but with every table entry one lower, Dinv comes out one unit in the last
+place lower, its 16-bit coefficient rounds the other way, and weights in
+nine of the subband's 16 output beats change. The fault
+tests/faults/seed_rounded_down.patch holds this in every whole run. The
 framing run has a sounding subband and a Type II subband whose last flag comes
 512 beats late, which an ingest beat count that wrapped at 9 bits would take
 as well framed, and its saturation at 511 keeps them discarded. It also has

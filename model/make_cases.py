@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Writes the test cases in tests/cases from the reference model."""
 
+import contextlib
 import math
 import os
 import random
@@ -28,6 +29,20 @@ class Source:
     kind: str = ""
     silent_user: int = None
     expected_flags: int = None
+
+
+# Newton seed table, as written and rounded down
+SEED_TABLE_ONE_LOWER = [entry - 1 for entry in model.SEED_TABLE]
+
+
+@contextlib.contextmanager
+def seed_table(table):
+    kept = model.SEED_TABLE
+    model.SEED_TABLE = table
+    try:
+        yield
+    finally:
+        model.SEED_TABLE = kept
 
 
 # Sample helpers
@@ -263,6 +278,31 @@ def scaled_copies_subband(rng):
     return Source(len(shifts), 16, header, pack_rows(rows), pack_rows(rows))
 
 
+def seed_rounding_subband(rng):
+    """One user whose 1/d lands where a seed table one lower in every entry moves Dinv.
+
+    Two Newton steps hide most seed errors, so d is stepped upward from the Gram
+    entry by sigma2 until the two seed tables give Dinv values that round to
+    different 16-bit coefficients.
+    """
+    while True:
+        source = realistic_subband(rng, 1, 16)
+        result = model.process_subband(source.header[:5], source.srs_data, source.csi_data, 1, 16)
+        gram = result.detail["gram"][0][0][0]
+        for step in range(1, 1 << 16):
+            d = gram + step
+            if model.field_exponent(d) != model.field_exponent(gram):
+                break
+            dinv = model.reciprocal(d)
+            with seed_table(SEED_TABLE_ONE_LOWER):
+                lower = model.reciprocal(d)
+            exponent = model.field_exponent(dinv) - 127
+            if model.scaled_integer(dinv, exponent) != model.scaled_integer(lower, exponent):
+                sigma2 = model.float_value(d) - model.float_value(gram)
+                set_sigma2(source, model.float_bits(sigma2))
+                return source
+
+
 def case_numeric():
     rng = random.Random(108)
     sources = []
@@ -321,6 +361,12 @@ def case_numeric():
     source.claim = "pivots down to 2^-126, the inverse has infinite and NaN parts"
     source.kind = "overflow"
     source.expected_flags = model.FLAG_RANGE
+    sources.append(source)
+
+    source = seed_rounding_subband(rng)
+    source.claim = "Newton seed table rounded half up, one lower moves a weight"
+    source.kind = "seed"
+    source.expected_flags = 0
     sources.append(source)
     return sources
 
@@ -401,6 +447,11 @@ def claim_holds(source, result):
     inversion = result.detail.get("inversion")
     user = source.silent_user
 
+    if source.kind == "seed":
+        with seed_table(SEED_TABLE_ONE_LOWER):
+            lower = model.process_subband(source.header[:5], source.srs_data, source.csi_data,
+                                          source.users, source.scale)
+        return lower.beats != result.beats
     if source.kind == "bump":
         return block.bumped and result.exponent == block.largest_exponent + 1
     if source.kind == "clamp":

@@ -159,6 +159,11 @@ fails = "bench"
 patch = "tests/faults/rejected_bit_undone.patch"
 fails = "bench"
 
+# Newton seed table one lower in every entry
+[[fault]]
+patch = "tests/faults/seed_rounded_down.patch"
+fails = "bench"
+
 # the core trusts the ring's power-up state again
 [[fault]]
 patch = "tests/faults/ring_reset_unseen.patch"
