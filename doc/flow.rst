@@ -79,10 +79,10 @@ Checks and reports
      - the routed signal metals drawn from the GDS
    * - ``make check_floorplan``
      - holds the placed design and the flow's settings to the floorplan and
-       scan targets (utilization, keep-outs, pin sides, macro orientation,
-       chains, routing layers)
-   * - ``make check_floorplan_bad``
-     - the same check on a spoiled copy, where it must fail
+       scan targets (utilization, keep-outs, pin sides, pin widths and
+       tracks, macro orientation, chains, routing layers)
+   * - ``make check_floorplan_bad``, ``make check_floorplan_bad_pin``
+     - the same check on spoiled copies, where it must fail
    * - ``make clock_tree_check``
      - insertion delay and skew of every clock at SS and FF
    * - ``make slvt_share``
@@ -97,7 +97,10 @@ Checks and reports
        they serve
    * - ``make lef_pins``
      - SIZE and PIN sections of the built abstract against release 1.1's
-       (views/release_1_1)
+       (views/release_1_1), with the new shapes of core_clk and core_rst_n
+   * - ``make short_edge_gaps``
+     - gaps at the short edges of M1 to M7 in the final GDS against the
+       design rule manual, which sign-off's DRC deck does not measure in full
    * - ``make spare_dry_run``
      - ECO 1's eight holding flops mapped to the nearest ring-area spare
        flops, with each spare's clock leaf and chain

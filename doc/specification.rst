@@ -1560,8 +1560,25 @@ Revision C
 ----------
 
 Revision C is the next base layout after release 2.0. It makes two changes
-to the RTL and keeps revision B's flow, targets, goals, outline, pins,
-memories and spare cells. ``make signoff`` at head builds it alone.
+to the RTL and keeps revision B's flow, targets, goals, outline, memories and
+spare cells, and its pins but two. ``make signoff`` at head builds it alone.
+
+Clock and reset pins
+~~~~~~~~~~~~~~~~~~~~
+
+Up to release 2.0, core_clk and core_rst_n were drawn 48 nm wide, two M5
+widths, centred at x = 21.88 and 22.88 um, off the M5 tracks. The design rule
+manual allows no M5 shape whose width is an even multiple of the minimum
+width (M5.W.3), and the flow's deck flags both pins' top ends. Sign-off's DRC
+reads a fifth of the die's windows, and its default draw did not include
+that corner. Revision C draws both pins 24 nm wide, centred on the nearest
+M5 track (x = 21.90 and 22.86 um), like every other signal pin.
+
+The floorplan check holds every pin shape to an odd multiple of its layer's
+minimum width and to a track centre, so CI sees such a pin on the placed
+design, and it must fail on a copy with the old core_clk pin. The own LEF
+check compares the abstract with release 1.1's, with these two pins' new
+shapes given to it.
 
 STATUS bits 1 and 2
 ~~~~~~~~~~~~~~~~~~~
