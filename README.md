@@ -180,11 +180,11 @@ make ci
 runs every check of a landing (scripts/ci_checks.sh): the model and its case
 files, the sign-off command's lock, design, bench, coverage, mutants and
 faults checks, the four-state reset check, the unit benches, the power-up
-bench and the invariants, the LEF pin and GDS comparison checks on their
-cases, the flow through placement and scan stitching at full size with
+bench and the invariants, the LEF pin, GDS comparison and short-edge gap
+checks on their cases, the flow through placement and scan stitching at full size with
 `signoff run --early` on the placed design, and the floorplan check, which
-holds the placed and stitched databases and the flow's chain counts and
-routing layers to the targets. Every check of our own also runs on a bad
+holds the placed and stitched databases, their pin shapes and the flow's
+chain counts and routing layers to the targets. Every check of our own also runs on a bad
 input, where it must fail. `.ci/run` installs what is missing and calls it.
 
 ## Folders
