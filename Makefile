@@ -264,7 +264,7 @@ ci:
 # Liberty model per corner are written here, one corner a session, and name
 # RUN_NAME in their first line. The views in views/ carry the name of the run
 # they were taken from, so RUN_NAME changes whenever they are renewed.
-RUN_NAME ?= signoff-19
+RUN_NAME ?= signoff-20
 VIEWS := $(PNR)/views
 
 views: $(VIEWS)/mmse_precoder.lef $(VIEWS)/mmse_precoder_ss.lib $(VIEWS)/mmse_precoder_ff.lib

@@ -14,8 +14,9 @@ SHORT_NM = 36
 NARROW_NM = 24
 
 # M4 to M7 (sections 3.14 and 3.16): the short edges are the line ends, across
-# the routing direction, and need 40 nm to any edge ahead of them, on their own
-# track or on the tracks beside it.
+# the routing direction, and need 40 nm to any line end ahead of them, on their
+# own track or on the tracks beside it. Each line end is lengthened by half a
+# pitch at both ends, which reaches the next track but not the one after.
 UPPER_LAYERS = {
     "M4": ((40, 0), "horizontal", 48),
     "M5": ((50, 0), "vertical", 48),
@@ -92,7 +93,7 @@ def line_ends(edges, direction):
 
 
 def widened(edges, amount):
-    """Line ends lengthened by one pitch at both ends, so that they face the ends on the next tracks."""
+    """Line ends lengthened at both ends, so that they face the ends on the next tracks."""
     result = db.Edges()
     result.merged_semantics = False
     for edge in edges.each():
@@ -107,7 +108,7 @@ def upper_rules(layout, region, direction, pitch_nm):
     ends = line_ends(region.edges(), direction)
     return {
         "S.2-S.3 line end to line end 40 nm, own and next tracks":
-            widened(ends, nm(layout, pitch_nm)).space_check(nm(layout, TIP_NM), False, db.Metrics.Projection),
+            widened(ends, nm(layout, pitch_nm) // 2).space_check(nm(layout, TIP_NM), False, db.Metrics.Projection),
     }
 
 
