@@ -48,6 +48,15 @@ def build(name, faults=()):
     gap = 30 if "m7_next_track" in faults else 40
     box(top, layout, "M7", 6064, 500 + gap, 6096, 1000)
 
+    # M5 line ends two tracks apart need no gap along the track
+    box(top, layout, "M5", 7000, 0, 7024, 500)
+    box(top, layout, "M5", 7096, 510, 7120, 1000)
+
+    # A via stack's M3 pad, 34 nm high, beside a wire on the next M3 track
+    box(top, layout, "M3", 8000, 200, 8090, 234)
+    gap = 21 if "m3_pad_side" in faults else 27
+    box(top, layout, "M3", 8000 - gap - 18, 0, 8000 - gap, 500)
+
     # A routed M1 tip 31 nm from the kit cell's pin tip
     gap = 25 if "m1_tip_to_cell" in faults else 31
     box(top, layout, "M1", 0, 220 + gap, 18, 400)
@@ -56,7 +65,8 @@ def build(name, faults=()):
 
 
 build("good")
-for fault in ("m2_tips", "m1_tip_side", "m3_wide_tips", "m5_tips", "m7_next_track", "m1_tip_to_cell"):
+for fault in ("m2_tips", "m1_tip_side", "m3_wide_tips", "m5_tips", "m7_next_track", "m1_tip_to_cell",
+              "m3_pad_side"):
     build(fault, (fault,))
 
 empty = db.Layout()
