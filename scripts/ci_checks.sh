@@ -98,6 +98,7 @@ check short_edge_m3_wide_tips_bad_input fails_with 'M3.S.3 tip to tip 27 nm: 25.
 check short_edge_m5_tips_bad_input fails_with 'M5.S.2-S.3 line end to line end 40 nm, own and next tracks: 32.0 nm' python3 scripts/short_edge_gaps.py build/ci/short_edge_cases/m5_tips.gds
 check short_edge_m7_next_track_bad_input fails_with 'M7.S.2-S.3 line end to line end 40 nm, own and next tracks: 30.0 nm' python3 scripts/short_edge_gaps.py build/ci/short_edge_cases/m7_next_track.gds
 check short_edge_m3_pad_side_bad_input fails_with 'M3.S.2 tip to side 25 nm: 21.0 nm' python3 scripts/short_edge_gaps.py build/ci/short_edge_cases/m3_pad_side.gds
+check short_edge_m1_pad_out_of_pin_bad_input fails_with 'M1.S.2 tip to side 25 nm: 18.0 nm' python3 scripts/short_edge_gaps.py build/ci/short_edge_cases/m1_pad_out_of_pin.gds
 check short_edge_m1_tip_to_cell_bad_input fails_with 'M1.S.4 tip to tip 31 nm: 25.0 nm' python3 scripts/short_edge_gaps.py build/ci/short_edge_cases/m1_tip_to_cell.gds
 check short_edge_empty_bad_input fails_with 'has no shape on M1 to M7' python3 scripts/short_edge_gaps.py build/ci/short_edge_cases/empty.gds
 check short_edge_missing_bad_input fails_with 'SHORT EDGE GAPS FAIL no GDS at' python3 scripts/short_edge_gaps.py build/ci/short_edge_cases/missing.gds

@@ -7,14 +7,16 @@ import sys
 
 import klayout.db as db
 
-# M1 to M3 (design rule manual, section 3.12): an edge of at most 36 nm is a
-# short edge, and its gap to another edge depends on both lengths.
+# M1 to M3 (design rule manual, section 3.12): a tip is an edge of at most
+# 36 nm with convex corners at both ends, and its gap to a side or to another
+# tip depends on both lengths. A step in an outline, such as a via pad that
+# stands out of a pin by a few nm, is no tip.
 LOWER_LAYERS = {"M1": (19, 0), "M2": (20, 0), "M3": (30, 0)}
 SHORT_NM = 36
 NARROW_NM = 24
 
-# M4 to M7 (sections 3.14 and 3.16): the short edges are the line ends, across
-# the routing direction, and need 40 nm to any line end ahead of them, on their
+# M4 to M7 (sections 3.14 and 3.16): the short edges are the line ends, edges
+# across the routing direction with convex corners at both ends, and need 40 nm to any line end ahead of them, on their
 # own track or on the tracks beside it. Each line end is lengthened by half a
 # pitch at both ends, which reaches the next track but not the one after.
 UPPER_LAYERS = {
@@ -53,13 +55,19 @@ def read_layout(path, top_name):
 
 
 def layer_regions(layout, top, number, datatype):
-    """All shapes of a layer, and the shapes that lie inside placed cells alone."""
+    """All shapes of a layer, and the shapes that lie inside placed cells alone.
+
+    The GDS writer puts every via into a cell of its own (VIA_*), and those
+    shapes are routing, so only the other cells below the top count as placed
+    cells.
+    """
     index = layout.find_layer(number, datatype)
     if index is None:
         return db.Region(), db.Region()
     everything = db.Region(top.begin_shapes_rec(index))
     below = top.begin_shapes_rec(index)
     below.min_depth = 1
+    below.unselect_cells("VIA_*")
     in_cells = db.Region(below)
     everything.merge()
     in_cells.merge()
@@ -73,9 +81,8 @@ def nm(layout, value):
 # Rule checks, each giving edge pairs
 
 def lower_rules(layout, region):
-    edges = region.edges()
-    short = edges.with_length(0, nm(layout, SHORT_NM) + 1, False)
-    long = edges.with_length(nm(layout, SHORT_NM) + 1, None, False)
+    short = region.edges(db.Region.Convex).with_length(0, nm(layout, SHORT_NM) + 1, False)
+    long = region.edges().with_length(nm(layout, SHORT_NM) + 1, None, False)
     wide_tips = short.with_length(nm(layout, NARROW_NM), None, False)
     narrow_tips = short.with_length(0, nm(layout, NARROW_NM), False)
     projection = db.Metrics.Projection
@@ -105,7 +112,7 @@ def widened(edges, amount):
 
 
 def upper_rules(layout, region, direction, pitch_nm):
-    ends = line_ends(region.edges(), direction)
+    ends = line_ends(region.edges(db.Region.Convex), direction)
     return {
         "S.2-S.3 line end to line end 40 nm, own and next tracks":
             widened(ends, nm(layout, pitch_nm) // 2).space_check(nm(layout, TIP_NM), False, db.Metrics.Projection),

@@ -57,6 +57,24 @@ def build(name, faults=()):
     gap = 21 if "m3_pad_side" in faults else 27
     box(top, layout, "M3", 8000 - gap - 18, 0, 8000 - gap, 500)
 
+    # A kit cell's two pins 27 nm apart, and a via whose M1 pad lands on the
+    # right pin, centred or standing 9 nm out of it towards the left pin
+    pins = layout.create_cell("KIT_PINS")
+    box(pins, layout, "M1", 0, 0, 18, 216)
+    box(pins, layout, "M1", 45, 0, 63, 216)
+    top.insert(db.CellInstArray(pins.cell_index(), db.Trans(db.Point(9000 * 4, 0))))
+    via = layout.create_cell("VIA_VIA12")
+    box(via, layout, "M1", 0, 0, 18, 22)
+    pad_x = 9036 if "m1_pad_out_of_pin" in faults else 9045
+    top.insert(db.CellInstArray(via.cell_index(), db.Trans(db.Point(pad_x * 4, 100 * 4))))
+
+    # An M1 outline that widens in two steps of 2 nm, 18 nm from a wire. The
+    # 30 nm edge between the steps has a concave corner, so it is no tip.
+    box(top, layout, "M1", 10000, 0, 10018, 100)
+    box(top, layout, "M1", 10000, 100, 10020, 130)
+    box(top, layout, "M1", 10000, 130, 10022, 300)
+    box(top, layout, "M1", 10040, 0, 10058, 300)
+
     # A routed M1 tip 31 nm from the kit cell's pin tip
     gap = 25 if "m1_tip_to_cell" in faults else 31
     box(top, layout, "M1", 0, 220 + gap, 18, 400)
@@ -66,7 +84,7 @@ def build(name, faults=()):
 
 build("good")
 for fault in ("m2_tips", "m1_tip_side", "m3_wide_tips", "m5_tips", "m7_next_track", "m1_tip_to_cell",
-              "m3_pad_side"):
+              "m3_pad_side", "m1_pad_out_of_pin"):
     build(fault, (fault,))
 
 empty = db.Layout()
