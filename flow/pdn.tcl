@@ -11,9 +11,9 @@ set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-# The M5 straps stand one M5 track east of the first place tried. Their via
+# The M5 straps stand one M5 track east of offset 0.3. Their via
 # stacks leave M3 pads 34 nm high, whose sides count as short edges, and at
-# offset 0.3 every VDD pad stood 21 nm from the next M3 track's wire, against
+# offset 0.3 every VSS pad stood 21 nm from the next M3 track's wire, against
 # the 25 nm that a short edge needs. Here both pads of a pair keep 27 nm or more.
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.348
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513

@@ -1,18 +1,18 @@
 name,figure,value
 mmse_precoder,bench_cycles_per_subband,3314
-mmse_precoder,cell_area_um2,8902.8
+mmse_precoder,cell_area_um2,8835.16
 mmse_precoder,core_area_um2,27890.7
 mmse_precoder,die_area_um2,29382
 mmse_precoder,excepted_endpoints,276
 mmse_precoder,exceptions,16
-mmse_precoder,hold_slack_ns,0.00253
+mmse_precoder,hold_slack_ns,0.005661
 mmse_precoder,max_delays_ns,0.889
 mmse_precoder,period_ns,0.889
-mmse_precoder,power_mw,56.394
-mmse_precoder,setup_slack_ns,0.021039
+mmse_precoder,power_mw,56.1484
+mmse_precoder,setup_slack_ns,0.021026
 mmse_precoder,synth_cells,59642
 mmse_precoder,timed_endpoints,33884
-mmse_precoder,wire_length_um,390307
+mmse_precoder,wire_length_um,387237
 mmse_precoder_eco1,bench_cycles_per_subband,3314
 mmse_precoder_eco1,cell_area_um2,8739.46
 mmse_precoder_eco1,core_area_um2,27890.7

@@ -197,7 +197,7 @@ max = 1.0005
 figure = "power_mw"
 max = 56.601
 
-# hand-off views, taken from the layout of run signoff-18
+# hand-off views, taken from the layout of run signoff-20
 [[rebuilt]]
 committed = "views/mmse_precoder.lef"
 built = "build/pnr/views/mmse_precoder.lef"

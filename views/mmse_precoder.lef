@@ -1,4 +1,4 @@
-# mmse_precoder abstract from the layout of run signoff-18: write_abstract_lef in flow/views.tcl, OpenROAD 26Q2
+# mmse_precoder abstract from the layout of run signoff-20: write_abstract_lef in flow/views.tcl, OpenROAD 26Q2
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;
@@ -15,7 +15,7 @@ MACRO mmse_precoder
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  21.856 0 21.904 0.2 ;
+        RECT  21.888 0 21.912 0.2 ;
     END
   END core_clk
   PIN core_rst_n
@@ -23,7 +23,7 @@ MACRO mmse_precoder
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  22.856 0 22.904 0.2 ;
+        RECT  22.848 0 22.872 0.2 ;
     END
   END core_rst_n
   PIN csi_data[0]
@@ -2534,35 +2534,35 @@ MACRO mmse_precoder
   END VDD
   OBS
     LAYER LVTN ;
-     RECT  0 0 208.872 139.874 ;
+     RECT  0 0 208.872 139.919 ;
     LAYER LVTP ;
-     RECT  0 0 208.872 139.874 ;
+     RECT  0 0 208.872 139.919 ;
     LAYER RVTN ;
-     RECT  0 0 208.872 139.874 ;
+     RECT  0 0 208.872 139.919 ;
     LAYER RVTP ;
-     RECT  0 0 208.872 139.874 ;
+     RECT  0 0 208.872 139.919 ;
     LAYER SLVTN ;
-     RECT  0 0 208.872 139.874 ;
+     RECT  0 0 208.872 139.919 ;
     LAYER SLVTP ;
-     RECT  0 0 208.872 139.874 ;
+     RECT  0 0 208.872 139.919 ;
     LAYER M1 ;
-     RECT  0 0 208.872 139.874 ;
+     RECT  0 0 208.872 139.919 ;
     LAYER M2 ;
-     RECT  0 0 208.872 139.874 ;
+     RECT  0 0 208.872 139.919 ;
     LAYER M3 ;
-     RECT  0 0 208.872 139.874 ;
+     RECT  0 0 208.872 139.919 ;
     LAYER M4 ;
-     RECT  0 0 208.872 139.874 ;
+     RECT  0 0 208.872 139.919 ;
     LAYER M5 ;
-     RECT  0 0 208.872 139.874 ;
+     RECT  0 0 208.872 139.919 ;
     LAYER M6 ;
-     RECT  0 0 208.872 139.874 ;
+     RECT  0 0 208.872 139.919 ;
     LAYER M7 ;
-     RECT  0 0 208.872 139.874 ;
+     RECT  0 0 208.872 139.919 ;
     LAYER M8 ;
-     RECT  0 0 208.872 139.874 ;
+     RECT  0 0 208.872 139.919 ;
     LAYER M9 ;
-     RECT  0 0 208.872 139.874 ;
+     RECT  0 0 208.872 139.919 ;
   END
 END mmse_precoder
 END LIBRARY
