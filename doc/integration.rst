@@ -29,9 +29,10 @@ specification.
 Revision C
 ----------
 
-Revision C is a new layout of the same outline, pins, supply, memories and
-spare cells as release 2.0, not a release yet (specification, "Revision C").
-Two changes reach the ports:
+Revision C is a new layout of the same outline, supply, memories and spare
+cells as release 2.0, with its pins but core_clk and core_rst_n, which are
+now 24 nm wide on the nearest M5 track (see Outline and pins). It is not a
+release (specification, "Revision C"). Two changes reach the ports:
 
 - STATUS bits 1 (ERRORS) and 2 (REJECTED) (interface document, "STATUS").
   Bit 1 reads 1 while any of the four error counters is nonzero, and stays
@@ -44,9 +45,13 @@ Two changes reach the ports:
 - The core takes nothing from the ring while it sees ring_rst_n low, so the
   SoC must hold ring_rst_n low from power-up (see Resets below).
 
-views/ holds the models of revision C's layout from run signoff-18
-(runs/revision_c_clock.rst), which is SIGNOFF PASS with every own check
-passed, but is not a release yet. A SoC that timed against release 2.0's
+views/ holds the models of revision C's layout from run signoff-20
+(runs/revision_c_pins.rst), which is SIGNOFF PASS but misses the own check
+of gaps at short edges. The figures of this section and the table below are
+those of run signoff-18, the layout before the pins and the M5 straps moved;
+they were not taken again from signoff-20, whose own checks read core_clk at
+277.2 to 343.3 ps at SS and 183.9 to 240.8 ps at FF, and whose LEF check
+passes with the two pins' new shapes. A SoC that timed against release 2.0's
 views must time again: scripts/view_arcs.py --new finds 922 common port
 arcs, of which 615 moved by more than 10 ps at SS and 258 at FF
 (runs/signoff-18_arcs_ss.txt and runs/signoff-18_arcs_ff.txt list those

@@ -618,7 +618,12 @@ Power grid
 
 The grid has M1 and M2 rails under every row, M5 straps at 5.4 um, M6 straps at
 5.4 um, M7 straps at 10.8 um and an M8 and M9 mesh at 21.6 um, whose M9 straps
-are the block's supply pins. The memories' M4 supply pins are joined by M5
+are the block's supply pins. The via stacks from the rails to the M5 straps
+leave M3 pads 34 nm high, whose sides are tips by the design rule manual and
+need 25 nm to a wire. The M3 tracks repeat every 36 nm and the straps every
+5.4 um, so every pad of a strap stands the same way against the tracks, and
+the straps' offset of 0.348 um leaves both pads of a pair 27 nm or more from
+the nearest usable track (at 0.3 um the VSS pads stood 21 nm from it). The memories' M4 supply pins are joined by M5
 straps of their own at 2.7 um. The via arrays between M6 and M7 and between M8
 and M9 use cut pitches of 0.078 and 0.114 um to keep the via spacing rules.
 Static IR drop must stay within 3% per rail, with 5 mW for each fakeram_256x64
@@ -1561,7 +1566,7 @@ Revision C
 
 Revision C is the next base layout after release 2.0. It makes two changes
 to the RTL and keeps revision B's flow, targets, goals, outline, memories and
-spare cells, and its pins but two. ``make signoff`` at head builds it alone.
+spare cells, and its pins but two. Its M5 straps stand one track east. ``make signoff`` at head builds it alone.
 
 Clock and reset pins
 ~~~~~~~~~~~~~~~~~~~~
@@ -1579,6 +1584,19 @@ minimum width and to a track centre, so CI sees such a pin on the placed
 design, and it must fail on a copy with the old core_clk pin. The own LEF
 check compares the abstract with release 1.1's, with these two pins' new
 shapes given to it.
+
+Gaps at short edges
+~~~~~~~~~~~~~~~~~~~
+
+Sign-off's DRC deck misses some gaps at short edges, so an own check
+(scripts/short_edge_gaps.py) measures them on the final GDS against the
+design rule manual: on M1 to M3 a tip (an edge of at most 36 nm with convex
+corners at both ends) needs 25 nm to a side and 27 or 31 nm to another tip,
+and on M4 to M7 a line end needs 40 nm to a line end on its own or the next
+track. Gaps inside placed cells alone are counted apart. Revision C's layout
+moved the M5 straps for it (see "Power grid"), and still has 11,789 such
+gaps at the M1 pads of vias and beside the grid's M4 pads, which stand as a
+miss (runs/revision_c_pins.rst).
 
 STATUS bits 1 and 2
 ~~~~~~~~~~~~~~~~~~~

@@ -431,3 +431,27 @@ clocks unless the row names another source. Figures that rest on the typical-onl
      - 0
      - 8,903
      - revision_c_clock.rst
+   * - signoff-19
+     - revision C with the clock and reset pins one M5 width wide, from
+       synthesis at aab95b9 to views; only sign-off's DRC (--seed 10, PASS)
+       ran on it. The own short-edge check read 14,286 gaps, 2,526 of them
+       M3 pads of the grid's via stacks 21 nm from a wire
+     - +21.0 (timing ECO stage)
+     - 0
+     - +6.0 (timing ECO stage)
+     - 0 (global route)
+     - 0 (router)
+     - not read
+     - revision_c_pins.rst
+   * - signoff-20
+     - revision C again from the floorplan at f07a639, M5 straps one track
+       east, make signoff --record: SIGNOFF PASS, 30 checks, every own check
+       passed but the short-edge gaps (11,789, all at via pads and M4 line
+       ends)
+     - +21.0 (sign-off)
+     - 0
+     - +5.66 (sign-off)
+     - 0 (global route)
+     - 0 (sign-off)
+     - 8,835
+     - revision_c_pins.rst

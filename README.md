@@ -11,8 +11,10 @@ carries four of them.
 ![Placed design of revision C (run signoff-17), cells coloured by unit](runs/layout.png)
 
 The picture is the placed design of revision C before the clock tree, drawn
-by flow/picture.py from run signoff-17 at commit fcf0617; run signoff-18
-rebuilt the same placement byte for byte. The pink marks are the 97 clusters
+by flow/picture.py from run signoff-17 at commit fcf0617. Runs signoff-19
+and signoff-20 placed the block again after the clock and reset pins moved
+by 20 nm, and their placement was not drawn; the routed picture of
+signoff-20 is runs/revision_c_routed.png. The pink marks are the 97 clusters
 of spare cells.
 
 | Colour | RGB | What it marks |
@@ -31,34 +33,34 @@ of spare cells.
 
 ## Targets
 
-Revision C, at head, as measured by run signoff-18 (runs/revision_c_clock.rst):
-its tree stage and the stages after it ran at commit 772ba81 on the
-placement of commit 0198c92, its timing ECO stage, final stage and views at
-26d4660, and the views
-and record it made are in commit a06f441. Sign-off says SIGNOFF
-PASS with 30 checks, every goal is met and every own check passes, so
-**revision C's layout meets its targets**; it is not a release yet. Figures
-that rest on the typical-only SRAM models are estimates. Release 2.0's
-figures (run signoff-14) stand beside them.
+Revision C, at head, as measured by run signoff-20 (runs/revision_c_pins.rst):
+the layout was built by `make views` at commit f07a639 and signed off with
+`make signoff SIGNOFF_FLAGS=--record THREADS=12`, whose views and record are
+in commit 97982a3. Sign-off says SIGNOFF PASS with 30 checks and every goal
+is met, but **revision C is not signed off**: the own check of gaps at short
+edges reads 11,789 gaps below the design rule manual's rules (signoff/pending).
+Every other own check passes. Figures that rest on the typical-only SRAM
+models are estimates. Release 2.0's figures (run signoff-14) stand beside
+them.
 
-| Target | Specification or goal | Revision C, run signoff-18 | Release 2.0, run signoff-14 |
+| Target | Specification or goal | Revision C, run signoff-20 | Release 2.0, run signoff-14 |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 889 ps, setup slack >= 0; goal +20 ps | +21.0 ps in func, +647.0 ps in shift | +21.0 ps, +651.7 ps |
-| Hold at SS and FF | slack >= 0; goal +2.15 ps | +2.53 ps at FF, +15.6 ps at SS | +6.8 ps, +23.3 ps |
-| Accumulator loops | slack >= 0 at SS and FF | setup +26.2 ps at worst at SS; hold +64.1 ps at worst at FF | +38.8 ps, +66.0 ps |
+| Core clock at SS, 0.63 V, 100 C | 889 ps, setup slack >= 0; goal +20 ps | +21.0 ps in func, +637.5 ps in shift | +21.0 ps, +651.7 ps |
+| Hold at SS and FF | slack >= 0; goal +2.15 ps | +5.66 ps at FF, +16.0 ps at SS | +6.8 ps, +23.3 ps |
+| Accumulator loops | slack >= 0 at SS and FF | setup +37.7 ps at worst at SS; hold +67.1 ps at worst at FF | +38.8 ps, +66.0 ps |
 | Throughput, eight users | <= 4,096 cycles per subband | 3,314 (bench workload run) | 3,314 |
-| Placed cells | about 50,000 | 64,275, of them 1,455 spares and 3,198 hold buffers | 63,820 |
-| SLVT share | <= 25% of cells | 1,334 cells, 2.08% (RVT 44,744, LVT 18,197) | 1.91% |
+| Placed cells | about 50,000 | 63,294, of them 1,455 spares and 2,251 hold buffers | 63,820 |
+| SLVT share | <= 25% of cells | 1,433 cells, 2.26% (RVT 43,156, LVT 18,705) | 1.91% |
 | Outline | about 3:2 at 52% starting utilization | core 204.552 x 136.35 um, die 29,382.0 um2, 52.6% with spares | the same |
-| Clock insertion | <= 350 ps | core_clk 282.8 to 346.0 ps at SS, 187.0 to 239.9 ps at FF; ring_clk 128.3 to 145.0 ps at SS (own check) | core_clk up to 345.5 ps at SS |
-| Core-domain skew | <= 80 ps | 63.1 ps at SS, 52.9 ps at FF (own check) | 56.4 ps at SS |
-| Port-register skew | 5% of the period (44.45 ps) | 31.3 ps at SS | 24.4 ps |
-| Clock-pin slew at TT | <= 60 ps (sign-off's ASAP7 bar) | 34.0 ps | 41.3 ps |
-| Signal slew | Liberty's 320 ps | worst 300.3 ps at SS | 299.3 ps |
-| Routing | M1 to M7, M8 and M9 for power | no marker, DRC and LVS passed | the same |
-| Static IR drop | <= 3% per rail | 1.69% on VDD, 0.75% on VSS (estimate) | 2.21%, 0.75% |
-| Leakage at TT (workload) | goal <= 1.0005 mW | 0.9947 mW (estimate) | 0.9926 mW |
-| Power on the workload | goal <= 56.601 mW (release 1.1) | 56.39 mW (estimate) | 56.28 mW |
+| Clock insertion | <= 350 ps | core_clk 277.2 to 343.3 ps at SS, 183.9 to 240.8 ps at FF; ring_clk 126.2 to 141.6 ps at SS (own check) | core_clk up to 345.5 ps at SS |
+| Core-domain skew | <= 80 ps | 66.1 ps at SS, 57.0 ps at FF (own check) | 56.4 ps at SS |
+| Port-register skew | 5% of the period (44.45 ps) | 37.8 ps at SS | 24.4 ps |
+| Clock-pin slew at TT | <= 60 ps (sign-off's ASAP7 bar) | 34.9 ps | 41.3 ps |
+| Signal slew | Liberty's 320 ps | worst 303.3 ps at SS | 299.3 ps |
+| Routing | M1 to M7, M8 and M9 for power | no router marker, DRC and LVS passed (DRC reads a fifth of the die); 11,789 gaps at short edges (own check), a miss | no marker, DRC and LVS passed; M5.W.3 broken at the clock and reset pins, short edges not measured |
+| Static IR drop | <= 3% per rail | 1.68% on VDD, 0.73% on VSS (estimate) | 2.21%, 0.75% |
+| Leakage at TT (workload) | goal <= 1.0005 mW | 0.9959 mW (estimate) | 0.9926 mW |
+| Power on the workload | goal <= 56.601 mW (release 1.1) | 56.15 mW (estimate) | 56.28 mW |
 
 ## Releases
 
@@ -66,19 +68,20 @@ figures (run signoff-14) stand beside them.
 and a core_clk synchronizer of ring_rst_n that keeps the core from taking a
 configuration transfer or a status word from the ring while it sees that pin
 low, so that nothing left from the ring's power-up state reaches the core
-(specification, "Revision C"). Its layout is new, with revision B's
-outline, pins, memories and spare cells. Its tree stage takes out the tree
-builder's balancing pads that bring a branch past the unpadded ones
+(specification, "Revision C"). Its layout keeps revision B's outline,
+memories and spare cells, and its pins but core_clk and core_rst_n, which
+are now one M5 width (24 nm) wide on their nearest M5 tracks. Up to release
+2.0 and in run signoff-18 they were 48 nm wide and broke the kit's M5.W.3
+rule, which sign-off's DRC did not read. The M5 straps stand one track (48 nm)
+east of their old place, so that the M3 pads of their via stacks keep 25 nm
+from the wires beside them. Its tree stage takes out the tree builder's
+balancing pads that bring a branch past the unpadded ones
 (flow/clock_pads.tcl), and its timing ECO stage swaps the clock gates of the
 latest branches to SLVT and repairs setup and hold by flavour swaps before
-any size or buffer. Run signoff-18 (`make views` from the tree stage on at
-772ba81, its timing ECO stage again at 26d4660, then `make signoff
-SIGNOFF_FLAGS=--record THREADS=13`) ended SIGNOFF PASS with 30 checks, met
-every goal and passed every own check, the clock tree check included;
-views/ and runs/signoff.csv are its own (runs/revision_c_clock.rst). Its
-first layout, run signoff-17, missed the clock targets (runs/revision_c.rst).
-It is not a release: no release run from a clean clone of one commit was
-made.
+any size or buffer. Run signoff-20 ended SIGNOFF PASS with 30 checks and met
+every goal; views/ and runs/signoff.csv are its own. Every own check but the
+short-edge gaps passed (runs/revision_c_pins.rst). It is not signed off and
+not a release.
 
 ECO 3's patches and scripts, which add the same two STATUS bits to release
 2.0's routed layout by spare cells, stay in eco/ outside the build and CI.
@@ -114,11 +117,28 @@ doc/flow.rst lists the make targets.
 
 ## Open items
 
-- Hold at FF is +2.53 ps, 0.38 ps over the goal of +2.15 ps. Its endpoint,
-  the SI pin of u_lanes/u_fusion/g_stage[1].even_sample[3], is fed from a
-  spare flop through three RVT hold buffers, so no flavour swap can slow it
-  further, and the timing ECO stage puts buffers only below the goal, since
-  a buffer needs the route session below.
+- Gaps at short edges: scripts/short_edge_gaps.py reads 11,789 gaps below the
+  design rule manual's tip rules in run signoff-20. 6,533 M1 tips stand
+  within 25 nm of a side and 5,219 within 31 nm of another tip, each at the
+  M1 pad of a via, most of them VIA12 pads that the router leaves 9 nm out of
+  a cell's pin (18 nm from the next pin). 37 M4 line ends stand within 40 nm
+  of one on the next track, beside the M4 pads of the grid's via stacks. The
+  router keeps the LEF's end-of-line rules, which are looser than the
+  manual's. This is a miss in signoff/pending; no fix has been tried.
+- Sign-off's DRC deck misses some gaps at short edges, and the own check
+  stands in for it (a 'tool:' row in signoff/pending). The check measures
+  M1 to M3 S.2 to S.5 and M4 to M7 line ends on their own and the next track
+  (S.2, S.3). It does not measure M4 to M7 S.4 (tips that share a parallel
+  run) or S.5, which the deck covers in the windows that it reads.
+- Sign-off's DRC reads 63 of the die's 315 windows of 10 um, so a rule broken
+  elsewhere passes ('tool:' row). Run signoff-20 was read with the default
+  draw and with --seed 10, whose draw holds the clock and reset pins; both
+  passed. The floorplan check holds every pin shape to the width and track
+  rules in CI.
+- The integration notes' revision C section gives run signoff-18's figures.
+  They were not taken again from signoff-20: the figure script ran on this
+  build while a make target rebuilt its earlier stages, so its reading of the
+  chains is not of the signed-off layout.
 - The timing ECO stage's route (flow/eco_route.tcl) keeps the global-route
   guides of every net, so the detailed router walks the whole layout for a
   few nets. In run signoff-18 it stood at 915 spacing markers on M1 to M3
@@ -130,12 +150,12 @@ doc/flow.rst lists the make targets.
   hierarchy of their sinks (u_lanes/u_fusion/delaybuf_15_core_clk). A probe
   that matched the last part of the name took 13 pads out and read the same
   latest pin; the layout keeps the stage as it ran (runs/revision_c_clock.rst).
-- The timing ECO stage's closing warning FLW-0127 prints the setup slack
-  wrong (680.3 ps in signoff-18 for +21.0 ps), since the hold loops reuse its
-  variable.
-- The fusion registers on the sample_clk gate's two split leaves and the
-  register tree's flops next to u_srs_bank0 arrive last (346.0 ps at SS),
-  4 ps inside the 350 ps target.
+- The timing ECO stage's closing warning FLW-0127 printed the setup slack
+  wrong in signoff-18 (680.3 ps for +21.0 ps), since the hold loops reuse its
+  variable; in signoff-20, with no hold loop, it printed +21.0 ps.
+- The latest core_clk pins arrive at 343.3 ps at SS in signoff-20 (346.0 ps
+  in signoff-18), 6.7 ps inside the 350 ps target, and the port-register
+  skew is 37.8 ps against 44.45 ps.
 - Revision C's guard was not reviewed by a reader outside its work
   (design review, "Revision C").
 - RTL runs of the bench from random power-up values stop at the inversion
