@@ -96,7 +96,9 @@ clusters of spare cells, and ECO 2's swaps as a flow stage, on a new layout of
 the same outline, pins and memories, with a clock tree that has no dummy
 loads and cell mirroring that repeats. Its RTL can open the inputs with a
 configuration that the ring never held when core_rst_n rises before the
-ring's reset has acted (runs/revision_c.rst).
+ring's reset has acted (runs/revision_c.rst). Its clock and reset pins, like
+those of releases 1.0 to 1.2, are 48 nm wide and break the kit's M5.W.3 rule,
+and its gaps at short edges were never measured.
 
 **Release 1.2** is commit 6a1b900 with run signoff-11 (runs/release_1_2.rst),
 ECO 2's swaps on release 1.1's layout. It is not signed off on ECO 2's
