@@ -45,91 +45,90 @@ release (specification, "Revision C"). Two changes reach the ports:
 - The core takes nothing from the ring while it sees ring_rst_n low, so the
   SoC must hold ring_rst_n low from power-up (see Resets below).
 
-views/ holds the models of revision C's layout from run signoff-20
-(runs/revision_c_pins.rst), which is SIGNOFF PASS but misses the own check
-of gaps at short edges. The figures of this section and the table below are
-those of run signoff-18, the layout before the pins and the M5 straps moved;
-they were not taken again from signoff-20, whose own checks read core_clk at
-277.2 to 343.3 ps at SS and 183.9 to 240.8 ps at FF, and whose LEF check
-passes with the two pins' new shapes. A SoC that timed against release 2.0's
+views/ holds the abstract and the models of revision C's layout from run
+signoff-20 (runs/revision_c_pins.rst), which is SIGNOFF PASS but misses the
+own check of gaps at short edges. A SoC that timed against release 2.0's
 views must time again: scripts/view_arcs.py --new finds 922 common port
-arcs, of which 615 moved by more than 10 ps at SS and 258 at FF
-(runs/signoff-18_arcs_ss.txt and runs/signoff-18_arcs_ff.txt list those
-over 25 ps, 213 and 15). The largest moves at SS are the clock-to-output
-arcs of scan_out[0] (up to +101.6 ps) and the scan_in[2] constraints (up to
-77.9 ps). The views add one arc, ring_rst_n setup to core_clk (-232.4 ps at
-SS, -169.2 ps at FF, rise), from the core's synchronizer of that pin; the
+arcs, of which 431 moved by more than 10 ps at SS and 166 at FF
+(runs/signoff-20_arcs_ss.txt and runs/signoff-20_arcs_ff.txt list those
+over 25 ps, 55 and 9). The largest moves at SS are the clock-to-output arcs
+of scan_out[1] (up to +125.6 ps) and the scan_in[0] constraints (up to
+52.8 ps). The views add one arc, ring_rst_n setup to core_clk (-224.3 ps at
+SS, -161.8 ps at FF, rise), from the core's synchronizer of that pin; the
 pin stays asynchronous, and the arc only carries the constraints' 889 ps
-bound on the reset pins. The abstract LEF keeps release 1.1's pins (LEF PINS
-PASS, 313 pins); only the height of its obstructions changed (140.027 to
-139.874 um). In the netlist, 17 of the 127 clock gates (ICGx2) are SLVT,
-so the SoC reads the SLVT library for them, as it does for the tree's
-buffers.
+bound on the reset pins. The abstract LEF keeps release 1.1's pins but
+core_clk and core_rst_n, whose shapes are given in Outline and pins (LEF
+PINS PASS, 313 pins, 2 of them replaced), and its obstructions reach
+139.919 um, 0.751 um short of the north edge (140.027 um in release 2.0).
+In the netlist, 21 of the 127 clock gates (ICGx2) are SLVT, so the SoC
+reads the SLVT library for them, as it does for the tree's buffers.
 
 The figures below come from scripts/integration_figures.sh on the build
-folder of run signoff-18, from its sign-off report and from the own checks.
+folder of run signoff-20, from its sign-off report and from the own checks.
 The sections after release 1.1's still give release 1.0's figures where
 they differ.
 
-.. list-table:: Figures of revision C (signoff-18) that differ from release 2.0
+.. list-table:: Figures of revision C (signoff-20) that differ from release 2.0
    :header-rows: 1
 
    * - Figure
      - Release 2.0 (signoff-14)
-     - Revision C (signoff-18)
+     - Revision C (signoff-20)
    * - Leakage at TT on the workload (sign-off)
      - 0.9926 mW
-     - 0.9947 mW
+     - 0.9959 mW
    * - Power on the workload (estimate)
      - 56.28 mW
-     - 56.39 mW
+     - 56.15 mW
    * - IR drop on VDD, VSS (estimate)
      - 2.21%, 0.75%
-     - 1.69%, 0.75%
+     - 1.68%, 0.73%
    * - Worst setup at SS, worst hold at FF (sign-off)
      - +21.0 ps, +6.8 ps
-     - +21.0 ps, +2.53 ps
+     - +21.0 ps, +5.66 ps
    * - core_clk insertion at SS and FF, clock tree check
      - 289.0 to 345.5 ps, 187.5 to 232.7 ps
-     - 282.8 to 346.0 ps, 187.0 to 239.9 ps
+     - 277.2 to 343.3 ps, 183.9 to 240.8 ps
    * - core_clk insertion at the registers in the models, SS and FF
        (scripts/integration_figures.sh)
      - 264.7 to 328.8 ps at SS
-     - 259.2 to 330.8 ps (mean 297.2 ps), 176.1 to 233.9 ps (mean 202.3 ps),
+     - 253.6 to 328.2 ps (mean 295.9 ps), 174.8 to 234.9 ps (mean 201.6 ps),
        equal to the layout's
    * - ring_clk insertion at SS, clock tree check
      - 130.7 to 148.1 ps
-     - 128.3 to 145.0 ps
+     - 126.2 to 141.6 ps
    * - Port-register skew at SS (sign-off)
      - 24.4 ps
-     - 31.3 ps
+     - 37.8 ps
    * - srs_valid setup and hold to core_clk (rise) in the model, SS
      - -64.8 ps, 183.9 ps
-     - -28.0 ps, 136.3 ps
+     - -82.9 ps, 179.4 ps
    * - srs_valid setup and hold to core_clk (rise) in the model, FF
      - -73.0 ps, 134.0 ps
-     - -56.0 ps, 127.1 ps
+     - -83.6 ps, 141.8 ps
    * - ring_in_frame setup and hold to ring_clk (rise) in the model, SS
      - -6.8 ps, 27.4 ps
-     - 5.4 ps, 15.6 ps
+     - 10.8 ps, 10.3 ps
    * - prec_valid clock-to-output (rise) over the model's loads, SS
      - 585.4 to 817.1 ps
-     - 587.7 to 819.5 ps
+     - 568.4 to 800.2 ps
    * - prec_valid clock-to-output (rise) over the model's loads, FF
      - 385.6 to 490.9 ps
-     - 393.8 to 499.1 ps
+     - 376.1 to 481.4 ps
 
-The models' output arcs of prec_valid lie within 1.2 ps of the layout's at
+The models' output arcs of prec_valid lie within 0.7 ps of the layout's at
 the same load, and their srs_valid constraints equal the layout's.
 Sign-off's port slacks, read again in the figure script's own session,
-agree within 0.01 ps: srs_valid setup +175.44 ps and prec_valid setup +95.48
-ps at SS, and the smallest port hold +4.20 ps at FF (scan_in[2]). The
-integration SDC moves port slacks at SS by up to 1.79 ps for setup and 0.75
-ps for hold in func mode (0.78 and 1.80 ps in shift mode), and not at all at
-FF. The IR drop leaves the SoC 1.31% of drop on VDD and 2.25% on VSS at each
-instance. The scan chains hold 1,122 to 1,123 flops on core_clk and 125 on
-ring_clk (chain 7), 7,983 in all. ``make handoff`` on this layout builds the
-hand-off folder; its power text gives 56.39 mW on the workload, 36.54 mW of
+agree to 0.01 ps: srs_valid setup +239.10 ps and prec_valid setup +115.35
+ps at SS, and the smallest port hold +9.57 ps at FF (scan_in[1]). The
+integration SDC moves port slacks at SS by up to 5.90 ps for setup and 7.12
+ps for hold in func mode (1.43 and 1.23 ps in shift mode), and not at all at
+FF. The IR drop leaves the SoC 1.32% of drop on VDD and 2.27% on VSS at
+each instance. The scan shift simulation of the layout's netlist
+(scripts/scan_shift_sim.sh) shifts 1,122 or 1,123 flops through each
+core_clk chain and 125 through chain 7 on ring_clk, 7,983 in all. The
+hand-off folder's power text, which scripts/handoff_power.py writes from
+this layout's sign-off report, gives 56.15 mW on the workload, 36.54 mW of
 it in the memories, with the specification's 33.0 mW assumed for the SRAMs.
 
 Release 2.0: revision B

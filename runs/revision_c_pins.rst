@@ -255,3 +255,29 @@ routing, before the flavour stage, so the final databases, the GDS and the
 sign-off output above are signoff-20's; the stage times come from the
 flow's time log. The routed picture (runs/revision_c_routed.png) was drawn
 from the GDS by flow/final_picture.py outside make.
+
+Integration figures
+-------------------
+
+The integration notes' section "Revision C" was brought to this layout
+after the run. scripts/integration_figures.sh read the build folder with
+signoff-20's final databases, views and sign-off output (the report's
+6_final.odb sha256 4a5e686530e6 equals the file's, and the built views equal
+views/ byte for byte) and gave every figure but one from them. Its scan
+chain figure reads reports/scan_chains.txt, which the stopped rebuild wrote
+again, first in its scan stage and then in its tree stage: a reading while
+it ran gave 1,122 to 1,124 flops per core_clk chain, one after it 1,122 or
+1,123. The file is not of this layout either way, so the notes give instead
+the chains that scripts/scan_shift_sim.sh shifted through the layout's own
+netlist, build/pnr/6_final.v: 1,122 or 1,123 flops per core_clk chain and
+125 on chain 7, 7,983 in all (SCAN PASS, the same as in the run's own
+checks). The hand-off power text was written by
+scripts/handoff_power.py from the run's sign-off report, with the arguments
+that ``make handoff`` gives it; ``make handoff`` itself would have built the
+layout again from the floorplan. scripts/view_arcs.py --new compared
+release 2.0's views (commit 0fc7a6c) with views/: 922 common arcs, 431
+moved by more than 10 ps at SS and 166 at FF, and 55 and 9 by more than
+25 ps, which runs/signoff-20_arcs_ss.txt and runs/signoff-20_arcs_ff.txt
+list. The section gave run signoff-18's figures until commit 0ed0d86; its
+arc lists, runs/signoff-18_arcs_ss.txt and runs/signoff-18_arcs_ff.txt, stay
+with that run's record (runs/revision_c_clock.rst).

@@ -137,10 +137,6 @@ doc/flow.rst lists the make targets.
   draw and with --seed 10, whose draw holds the clock and reset pins; both
   passed. The floorplan check holds every pin shape to the width and track
   rules in CI.
-- The integration notes' revision C section gives run signoff-18's figures.
-  They were not taken again from signoff-20: the figure script ran on this
-  build while a make target rebuilt its earlier stages, so its reading of the
-  chains is not of the signed-off layout.
 - The timing ECO stage's route (flow/eco_route.tcl) keeps the global-route
   guides of every net, so the detailed router walks the whole layout for a
   few nets. In run signoff-18 it stood at 915 spacing markers on M1 to M3
